@@ -1,0 +1,303 @@
+Tucuman-HME micro-architecture
+==============================
+
+The block is one flat design in one core clock domain (``clk``) with a small APB
+domain (``pclk``). This document fixes the units, the signals between them and the
+cycles at which they meet. The behaviour at the ports is in the interface
+specification, and the sizes and budgets behind these choices are derived in the plan.
+
+Hierarchy
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Module
+     - Clock
+     - Contents
+   * - ``u_core_reset``
+     - ``hme_reset_sync``
+     - clk
+     - core reset synchronizer
+   * - ``u_apb_reset``
+     - ``hme_reset_sync``
+     - pclk
+     - APB reset synchronizer
+   * - ``u_apb_bridge``
+     - ``hme_apb_bridge``
+     - pclk
+     - APB4 slave, local registers, request side of the crossing
+   * - ``u_core_registers``
+     - ``hme_core_registers``
+     - clk
+     - acknowledge side of the crossing, table commands, counters
+   * - ``u_ingress``
+     - ``hme_ingress``
+     - clk
+     - ingress register, framing checks, root step, dispatch, FIFO stream
+   * - ``gen_unit[k].u_parse_unit``
+     - ``hme_parse_unit``
+     - clk
+     - parse unit ``k`` (0 to 3): four contexts, ``u_window_bank_0``,
+       ``u_window_bank_1`` and ``u_state_table``
+   * - ``u_resolver``
+     - ``hme_resolver``
+     - clk
+     - hand-off buffer, ``u_policy_0``, ``u_policy_1``, ``u_profile``, ranges
+   * - ``u_datapath``
+     - ``hme_datapath``
+     - clk
+     - ``u_delay_fifo`` (``gen_slice[j].u_regfile``, j = 0 to 8), window,
+       shifter, mask, checksum, patch, egress register
+
+``NUM_PARSE_UNITS`` (default 4, 3 allowed) sets the number of parse units. Macros
+are only instantiated through ``hme_sram_64x256``, ``hme_sram_256x64`` and
+``hme_regfile_64x64``, whose kit instance is always ``u_macro``. Clock gates are
+``hme_clock_gate`` and two-flop synchronizers ``hme_sync_bit``. Policy entries 0 to
+255 are in ``u_policy_0`` and 256 to 511 in ``u_policy_1``.
+
+Internal resets are active high and synchronous. ``core_reset`` comes from
+``u_core_reset`` and ``apb_reset`` from ``u_apb_reset``. Both are asserted from the
+second clock edge at which the raw reset is sampled low, so the logic behind them
+takes its reset values at the edge after that.
+
+Cycle plan
+----------
+
+Edge numbers count from the cycle in which a frame's first beat is on the ingress
+pins (edge 1 registers it).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Event
+   * - 1
+     - ingress register takes the beat
+   * - 2 to 3
+     - root step on the registered beat, context chosen, beat 0 written
+   * - 2
+     - FIFO stream register holds the beat (stream cycle ``t + 2``)
+   * - 4 to 30
+     - header steps issued (at most seven), a step due three edges after the last
+   * - 32
+     - latest edge at which the hand-off entry is written
+   * - 31
+     - policy read
+   * - 32
+     - profile read
+   * - 33
+     - hand-off read, FIFO read
+   * - 34 to 40
+     - FIFO register, two-beat window, shift A, shift B and mask, checksum hold,
+       patch, egress register
+   * - 40
+     - first beat on the egress pins in the cycle after edge 40
+
+Signals between units
+---------------------
+
+FIFO stream
+~~~~~~~~~~~
+
+``u_ingress`` drives one beat a cycle to ``u_datapath`` and ``u_resolver``. The beat
+that was on the ingress pins in cycle ``t`` is presented in cycle ``t + 2`` from a
+register. Framing errors are already applied: a cut frame ends with ``stream_eop`` on
+its last kept beat with ``stream_empty`` = 0, and ignored beats have ``stream_valid``
+low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ``stream_valid``
+     - 1
+     - beat present
+   * - ``stream_sop``
+     - 1
+     - first beat of an accepted frame
+   * - ``stream_eop``
+     - 1
+     - last beat
+   * - ``stream_empty``
+     - 6
+     - unused bytes of the last beat, zero on other beats
+   * - ``stream_tag``
+     - 5
+     - frame tag, on every beat of the frame
+   * - ``stream_policy``
+     - 9
+     - policy number, on the first beat
+   * - ``stream_data``
+     - 512
+     - the beat
+
+The tag counts accepted frames and wraps at ``HANDOFF_DEPTH`` = 20, so no two frames
+less than 20 frames apart share one. A frame takes at least 1.89 cycles at line rate,
+so a tag is reused no sooner than 37 cycles later, after its hand-off read at edge 33.
+
+Hand-off writes
+~~~~~~~~~~~~~~~
+
+Every accepted frame writes its hand-off entry exactly once, at an edge no later than
+its edge 32, through one of five write ports: port ``k`` (0 to 3) from parse unit ``k``
+and port 4 from ``u_ingress`` (a frame without a context, or one whose parse ended at
+its root step). Several ports can write in one cycle, always with different tags.
+All signals are packed arrays indexed ``[port]`` and ``[record]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ``handoff_valid``
+     - ``[4:0]``
+     - write on this port
+   * - ``handoff_tag``
+     - ``[4:0][4:0]``
+     - frame tag
+   * - ``handoff_status``
+     - ``[4:0][1:0]``
+     - 0 leaf reached, 1 incomplete, 2 no context
+   * - ``handoff_count``
+     - ``[4:0][3:0]``
+     - records, 1 to 8
+   * - ``handoff_state``
+     - ``[4:0][7:0][5:0]``
+     - state of record ``r``
+   * - ``handoff_offset``
+     - ``[4:0][7:0][6:0]``
+     - offset of record ``r`` in the frame
+   * - ``handoff_kind``
+     - ``[4:0][7:0][1:0]``
+     - kind of record ``r``
+   * - ``handoff_leaf_end``
+     - ``[4:0][11:0]``
+     - leaf offset plus leaf header length
+
+Records beyond ``handoff_count`` are don't-care. With status 1 or 2 only the tag and
+status matter. An entry not written by edge 32 is read as incomplete.
+
+Table port
+~~~~~~~~~~
+
+``u_core_registers`` runs one table command at a time. It holds ``table_request``
+high with the command until the unit that owns the table pulses its done signal, and
+lowers it in the next cycle. It checks ``TABLE`` and ``INDEX`` itself, so the units
+see only valid commands.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Direction
+     - Meaning
+   * - ``table_request``
+     - 1
+     - to units
+     - command pending
+   * - ``table_select``
+     - 2
+     - to units
+     - 0 state table (``u_ingress`` and parse units), 1 policy, 2 profile
+       (``u_resolver``)
+   * - ``table_write``
+     - 1
+     - to units
+     - write, else read
+   * - ``table_index``
+     - 9
+     - to units
+     - entry number
+   * - ``table_write_data``
+     - 256
+     - to units
+     - entry, policy in bits 63:0
+   * - ``state_table_done``
+     - 1
+     - from ``u_ingress``
+     - state command finished (all four copies and the root copy written, or the read
+       data valid)
+   * - ``state_table_read_data``
+     - 256
+     - from ``u_ingress``
+     - entry read from parse unit 0's copy, valid with done
+   * - ``resolver_table_done``
+     - 1
+     - from ``u_resolver``
+     - policy or profile command finished
+   * - ``resolver_table_read_data``
+     - 256
+     - from ``u_resolver``
+     - entry read, policy in bits 63:0, upper bits zero
+
+``u_ingress`` forwards state-table commands to the parse units and collects their done
+pulses, so the parse units connect to it and not to ``u_core_registers``.
+
+Counter increments
+~~~~~~~~~~~~~~~~~~
+
+One-cycle pulses into ``u_core_registers``, at most one of each kind a cycle:
+``count_rx_frame`` and ``count_interface_error`` from ``u_ingress``;
+``count_tx_frame``, ``count_drop_no_context``, ``count_drop_parse`` and
+``count_strip_error`` from ``u_resolver`` or ``u_datapath``.
+
+APB crossing
+~~~~~~~~~~~~
+
+The crossing is a four-phase handshake. The bridge sets the request fields, then
+raises ``core_request``. The core side synchronizes it, runs the command or reads the
+counter, sets the response fields and raises ``core_acknowledge``. The bridge
+synchronizes the acknowledge, takes the response and lowers the request, and the core
+side lowers the acknowledge in turn. The request and response fields are stable
+whenever the synchronized level that qualifies them is high, so they cross as
+qualified data.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Direction
+     - Meaning
+   * - ``core_request``
+     - 1
+     - pclk to clk
+     - request level
+   * - ``request_counter``
+     - 1
+     - pclk to clk
+     - counter read, else table command
+   * - ``request_command``
+     - 18
+     - pclk to clk
+     - ``COMMAND`` value, or the counter number in bits 2:0
+   * - ``request_data``
+     - 256
+     - pclk to clk
+     - ``DATA0`` to ``DATA7``
+   * - ``core_acknowledge``
+     - 1
+     - clk to pclk
+     - acknowledge level
+   * - ``response_error``
+     - 1
+     - clk to pclk
+     - command failed
+   * - ``response_data``
+     - 256
+     - clk to pclk
+     - entry read, or the counter in bits 31:0
+   * - ``core_ready``
+     - 1
+     - clk to pclk
+     - the core is out of reset
+
+While the core is in reset ``core_acknowledge`` and ``core_ready`` are low, and the
+bridge ends a waiting core access with ``apb_pslverr`` as soon as its synchronized
+``core_ready`` is low.

@@ -105,13 +105,35 @@ The result is in runs/parse_schedule.rst.
 Parse capacity
 --------------
 
+Scheduling
+~~~~~~~~~~
+
+At ``in_sop`` the dispatcher takes a free context in the unit with the fewest busy
+contexts. Each unit's window banks do one operation a cycle, either a beat write or a
+step's two-row read. A frame's first step is due at edge 4 and each later step three
+cycles after the previous issue. A step that reads row 2 or 3 is ready only once the
+frame's beat 1 has been written. The slot of each cycle goes by the first rule that
+applies:
+
+1. A beat 0 is written in the cycle it arrives.
+2. A beat 1 that arrives while the holding register is full makes the held beat
+   write, and the arriving beat takes the register.
+3. The held beat is written when its context's due step needs row 2 or 3.
+4. The ready step with the least slack issues.
+5. The held beat, or else an arriving beat 1, is written.
+
+A beat 1 that is not written when it arrives waits in the unit's 512-bit holding
+register, and rule 2 keeps one frame's beat 1 from overwriting another's. Slack is the
+parse deadline less three cycles for each step that the frame may still need, counted
+as if every frame had eight headers. Steps are therefore ordered by ``in_sop`` plus
+three cycles for each step already issued, older frame first on a tie.
+
 Window banks
 ~~~~~~~~~~~~
 
-Each parse unit's window banks do one operation a cycle, either a beat write or a
-step's two-row read. The root step runs at ingress, so a frame of ``k`` headers needs
-``k - 1`` steps in its unit, and only the first two beats are written. With frames
-spread evenly over four units, a unit receives a frame every four frame times.
+The root step runs at ingress, so a frame of ``k`` headers needs ``k - 1`` steps in
+its unit, and only the first two beats are written. Counting a beat write or a step as
+one slot, and with frames spread evenly over four units, a unit's load is as follows.
 
 .. list-table::
    :header-rows: 1

@@ -1,0 +1,197 @@
+Tucuman-HME design review
+=========================
+
+The plan was reviewed before design work by reviewers who had no part in it and were
+given only the requirements and the plan. They worked concrete cases through it and
+recomputed its budgets, and each fault below was shown with its failing case.
+
+Bench runs are named by their ``+test`` argument of the top-level testbench. The
+schedule run is the reference model's run recorded in runs/parse_schedule.rst, and the
+four-state check is scripts/xcheck. "Open" marks a row whose covering run does not
+exist yet.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 34 8 30 25
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Line-rate mixes inside the envelope (one 128-byte eight-header frame with four
+       64-byte or 69-byte five-header frames, or an even random mix of 69-byte
+       five-header and 128-byte eight-header frames). Window writes and older contexts
+       delayed a young eight-header parse by 4 to 8 cycles against an allowance of 3,
+       and cycle models of the first plan dropped up to half of the eight-header
+       frames. The 69-byte case loaded a unit to 0.875, which had no budget.
+     - serious
+     - The root step runs on the ingress beat, which saves one bank slot and three
+       cycles a frame. Due steps go in least-slack order, beat 1 waits in a holding
+       register while a more urgent step takes the slot, and a shorter data path moved
+       the parse deadline from edge 31 to edge 33.
+     - Schedule run over uniform, periodic mixed and random envelope traffic of at
+       least 100,000 frames, worst slip at most 6 and no drop. ``+test=workload``
+       with ``carried_pct`` = 100.
+   * - 2
+     - A context freed at its leaf was reused before the resolver read its records at
+       the fixed cycle, so frame A's IPv4 rule used frame B's offsets. Holding
+       contexts until the read instead needed 17 to 18 of the 16 at 64-byte line rate
+       and dropped 5 to 11% of frames.
+     - serious
+     - At the leaf the records, leaf end and status move to a hand-off buffer in the
+       resolver, indexed by a frame tag that the FIFO sideband carries, and the
+       context is free at once.
+     - ``+test=contexts`` (back-to-back 64-byte frames with different stacks reusing
+       one context), ``+test=workload`` at 64-byte line rate.
+   * - 3
+     - A step read one window row. IPv4 at offset 26 has its IHL at byte 26 (row 0)
+       and its protocol at byte 35 (row 1), and IPv6 at offset 26 has its next header
+       at byte 32. Six-header stacks with three MPLS labels or VLAN tags failed.
+     - serious
+     - Each step reads the header's row and the next row, one from each bank, so
+       every field within 32 bytes of a header's start is available.
+     - ``+test=offsets`` (IPv4 and IPv6 at offsets 24 to 30 modulo 32 behind MPLS and
+       VLAN stacks).
+   * - 4
+     - The third stage of the header step (length select, mask, shift and scale,
+       priority, add, grant mux and pin drive) came to about 1,000 ps at SS in LVT
+       against 814 ps available, while the first stage held only the macro read and
+       used about 325 ps.
+     - serious
+     - Stages rebalanced: selects in stage 1, compares and length arithmetic in
+       stage 2, offset add and address drive in stage 3. The plan gives the new
+       estimates.
+     - Placed timing at SS with the loop reported by stage, in the trial netlist
+       record in runs/.
+   * - 5
+     - A mask over the IPv4 addresses left the header checksum wrong, because the
+       incremental update covered only the length. The patch read a checksum that
+       the mask had zeroed, and the later fill-byte change would have needed a change
+       in the patch stage.
+     - serious
+     - Patched fields are written after the mask from their values before it. The
+       IPv4 header checksum is recomputed over the masked header, which can straddle
+       two beats and so takes one hold stage.
+     - ``+test=checksum`` (IPv4 addresses masked with and without truncation, headers
+       straddling beats 0 and 1).
+   * - 6
+     - Truncation at T = 128 of a frame whose IP datagram ends at byte 125. The MAC
+       overwrites bytes 124 to 127 with the FCS, which destroyed data, and the patched
+       lengths counted the FCS bytes.
+     - serious
+     - T counts the output frame with its 4-byte FCS slot. Truncation and patched
+       lengths are judged against T - 4.
+     - ``+test=truncation`` (datagrams ending just before, at and just after T - 4).
+   * - 7
+     - After a core reset in mid-traffic the FIFO returned 31 cycles of stale beats
+       with valid and sop set and no mask ranges, so unmasked data left the block.
+       After power-on its sideband is unknown and ``out_valid`` was unknown with it.
+     - serious
+     - The FIFO read side is held invalid until 31 writes have completed after the
+       release.
+     - ``+test=core_reset`` (core reset alone in mid-traffic, no output until the
+       first new frame). scripts/xcheck (no control output unknown after reset).
+   * - 8
+     - A core reset during a state-table write left the four unit copies unequal, and
+       frames of one flow then parsed differently by unit.
+     - minor
+     - The command ends with ``apb_pslverr`` and software writes the entry again. The
+       interface specification states this and leaves the order across units free
+       during a write.
+     - ``+test=core_reset`` (reset during a state-table write, rewrite, all four units
+       parse alike).
+   * - 9
+     - The floorplan stacked the unit columns (140.4 um) over the FIFO columns (56 um)
+       in a 197 um core, which left no room for keep-outs, the window-write bus or
+       the APB bridge.
+     - minor
+     - The FIFO moved to the west region beside the ingress registers, and the profile
+       and policy macros to the east half of the south band.
+     - Open. The floorplan record with its layout picture and the placement check of
+       macro sides and keep-outs come with the first full layout.
+   * - 10
+     - Each 64x64 two-port macro has a read and a write clock pin, so the tree has 33
+       macro clock sinks, 18 of them in the FIFO, not 24.
+     - minor
+     - The plan counts 33 macro clock pins.
+     - Open. The insertion-delay and skew script, which lists all 33 pins, comes with
+       the first full layout.
+   * - 11
+     - A gap in ``in_valid`` inside a frame broke the fixed timing of the two-beat
+       window and let a step read stale rows.
+     - minor
+     - A frame's beats must be consecutive. A gap counts as an interface error and
+       cuts the frame.
+     - ``+test=errors`` (a gap inside a stripped frame).
+
+Static IR drop was not worked in the review, because the technology LEF gives M8 and
+M9 no resistance. The first full layout's sign-off run reports it, which is open.
+
+Second review
+-------------
+
+A second review read the plan for cases that the first had not worked. The outcome
+column gives the rule of the current design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 34 8 30 25
+
+   * - #
+     - Failing case
+     - Severity
+     - Outcome
+     - Covered by
+   * - 12
+     - Mask ranges were computed from input offsets but applied after the strip. With
+       one VLAN tag stripped, a mask on the IPv4 source address landed on the
+       destination address. Patch positions and the IP end compared with T - 4 were
+       off by the same 4 bytes.
+     - serious
+     - The interface specification defines masks on input positions, so the strip
+       cannot move them. Patch slots and datagram ends are placed at output positions
+       ``h - n``.
+     - ``+test=offsets`` (masks and patches behind a stripped VLAN tag),
+       ``+test=truncation``.
+   * - 13
+     - An asynchronously asserted reset reached the synchronous-reset logic at
+       different edges. An APB write to state entry 37 about to load the macro's
+       address and write enable could lose its address to the reset and keep its
+       enable, writing entry 37's data to entry 0.
+     - serious
+     - Assertion of each reset passes through two flip-flops, like its release, so all
+       logic behind it enters reset at one edge.
+     - ``+test=core_reset`` and ``+test=apb_reset`` (a reset during a table write),
+       scripts/xcheck.
+   * - 14
+     - With busy contexts 2, 3, 3 and 3, two two-beat frames can go to one unit. The
+       second beat 1 overwrote the first in the unit's single holding register, so a
+       frame was parsed from stale rows and no drop was counted.
+     - serious
+     - A beat 1 that arrives while the holding register is full makes the held beat
+       write first (plan, section Scheduling, rule 2).
+     - Schedule run, ``+test=contexts``, ``+test=workload``.
+   * - 15
+     - The plan did not say which IP and UDP headers are patched in a tunnelled frame.
+       A VXLAN frame with its outer IPv4 at 14, UDP at 34 and inner IPv4 at 64,
+       truncated at T = 128, needs an outer total length of 110, a UDP length of 90
+       and an inner total length of 60. Both IPv4 header checksums change and the UDP
+       checksum is cleared.
+     - serious
+     - Every IPv4, IPv6 and UDP record gets a patch slot in record order, up to four
+       slots with at most two IPv4 headers and so two checksums.
+     - ``+test=truncation`` and ``+test=checksum`` (the VXLAN frame above).
+   * - 16
+     - A mask rule was ambiguous when one parse state occurs more than once (IPv4 in
+       IPv4, or any VLAN or MPLS stack). An AND-OR selector over the matching records
+       would combine two offsets into a third position.
+     - serious
+     - Rules and the strip range name the first or the last occurrence of their state,
+       and the resolver selects the record with a priority selector.
+     - ``+test=offsets`` (rules on the first and last tag of a stack),
+       ``+test=random``.

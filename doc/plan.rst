@@ -109,9 +109,9 @@ Scheduling
 ~~~~~~~~~~
 
 At ``in_sop`` the dispatcher takes a free context in the unit with the fewest busy
-contexts. Each unit's window banks do one operation a cycle, either a beat write or a
-step's two-row read. A frame's first step is due at edge 4 and each later step three
-cycles after the previous issue. A step that reads row 2 or 3 is ready only once the
+contexts, and a tie goes to the lowest unit number. Each unit's window banks do one
+operation a cycle, either a beat write or a step's two-row read. A frame's first step
+is due at edge 4 and each later step three cycles after the previous issue. A step that reads row 2 or 3 is ready only once the
 frame's beat 1 has been written. The slot of each cycle goes by the first rule that
 applies:
 
@@ -120,10 +120,14 @@ applies:
    write, and the arriving beat takes the register.
 3. The held beat is written when its context's due step needs row 2 or 3.
 4. The ready step with the least slack issues.
-5. The held beat, or else an arriving beat 1, is written.
+5. The held beat is written.
+6. An arriving beat 1 is written.
 
 A beat 1 that is not written when it arrives waits in the unit's 512-bit holding
-register, and rule 2 keeps one frame's beat 1 from overwriting another's. Slack is the
+register, and rule 2 keeps one frame's beat 1 from overwriting another's. A held beat
+whose context has ended, at its leaf or as incomplete, is discarded, because writing
+it would overwrite the window of the next frame in that context. The leaf step writes
+its hand-off entry and frees its context two edges after it issues. Slack is the
 parse deadline less three cycles for each step that the frame may still need, counted
 as if every frame had eight headers. Steps are therefore ordered by ``in_sop`` plus
 three cycles for each step already issued, older frame first on a tie.
@@ -180,7 +184,8 @@ An entry is written at the frame's leaf and read at edge 33. The earliest writes
 from the ingress port at edge 3 (a frame whose parse ends at its root step, or one
 that found no context), so an entry lives for at most 30 cycles and a frame's tag for
 31 (edge 2 to edge 33). At 64-byte line rate 31 / 1.89 = 16.4 frames start in that
-time, so up to 17 entries are live at once.
+time, so up to 17 entries are live at once. The peaks measured under envelope traffic
+are in runs/parse_schedule.rst.
 
 ``HANDOFF_DEPTH`` is 20. Frame starts fall on whole cycles, so two starts can be up to
 one cycle closer than the mean spacing, and a tag returns no sooner than
@@ -299,7 +304,8 @@ Size
 ``NUM_PARSE_UNITS`` is the sizing parameter. It stays at 4 unless the first synthesis
 runs well above 50,000 cells, and it never exceeds 4. Three units would save about
 4,500 cells but raise the window-bank loads above to 0.88, 1.00 and 0.90, which leaves
-no spare slot for 69-byte traffic. The first synthesis's cell count is in runs/.
+no spare slot for 69-byte traffic, and the schedule run in runs/parse_schedule.rst
+misses its gate with three units. The first synthesis's cell count is in runs/.
 
 Floorplan
 ---------
@@ -360,7 +366,7 @@ Arrangement
 
 The kit's macros have all their pins on one vertical edge, on M4. Each parse unit's
 three ``fakeram7_64x256`` macros form a column 3 x 46.8 = 140.4 um tall. The units
-form two mirrored pairs (units 0 and 1, units 2 and 3) whose pin edges face a shared
+form two mirrored pairs (units 0 and 1, units 2 and 3) whose pin edges face a common
 channel with the pair's logic. A channel holds two units' logic, about 9,000 cells or
 1,440 um2, which is 10 um of solid cells over the column height and about 20 um at
 half density.

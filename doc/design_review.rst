@@ -15,9 +15,9 @@ Plan review
 
 .. list-table::
    :header-rows: 1
-   :widths: 3 34 8 30 25
+   :widths: 4 34 8 30 24
 
-   * - #
+   * - Row
      - Failing case
      - Severity
      - Fix
@@ -140,9 +140,9 @@ column gives the rule of the current design.
 
 .. list-table::
    :header-rows: 1
-   :widths: 3 34 8 30 25
+   :widths: 4 34 8 30 24
 
-   * - #
+   * - Row
      - Failing case
      - Severity
      - Outcome

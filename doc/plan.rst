@@ -111,9 +111,9 @@ Scheduling
 At ``in_sop`` the dispatcher takes a free context in the unit with the fewest busy
 contexts, and a tie goes to the lowest unit number. Each unit's window banks do one
 operation a cycle, either a beat write or a step's two-row read. A frame's first step
-is due at edge 4 and each later step three cycles after the previous issue. A step that reads row 2 or 3 is ready only once the
-frame's beat 1 has been written. The slot of each cycle goes by the first rule that
-applies:
+is due at edge 4 and each later step three cycles after the previous issue. A step
+that reads row 2 or 3 is ready only once the frame's beat 1 has been written. The slot
+of each cycle goes by the first rule that applies:
 
 1. A beat 0 is written in the cycle it arrives.
 2. A beat 1 that arrives while the holding register is full makes the held beat

@@ -256,7 +256,10 @@ its own and takes a record, so the records of a stack carry the same state numbe
 rising offsets.
 
 Each frame takes one of sixteen parse contexts from its first beat until its leaf. A
-frame that finds no free context is dropped and adds one to ``DROP_NO_CONTEXT``.
+frame that finds no free context is dropped and adds one to ``DROP_NO_CONTEXT``. So is
+a frame whose first beat comes when 20 frames have already started in the 32 cycles
+before it, because the results of that many frames can be waiting for the resolver at
+once. Frames of 64 bytes and more at line rate never meet this limit.
 
 State entry
 ~~~~~~~~~~~

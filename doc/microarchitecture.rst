@@ -141,8 +141,8 @@ so a tag is reused no sooner than 37 cycles later, after its hand-off read at ed
 Shorter frames or early ``in_sop`` beats could start faster, so ``u_ingress`` counts
 the frames started in the last 32 cycles and drops a new frame when that count has
 reached ``HANDOFF_DEPTH``. Such a frame takes no tag, sends no beat on the FIFO stream
-and pulses ``count_drop_no_context`` (an extra output of ``u_ingress``, ORed with the
-resolver's pulse at the top; the two never fire for the same frame).
+and pulses ``count_drop_rate``, which ``u_core_registers`` adds to ``DROP_NO_CONTEXT``
+together with the resolver's ``count_drop_no_context`` (both can fire in one cycle).
 
 Hand-off writes
 ~~~~~~~~~~~~~~~

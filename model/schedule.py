@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import collections
 import random
 import sys
 
@@ -66,6 +67,8 @@ LEAF_CYCLES = 2
 EDGE_LAST_ISSUE = 30
 EDGE_HANDOFF_READ = 33
 SLIP_LIMIT = 6
+HANDOFF_DEPTH = 20
+TAG_WINDOW_CYCLES = 32
 
 
 def header_offsets(stack):
@@ -183,6 +186,7 @@ def simulate(packets, unit_count, rotate_ties=False):
     last_edge = packets[-1].sop + EDGE_HANDOFF_READ + 1
     peak_busy_total = 0
     last_unit = -1
+    recent_starts = collections.deque()
     edge = packets[0].sop
 
     def finish(context, edge_done):
@@ -269,7 +273,14 @@ def simulate(packets, unit_count, rotate_ties=False):
             packet = packets[next_packet]
             next_packet += 1
             candidates = [unit for unit in units if unit.free_slot() is not None]
-            if not packet.needs_beat1:
+            while recent_starts and recent_starts[0] < edge - TAG_WINDOW_CYCLES:
+                recent_starts.popleft()
+            rate_limited = len(recent_starts) >= HANDOFF_DEPTH
+            if not rate_limited:
+                recent_starts.append(edge)
+            if rate_limited:
+                packet.dropped = True
+            elif not packet.needs_beat1:
                 handoff_events.append((edge + EDGE_ROOT_LEAF, 1))
                 handoff_events.append((edge + EDGE_HANDOFF_READ, -1))
             elif not candidates:

@@ -85,7 +85,9 @@ Results
 Slip is the number of cycles by which a step issues after its edge in a parse without
 slip (4, 7, 10 and so on), so it accumulates over a frame's steps. Wait is the largest
 single delay of a step past the edge at which it became due. Last is the latest edge
-at which a frame's last step issued (30 is the limit). Busy is the peak of busy
+at which a frame's last step issued (30 is the limit). Drops count frames that found
+no free context and frames refused because 20 frames had started in the 32 cycles
+before them (the interface specification's hand-off limit). Busy is the peak of busy
 contexts in each unit, and load is the share of cycles in which a unit's banks did a
 write or a step.
 

@@ -1,0 +1,204 @@
+import os
+import sys
+import unittest
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import hme_model
+import tables
+
+MAC_HEADER = bytes.fromhex("020000000001" "020000000002")
+SOURCE = bytes.fromhex("c0000201")
+DESTINATION = bytes.fromhex("c6336407")
+
+
+def ethernet(ethertype):
+    return MAC_HEADER + ethertype.to_bytes(2, "big")
+
+
+def vlan_tag(vlan_id, inner_ethertype):
+    return vlan_id.to_bytes(2, "big") + inner_ethertype.to_bytes(2, "big")
+
+
+def mpls_label(label, bottom, ttl=64):
+    return (label << 12 | bottom << 8 | ttl).to_bytes(4, "big")
+
+
+def ipv4(total_length, protocol, checksum, source=SOURCE):
+    return (bytes.fromhex("4500") + total_length.to_bytes(2, "big")
+            + bytes.fromhex("00004000") + bytes([64, protocol])
+            + checksum.to_bytes(2, "big") + source + DESTINATION)
+
+
+def ipv6(payload_length, next_header):
+    return (bytes.fromhex("60000000") + payload_length.to_bytes(2, "big")
+            + bytes([next_header, 64]) + bytes.fromhex("20010db8" + "00" * 11 + "01")
+            + bytes.fromhex("20010db8" + "00" * 11 + "02"))
+
+
+def udp(length, destination_port=53, checksum=0xABCD):
+    return ((1234).to_bytes(2, "big") + destination_port.to_bytes(2, "big")
+            + length.to_bytes(2, "big") + checksum.to_bytes(2, "big"))
+
+
+def tcp():
+    return bytes.fromhex("04d20050" "00000001" "00000000" "5010" "ffff" "00000000")
+
+
+def padded(headers, length):
+    return headers + bytes(range(length - len(headers)))
+
+
+def make_tables(policies=None, profiles=None):
+    policy_words = tables.empty_policies()
+    for number, word in (policies or {}).items():
+        policy_words[number] = word
+    profile_words = tables.empty_profiles()
+    for number, word in (profiles or {}).items():
+        profile_words[number] = word
+    return hme_model.Tables(tables.standard_graph(), policy_words, profile_words)
+
+
+def record_list(outcome):
+    return [(record.state, record.offset) for record in outcome.parse.records]
+
+
+class ParseTest(unittest.TestCase):
+
+    def test_plain_ipv4_udp(self):
+        frame = padded(ethernet(0x0800) + ipv4(46, 17, 0x4E83) + udp(26), 64)
+        outcome = hme_model.process(frame, 0, make_tables())
+        self.assertEqual(record_list(outcome), [(0, 0), (3, 14), (5, 34), (9, 42)])
+        self.assertEqual(outcome.parse.leaf_end, 42)
+        self.assertEqual(outcome.frame, frame)
+
+    def test_vlan_stack(self):
+        headers = (ethernet(0x88A8) + vlan_tag(100, 0x8100) + vlan_tag(200, 0x0800)
+                   + ipv4(54, 6, 0) + tcp())
+        frame = padded(headers, 80)
+        outcome = hme_model.process(frame, 0, make_tables())
+        self.assertEqual(record_list(outcome), [(0, 0), (1, 14), (1, 18), (3, 22), (6, 42)])
+        self.assertEqual(outcome.parse.leaf_end, 62)
+
+    def test_mpls_stack(self):
+        headers = (ethernet(0x8847) + mpls_label(1000, 0) + mpls_label(2000, 1)
+                   + ipv4(46, 17, 0) + udp(26))
+        outcome = hme_model.process(padded(headers, 96), 0, make_tables())
+        self.assertEqual(record_list(outcome),
+                         [(0, 0), (2, 14), (2, 18), (3, 22), (5, 42), (9, 50)])
+
+    def test_ninth_header_is_incomplete(self):
+        labels = b"".join(mpls_label(16 + index, int(index == 7)) for index in range(8))
+        frame = padded(ethernet(0x8847) + labels + ipv4(46, 17, 0), 96)
+        outcome = hme_model.process(frame, 0, make_tables())
+        self.assertIsNone(outcome.frame)
+        self.assertEqual(outcome.drop, hme_model.DROP_PARSE)
+        self.assertEqual(len(outcome.parse.records), 8)
+
+    def test_field_past_byte_128_is_incomplete(self):
+        headers = (ethernet(0x86DD) + ipv6(200, 17) + udp(200, destination_port=4789)
+                   + bytes.fromhex("0800000000000100") + ethernet(0x86DD) + ipv6(100, 6)
+                   + tcp())
+        outcome = hme_model.process(padded(headers, 256), 0, make_tables())
+        self.assertEqual(outcome.drop, hme_model.DROP_PARSE)
+        self.assertEqual(outcome.parse.records[-1].offset, 84)
+
+
+class EditTest(unittest.TestCase):
+
+    def test_ipv6_truncated(self):
+        headers = ethernet(0x86DD) + ipv6(142, 17) + udp(142)
+        frame = padded(headers, 200)
+        policy = tables.policy_entry(truncate_mode=tables.TRUNCATE_FIXED, truncate_length=100)
+        outcome = hme_model.process(frame, 7, make_tables({7: policy}))
+        self.assertEqual(len(outcome.frame), 100)
+        self.assertEqual(outcome.frame[18:20], (42).to_bytes(2, "big"))
+        self.assertEqual(outcome.frame[58:60], (42).to_bytes(2, "big"))
+        self.assertEqual(outcome.frame[60:62], bytes.fromhex("abcd"))
+        expected = bytearray(frame[:100])
+        expected[18:20] = (42).to_bytes(2, "big")
+        expected[58:60] = (42).to_bytes(2, "big")
+        self.assertEqual(outcome.frame, bytes(expected))
+
+    def test_truncated_ipv4_udp(self):
+        frame = padded(ethernet(0x0800) + ipv4(238, 17, 0x4DC3) + udp(218), 256)
+        policy = tables.policy_entry(truncate_mode=tables.TRUNCATE_FIXED, truncate_length=96)
+        outcome = hme_model.process(frame, 1, make_tables({1: policy}))
+        expected = bytearray(frame[:96])
+        expected[16:18] = (78).to_bytes(2, "big")
+        expected[24:26] = bytes.fromhex("4e63")
+        expected[38:40] = (58).to_bytes(2, "big")
+        expected[40:42] = bytes(2)
+        self.assertTrue(outcome.truncated)
+        self.assertEqual(outcome.frame, bytes(expected))
+
+    def test_truncation_after_leaf(self):
+        frame = padded(ethernet(0x0800) + ipv4(238, 17, 0x4DC3) + udp(218), 256)
+        policy = tables.policy_entry(truncate_mode=tables.TRUNCATE_AFTER_LEAF,
+                                     truncate_length=30)
+        outcome = hme_model.process(frame, 2, make_tables({2: policy}))
+        self.assertEqual(outcome.truncation, 72)
+        self.assertEqual(len(outcome.frame), 72)
+        self.assertEqual(outcome.frame[16:18], (54).to_bytes(2, "big"))
+
+    def test_short_truncation_point_is_raised_to_64(self):
+        frame = padded(ethernet(0x0800) + ipv4(238, 17, 0x4DC3) + udp(218), 256)
+        policy = tables.policy_entry(truncate_mode=tables.TRUNCATE_FIXED, truncate_length=20)
+        outcome = hme_model.process(frame, 2, make_tables({2: policy}))
+        self.assertEqual(len(outcome.frame), 64)
+
+    def test_masked_source_address(self):
+        frame = padded(ethernet(0x0800) + ipv4(46, 17, 0x4E83) + udp(26), 64)
+        policy = tables.policy_entry(profile=3, mask_enable=True)
+        profile = tables.mask_profile([tables.mask_rule(tables.IPV4, 12, 4)])
+        outcome = hme_model.process(frame, 9, make_tables({9: policy}, {3: profile}))
+        expected = bytearray(frame)
+        expected[26:30] = bytes(4)
+        expected[24:26] = bytes.fromhex("1085")
+        self.assertEqual(outcome.frame, bytes(expected))
+
+    def test_patch_wins_over_mask(self):
+        frame = padded(ethernet(0x0800) + ipv4(238, 17, 0x4DC3) + udp(218), 256)
+        policy = tables.policy_entry(profile=4, mask_enable=True,
+                                     truncate_mode=tables.TRUNCATE_FIXED, truncate_length=96)
+        profile = tables.mask_profile([tables.mask_rule(tables.IPV4, 0, 20)])
+        outcome = hme_model.process(frame, 9, make_tables({9: policy}, {4: profile}))
+        header = outcome.frame[14:34]
+        self.assertEqual(header[2:4], (78).to_bytes(2, "big"))
+        self.assertEqual(header[10:12], bytes.fromhex("ffb1"))
+        self.assertEqual(header[:2] + header[4:10] + header[12:], bytes(16))
+
+    def test_strip_vlan_tag(self):
+        headers = ethernet(0x8100) + vlan_tag(100, 0x0800) + ipv4(46, 17, 0x4E83) + udp(26)
+        frame = padded(headers, 68 + 4)
+        policy = tables.policy_entry(strip=(tables.VLAN, False, -2, 4))
+        outcome = hme_model.process(frame, 4, make_tables({4: policy}))
+        self.assertFalse(outcome.strip_error)
+        self.assertEqual(outcome.frame, frame[:12] + frame[16:])
+
+    def test_strip_into_ip_header_is_an_error(self):
+        headers = ethernet(0x8100) + vlan_tag(100, 0x0800) + ipv4(46, 17, 0x4E83) + udp(26)
+        frame = padded(headers, 72)
+        policy = tables.policy_entry(strip=(tables.VLAN, False, 2, 4))
+        outcome = hme_model.process(frame, 4, make_tables({4: policy}))
+        self.assertTrue(outcome.strip_error)
+        self.assertEqual(outcome.frame, frame)
+
+
+class TableTest(unittest.TestCase):
+
+    def test_state_entry_bit_positions(self):
+        graph = tables.standard_graph()
+        ethernet_entry = graph[tables.ETHERNET]
+        self.assertEqual(ethernet_entry & 0x1F, 12)
+        self.assertEqual((ethernet_entry >> 23) & 0xFF, 14)
+        self.assertEqual((ethernet_entry >> 69) & 0xFFFF, 0x0800)
+        self.assertEqual((ethernet_entry >> 101) & 0x3F, tables.IPV4)
+        self.assertEqual((ethernet_entry >> 107) & 1, 1)
+        self.assertEqual((graph[tables.TCP] >> 231) & 1, 1)
+        self.assertEqual((graph[tables.IPV4] >> 232) & 3, 1)
+        self.assertEqual((graph[tables.UDP] >> 232) & 3, 3)
+
+
+if __name__ == "__main__":
+    unittest.main()

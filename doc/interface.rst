@@ -227,11 +227,12 @@ The parse walks the frame's headers from byte 0. Each header has a state number
 0 and offset 0. For each header the state's entry is read, and the following rules
 apply in order.
 
-1. **Fields.** The step reads the length byte at ``h + LENGTH_OFFSET``. Unless the
-   entry is a leaf, it also reads the 16-bit key at ``h + KEY_OFFSET`` and, if
-   ``LOOP_ENABLE`` is set, the 16-bit loop field at ``h + LOOP_OFFSET``. Every byte
-   read must lie below 128 and below the frame length ``L``. Otherwise the parse is
-   incomplete.
+1. **Fields.** The step reads the length byte at ``h + LENGTH_OFFSET`` if
+   ``LENGTH_MASK`` is not zero. Unless the entry is a leaf, it also reads the 16-bit
+   key at ``h + KEY_OFFSET`` and, if ``LOOP_ENABLE`` is set, the 16-bit loop field at
+   ``h + LOOP_OFFSET``. Every byte read must lie below 128 and below the frame length
+   ``L`` (which counts the FCS field). Otherwise the parse is incomplete. A leaf with
+   a fixed length reads nothing, so its header can start anywhere below 128.
 2. **Record.** The header is recorded as (state, offset, kind). A parse keeps at most
    eight records. A ninth header makes the parse incomplete.
 3. **Length.** The header length is
@@ -250,6 +251,10 @@ A parse also ends as incomplete when it has not reached its leaf by its deadline
 happens only outside the envelope. An incomplete parse drops the frame and adds one to
 ``DROP_PARSE``.
 
+A header can have length 0. A state that needs more than four successors (an
+EtherType that can be IPv4, IPv6, MPLS or either VLAN tag type) is split into two
+states at the same offset, the second reading the same key with more candidates.
+
 A VLAN tag stack loops on one state whose loop field is the inner EtherType, and an
 MPLS stack loops on the bottom-of-stack bit. Each pass through a loop is a header of
 its own and takes a record, so the records of a stack carry the same state number with
@@ -257,8 +262,8 @@ rising offsets.
 
 Each frame takes one of sixteen parse contexts from its first beat until its leaf. A
 frame that finds no free context is dropped and adds one to ``DROP_NO_CONTEXT``. So is
-a frame whose first beat comes when 20 frames have already started in the 32 cycles
-before it, because the results of that many frames can be waiting for the resolver at
+a frame whose first beat comes when 20 frames have already been taken in the 32 cycles
+before it (frames dropped by this rule are not counted among them), because the results of that many frames can be waiting for the resolver at
 once. Frames of 64 bytes and more at line rate never meet this limit.
 
 State entry
@@ -425,7 +430,8 @@ range is ``[a, a + n)`` with ``a = h + STRIP_START`` and ``n = STRIP_LENGTH``. I
 applied when ``n > 0``, ``a >= 0``, ``a + n <= min(L, 128)`` and ``a + n`` does not
 exceed the offset of the frame's first record of kind IPv4, IPv6 or UDP. If ``n > 0``
 and any of the other conditions fails, the range is not applied and
-``STRIP_ERRORS`` counts one. The strip is meant for tags and labels in front of the IP
+``STRIP_ERRORS`` counts one. When the frame has no such record, the last condition holds. The strip is meant for
+tags and labels in front of the IP
 header (for example ``STRIP_START`` = -2 and ``STRIP_LENGTH`` = 4 on an 802.1Q tag
 state removes the tag and keeps the inner EtherType in place).
 
@@ -461,7 +467,8 @@ two IPv4 headers and four patched headers in all (for example outer IPv4, UDP, i
 IPv4 and inner UDP of a VXLAN frame). A slot's header starts at output position
 ``p = h - n``, and its extent is ``IHL * 4`` bytes for IPv4 (``IHL`` from the low
 nibble of its first input byte), 40 for IPv6 and 8 for UDP. A slot whose extent ends
-past output byte 127, or an IPv4 slot with ``IHL`` below 5, is left unchanged.
+past output byte 127, or an IPv4 slot with ``IHL`` below 5, is left unchanged, with
+no length patch and no checksum rewrite.
 
 For each other slot the old length is read from the input frame, before the mask: the
 IPv4 total length at ``p + 2``, or the IPv6 payload length or UDP length at ``p + 4``.
@@ -471,12 +478,16 @@ the frame is truncated and ``E > T - 4``, the length field is written with
 than the extent (IPv4, UDP) or negative (IPv6), in which case it is left unchanged.
 
 A UDP slot whose length is written also has its checksum at ``p + 6`` cleared to zero
-when the nearest record before it of kind IPv4 or IPv6 is IPv4. The UDP checksum behind
+when the nearest record before it of kind IPv4 or IPv6 is IPv4 (a record that got no
+slot counts here too). The UDP checksum behind
 IPv6 is left unchanged.
 
 Each IPv4 slot has its header checksum at ``p + 10`` rewritten: it is the ones'
 complement of the ones' complement sum of the header's 16-bit words as they are output
-(masked, and with the new total length), with the checksum field taken as zero. So a
+(masked, and with the new total length), with the checksum field taken as zero. The
+sum covers the whole header even where the frame is cut inside it, and bytes past the
+end of the stripped frame count as zero. The same zero stands for an old length field
+that lies past the frame end. So a
 masked address, a patched length or a wrong input checksum all give a correct output
 checksum.
 

@@ -1,0 +1,25 @@
+# core clock, 1.125 GHz
+create_clock -name clk -period 888.9 [get_ports clk]
+
+# apb clock, 200 MHz, asynchronous to clk
+create_clock -name pclk -period 5000 [get_ports pclk]
+
+# scan multiplexers select functional data in this mode
+set_case_analysis 0 [get_ports scan_en]
+
+source [file join [file dirname [info script]] ports.sdc]
+
+# clk to pclk and back
+# The bridge passes its request and acknowledge through two-flop synchronizers and holds the data stable around
+# them, so each crossing needs only a bound of one core period, not a cycle relation between the clocks.
+set_max_delay 888.9 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay 888.9 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+# Hold has no meaning between asynchronous clocks. The synchronizers own the metastability.
+set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+
+# scan ports
+# With scan_en held low every scan flop ignores SI, so nothing captures scan_in in this mode.
+set_false_path -from [get_ports scan_in*]
+# scan_out carries the last flop of each chain, which the tester reads only while shifting at 5 ns.
+set_false_path -to [get_ports scan_out*]

@@ -121,12 +121,20 @@ def parse(frame, states):
     while True:
         entry = StateEntry(states[state])
 
-        reads = [offset + entry.length_offset]
+        # a record holds a 7-bit offset, so even a leaf that reads nothing must
+        # start inside the window
+        if offset >= WINDOW_BYTES:
+            result.reason = "header past the window"
+            return result
+
+        reads = []
+        if entry.length_mask:
+            reads.append(offset + entry.length_offset)
         if not entry.leaf:
             reads += [offset + entry.key_offset, offset + entry.key_offset + 1]
             if entry.loop_enable:
                 reads += [offset + entry.loop_offset, offset + entry.loop_offset + 1]
-        if max(reads) >= limit:
+        if reads and max(reads) >= limit:
             result.reason = "field past the window or the frame"
             return result
 
@@ -135,9 +143,10 @@ def parse(frame, states):
             return result
         result.records.append(Record(state, offset, entry.kind))
 
-        length_byte = frame[offset + entry.length_offset]
-        length = entry.length_base + (
-            ((length_byte >> entry.length_shift) & entry.length_mask) << entry.length_scale)
+        length = entry.length_base
+        if entry.length_mask:
+            length_byte = frame[offset + entry.length_offset]
+            length += ((length_byte >> entry.length_shift) & entry.length_mask) << entry.length_scale
 
         if entry.leaf:
             result.complete = True

@@ -24,10 +24,11 @@ def mpls_label(label, bottom, ttl=64):
     return (label << 12 | bottom << 8 | ttl).to_bytes(4, "big")
 
 
-def ipv4(total_length, protocol, checksum, source=SOURCE):
-    return (bytes.fromhex("4500") + total_length.to_bytes(2, "big")
-            + bytes.fromhex("00004000") + bytes([64, protocol])
-            + checksum.to_bytes(2, "big") + source + DESTINATION)
+def ipv4(total_length, protocol, checksum, source=SOURCE, words=5):
+    header = (bytes([0x40 | words, 0]) + total_length.to_bytes(2, "big")
+              + bytes.fromhex("00004000") + bytes([64, protocol])
+              + checksum.to_bytes(2, "big") + source + DESTINATION)
+    return header + bytes(4 * words - 20)
 
 
 def ipv6(payload_length, next_header):
@@ -41,6 +42,10 @@ def udp(length, destination_port=53, checksum=0xABCD):
             + length.to_bytes(2, "big") + checksum.to_bytes(2, "big"))
 
 
+def vxlan(network):
+    return bytes.fromhex("08000000") + (network << 8).to_bytes(4, "big")
+
+
 def tcp():
     return bytes.fromhex("04d20050" "00000001" "00000000" "5010" "ffff" "00000000")
 
@@ -49,18 +54,30 @@ def padded(headers, length):
     return headers + bytes(range(length - len(headers)))
 
 
-def make_tables(policies=None, profiles=None):
+def make_tables(policies=None, profiles=None, states=None):
     policy_words = tables.empty_policies()
     for number, word in (policies or {}).items():
         policy_words[number] = word
     profile_words = tables.empty_profiles()
     for number, word in (profiles or {}).items():
         profile_words[number] = word
-    return hme_model.Tables(tables.standard_graph(), policy_words, profile_words)
+    state_words = tables.standard_graph()
+    for number, word in (states or {}).items():
+        state_words[number] = word
+    return hme_model.Tables(state_words, policy_words, profile_words)
 
 
 def record_list(outcome):
     return [(record.state, record.offset) for record in outcome.parse.records]
+
+
+# inner ipv4 at 64 with 56 bytes of options, so the next header starts at 120
+DEEP_HEADERS = (ethernet(0x0800) + ipv4(186, 17, 0) + udp(166, destination_port=4789)
+                + vxlan(7) + ethernet(0x0800))
+
+
+def deep_inner_ipv4(protocol):
+    return ipv4(136, protocol, 0, words=14)
 
 
 class ParseTest(unittest.TestCase):
@@ -102,6 +119,34 @@ class ParseTest(unittest.TestCase):
         outcome = hme_model.process(padded(headers, 256), 0, make_tables())
         self.assertEqual(outcome.drop, hme_model.DROP_PARSE)
         self.assertEqual(outcome.parse.records[-1].offset, 84)
+
+    def test_leaf_past_byte_127_is_incomplete(self):
+        headers = (ethernet(0x86DD) + ipv6(200, 17) + udp(200, destination_port=4789)
+                   + vxlan(7) + ethernet(0x86DD) + ipv6(100, 17) + udp(100))
+        outcome = hme_model.process(padded(headers, 256), 0, make_tables())
+        self.assertEqual(outcome.drop, hme_model.DROP_PARSE)
+        self.assertEqual(record_list(outcome)[-1], (tables.UDP, 124))
+
+    def test_fixed_length_leaf_at_120_is_complete(self):
+        fixed_tcp = tables.state_entry(length_offset=12, length_base=20, leaf=True)
+        frame = padded(DEEP_HEADERS + deep_inner_ipv4(6) + tcp(), 200)
+        outcome = hme_model.process(frame, 0, make_tables(states={tables.TCP: fixed_tcp}))
+        self.assertTrue(outcome.parse.complete)
+        self.assertEqual(record_list(outcome)[-1], (tables.TCP, 120))
+        self.assertEqual(outcome.parse.leaf_end, 140)
+        self.assertEqual(hme_model.ipv4_checksum(outcome.frame[64:120]), 0)
+
+    def test_leaf_at_120_reading_its_length_is_incomplete(self):
+        frame = padded(DEEP_HEADERS + deep_inner_ipv4(6) + tcp(), 200)
+        outcome = hme_model.process(frame, 0, make_tables())
+        self.assertEqual(outcome.drop, hme_model.DROP_PARSE)
+
+    def test_fixed_length_leaf_at_the_frame_end(self):
+        frame = ethernet(0x0800) + ipv4(20, 47, 0)
+        outcome = hme_model.process(frame, 0, make_tables())
+        self.assertEqual(record_list(outcome)[-1], (tables.PAYLOAD, 34))
+        self.assertEqual(len(frame), 34)
+        self.assertEqual(hme_model.ipv4_checksum(outcome.frame[14:34]), 0)
 
 
 class EditTest(unittest.TestCase):

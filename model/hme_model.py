@@ -370,8 +370,13 @@ def selftest():
     check("plain frame passes unchanged", passed.frame == frame)
     check("plain frame records", [(record.state, record.offset)
                                   for record in passed.parse.records]
-          == [(standard.ETHERNET, 0), (standard.IPV4, 14), (standard.UDP, 34),
-              (standard.PAYLOAD, 42)])
+          == [(standard.ETHERNET, 0), (standard.IPV4_ETHERTYPE, 12), (standard.IPV4, 14),
+              (standard.UDP, 34), (standard.PAYLOAD, 42)])
+
+    unknown = process(frame[:12] + b"\x88\xb5" + frame[14:], 0, graph)
+    check("unknown ethertype leaf", [record.state for record in unknown.parse.records]
+          == [standard.ETHERNET, standard.OTHER_ETHERTYPE, standard.UNKNOWN]
+          and unknown.parse.leaf_end == 14)
 
     longer = bytearray(frame + bytes(100))
     longer[16:18] = (146).to_bytes(2, "big")

@@ -16,18 +16,28 @@ TRUNCATE_FIXED = 1
 TRUNCATE_AFTER_LEAF = 2
 
 ETHERNET = 0
-VLAN = 1
-MPLS = 2
-IPV4 = 3
-IPV6 = 4
-UDP = 5
-TCP = 6
-VXLAN = 7
-INNER_ETHERNET = 8
-PAYLOAD = 9
+IPV4_ETHERTYPE = 1
+IPV6_ETHERTYPE = 2
+MPLS_ETHERTYPE = 3
+TAG_ETHERTYPE = 4
+OTHER_ETHERTYPE = 5
+VLAN = 6
+MPLS = 7
+IPV4 = 8
+IPV6 = 9
+UDP = 10
+TCP = 11
+VXLAN = 12
+PAYLOAD = 13
+UNKNOWN = 14
 
 STATE_NAMES = {
     ETHERNET: "ethernet",
+    IPV4_ETHERTYPE: "ipv4_ethertype",
+    IPV6_ETHERTYPE: "ipv6_ethertype",
+    MPLS_ETHERTYPE: "mpls_ethertype",
+    TAG_ETHERTYPE: "tag_ethertype",
+    OTHER_ETHERTYPE: "other_ethertype",
     VLAN: "vlan",
     MPLS: "mpls",
     IPV4: "ipv4",
@@ -35,8 +45,8 @@ STATE_NAMES = {
     UDP: "udp",
     TCP: "tcp",
     VXLAN: "vxlan",
-    INNER_ETHERNET: "inner_ethernet",
     PAYLOAD: "payload",
+    UNKNOWN: "unknown",
 }
 
 
@@ -121,23 +131,29 @@ def mask_profile(rules):
     return word
 
 
-# the outer ethernet state has five ethertypes to tell apart and four candidates,
-# so one ternary candidate takes both tag types (0x8100 and 0x88a8). It also takes
-# the 30 other values of the form 1000 x00x x0x0 x000, among them mac control
-# (0x8808), which the mac never passes on.
-TAG_ETHERTYPES = candidate(0x8100, VLAN, mask=0xF657)
-
-
 def standard_graph():
     entries = [0] * STATE_COUNT
 
+    # ethernet ends before its ethertype, so that the states at offset 12 can read it
     entries[ETHERNET] = state_entry(
-        key_offset=12, length_base=14,
-        candidates=[candidate(0x0800, IPV4), candidate(0x86DD, IPV6),
-                    candidate(0x8847, MPLS), TAG_ETHERTYPES],
-        default_next=PAYLOAD)
+        key_offset=12, length_base=12,
+        candidates=[candidate(0x0800, IPV4_ETHERTYPE), candidate(0x86DD, IPV6_ETHERTYPE),
+                    candidate(0x8847, MPLS_ETHERTYPE), candidate(0x8100, TAG_ETHERTYPE)],
+        default_next=OTHER_ETHERTYPE)
 
-    # the tag record starts at the tci, so the inner ethertype is at byte 2
+    # known ethertypes as 2-byte headers of their own
+    for state, protocol in ((IPV4_ETHERTYPE, IPV4), (IPV6_ETHERTYPE, IPV6),
+                            (MPLS_ETHERTYPE, MPLS), (TAG_ETHERTYPE, VLAN)):
+        entries[state] = state_entry(length_base=2, default_next=protocol)
+
+    # second half of the ethertype match, with no length so that its successors
+    # start at the ethertype too
+    entries[OTHER_ETHERTYPE] = state_entry(
+        candidates=[candidate(0x88A8, TAG_ETHERTYPE)],
+        default_next=UNKNOWN)
+
+    # the tag record starts at the tci and ends after the inner ethertype, so a strip
+    # from -2 over 4 bytes removes exactly one tag
     entries[VLAN] = state_entry(
         key_offset=2, length_base=4, loop=(2, 0x8100, 0xFFFF),
         candidates=[candidate(0x0800, IPV4), candidate(0x86DD, IPV6),
@@ -173,15 +189,19 @@ def standard_graph():
         length_offset=12, length_mask=0x0F, length_shift=4, length_scale=2,
         leaf=True)
 
-    entries[VXLAN] = state_entry(length_base=8, default_next=INNER_ETHERNET)
-
-    entries[INNER_ETHERNET] = state_entry(
-        key_offset=12, length_base=14,
+    # the vxlan record also takes the inner mac addresses and ethertype, which keeps
+    # an outer and an inner ipv4 and udp stack within eight records
+    entries[VXLAN] = state_entry(
+        key_offset=20, length_base=22,
         candidates=[candidate(0x0800, IPV4), candidate(0x86DD, IPV6),
                     candidate(0x8100, VLAN)],
         default_next=PAYLOAD)
 
     entries[PAYLOAD] = state_entry(leaf=True)
+
+    # the unknown leaf takes the ethertype, so its leaf end is 14, after the whole
+    # ethernet header
+    entries[UNKNOWN] = state_entry(length_base=2, leaf=True)
 
     return entries
 

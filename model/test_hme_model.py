@@ -7,6 +7,8 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import hme_model
 import tables
 
+REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+
 MAC_HEADER = bytes.fromhex("020000000001" "020000000002")
 SOURCE = bytes.fromhex("c0000201")
 DESTINATION = bytes.fromhex("c6336407")
@@ -51,7 +53,7 @@ def tcp():
 
 
 def padded(headers, length):
-    return headers + bytes(range(length - len(headers)))
+    return headers + bytes(index & 0xFF for index in range(length - len(headers)))
 
 
 def make_tables(policies=None, profiles=None, states=None):
@@ -71,6 +73,8 @@ def record_list(outcome):
     return [(record.state, record.offset) for record in outcome.parse.records]
 
 
+ETHERNET_IPV4 = [(tables.ETHERNET, 0), (tables.IPV4_ETHERTYPE, 12), (tables.IPV4, 14)]
+
 # inner ipv4 at 64 with 56 bytes of options, so the next header starts at 120
 DEEP_HEADERS = (ethernet(0x0800) + ipv4(186, 17, 0) + udp(166, destination_port=4789)
                 + vxlan(7) + ethernet(0x0800))
@@ -85,37 +89,79 @@ class ParseTest(unittest.TestCase):
     def test_plain_ipv4_udp(self):
         frame = padded(ethernet(0x0800) + ipv4(46, 17, 0x4E83) + udp(26), 64)
         outcome = hme_model.process(frame, 0, make_tables())
-        self.assertEqual(record_list(outcome), [(0, 0), (3, 14), (5, 34), (9, 42)])
+        self.assertEqual(record_list(outcome),
+                         ETHERNET_IPV4 + [(tables.UDP, 34), (tables.PAYLOAD, 42)])
         self.assertEqual(outcome.parse.leaf_end, 42)
         self.assertEqual(outcome.frame, frame)
 
-    def test_vlan_stack(self):
-        headers = (ethernet(0x88A8) + vlan_tag(100, 0x8100) + vlan_tag(200, 0x0800)
+    def test_customer_tag_loop(self):
+        headers = (ethernet(0x8100) + vlan_tag(100, 0x8100) + vlan_tag(200, 0x0800)
                    + ipv4(54, 6, 0) + tcp())
-        frame = padded(headers, 80)
-        outcome = hme_model.process(frame, 0, make_tables())
-        self.assertEqual(record_list(outcome), [(0, 0), (1, 14), (1, 18), (3, 22), (6, 42)])
+        outcome = hme_model.process(padded(headers, 80), 0, make_tables())
+        self.assertEqual(record_list(outcome),
+                         [(tables.ETHERNET, 0), (tables.TAG_ETHERTYPE, 12), (tables.VLAN, 14),
+                          (tables.VLAN, 18), (tables.IPV4, 22), (tables.TCP, 42)])
         self.assertEqual(outcome.parse.leaf_end, 62)
+
+    def test_service_tag_then_customer_tag(self):
+        headers = (ethernet(0x88A8) + vlan_tag(100, 0x8100) + vlan_tag(200, 0x0800)
+                   + ipv4(54, 17, 0) + udp(34))
+        outcome = hme_model.process(padded(headers, 80), 0, make_tables())
+        self.assertTrue(outcome.parse.complete)
+        self.assertEqual(record_list(outcome),
+                         [(tables.ETHERNET, 0), (tables.OTHER_ETHERTYPE, 12),
+                          (tables.TAG_ETHERTYPE, 12), (tables.VLAN, 14), (tables.VLAN, 18),
+                          (tables.IPV4, 22), (tables.UDP, 42), (tables.PAYLOAD, 50)])
+
+    def test_service_tag_then_ipv4(self):
+        headers = ethernet(0x88A8) + vlan_tag(100, 0x0800) + ipv4(46, 6, 0) + tcp()
+        outcome = hme_model.process(padded(headers, 80), 0, make_tables())
+        self.assertEqual(record_list(outcome)[-3:],
+                         [(tables.VLAN, 14), (tables.IPV4, 18), (tables.TCP, 38)])
+
+    def test_unknown_ethertype_reaches_unknown_leaf(self):
+        frame = padded(ethernet(0x88B5) + ipv4(46, 17, 0), 64)
+        outcome = hme_model.process(frame, 0, make_tables())
+        self.assertEqual(record_list(outcome),
+                         [(tables.ETHERNET, 0), (tables.OTHER_ETHERTYPE, 12),
+                          (tables.UNKNOWN, 12)])
+        self.assertEqual(outcome.parse.leaf_end, 14)
+        self.assertEqual(outcome.frame, frame)
+
+    def test_mac_control_is_not_a_tag(self):
+        frame = padded(ethernet(0x8808) + vlan_tag(1, 0x0800) + ipv4(46, 17, 0), 64)
+        outcome = hme_model.process(frame, 0, make_tables())
+        self.assertEqual(outcome.parse.records[-1].state, tables.UNKNOWN)
 
     def test_mpls_stack(self):
         headers = (ethernet(0x8847) + mpls_label(1000, 0) + mpls_label(2000, 1)
                    + ipv4(46, 17, 0) + udp(26))
         outcome = hme_model.process(padded(headers, 96), 0, make_tables())
         self.assertEqual(record_list(outcome),
-                         [(0, 0), (2, 14), (2, 18), (3, 22), (5, 42), (9, 50)])
+                         [(tables.ETHERNET, 0), (tables.MPLS_ETHERTYPE, 12), (tables.MPLS, 14),
+                          (tables.MPLS, 18), (tables.IPV4, 22), (tables.UDP, 42),
+                          (tables.PAYLOAD, 50)])
 
     def test_ninth_header_is_incomplete(self):
-        labels = b"".join(mpls_label(16 + index, int(index == 7)) for index in range(8))
-        frame = padded(ethernet(0x8847) + labels + ipv4(46, 17, 0), 96)
+        labels = b"".join(mpls_label(16 + index, int(index == 6)) for index in range(7))
+        frame = padded(ethernet(0x8847) + labels + ipv4(46, 6, 0) + tcp(), 128)
         outcome = hme_model.process(frame, 0, make_tables())
         self.assertIsNone(outcome.frame)
         self.assertEqual(outcome.drop, hme_model.DROP_PARSE)
         self.assertEqual(len(outcome.parse.records), 8)
 
+    def test_vxlan_with_two_udp_headers_fits_eight_records(self):
+        headers = (ethernet(0x0800) + ipv4(100, 17, 0) + udp(80, destination_port=4789)
+                   + vxlan(7) + ethernet(0x0800) + ipv4(50, 17, 0) + udp(30))
+        outcome = hme_model.process(padded(headers, 128), 0, make_tables())
+        self.assertEqual(record_list(outcome),
+                         ETHERNET_IPV4 + [(tables.UDP, 34), (tables.VXLAN, 42),
+                                          (tables.IPV4, 64), (tables.UDP, 84),
+                                          (tables.PAYLOAD, 92)])
+
     def test_field_past_byte_128_is_incomplete(self):
         headers = (ethernet(0x86DD) + ipv6(200, 17) + udp(200, destination_port=4789)
-                   + bytes.fromhex("0800000000000100") + ethernet(0x86DD) + ipv6(100, 6)
-                   + tcp())
+                   + vxlan(7) + ethernet(0x86DD) + ipv6(100, 6) + tcp())
         outcome = hme_model.process(padded(headers, 256), 0, make_tables())
         self.assertEqual(outcome.drop, hme_model.DROP_PARSE)
         self.assertEqual(outcome.parse.records[-1].offset, 84)
@@ -140,6 +186,11 @@ class ParseTest(unittest.TestCase):
         frame = padded(DEEP_HEADERS + deep_inner_ipv4(6) + tcp(), 200)
         outcome = hme_model.process(frame, 0, make_tables())
         self.assertEqual(outcome.drop, hme_model.DROP_PARSE)
+
+    def test_payload_leaf_at_120(self):
+        frame = padded(DEEP_HEADERS + deep_inner_ipv4(47), 140)
+        outcome = hme_model.process(frame, 0, make_tables())
+        self.assertEqual(record_list(outcome)[-1], (tables.PAYLOAD, 120))
 
     def test_fixed_length_leaf_at_the_frame_end(self):
         frame = ethernet(0x0800) + ipv4(20, 47, 0)
@@ -213,13 +264,24 @@ class EditTest(unittest.TestCase):
         self.assertEqual(header[10:12], bytes.fromhex("ffb1"))
         self.assertEqual(header[:2] + header[4:10] + header[12:], bytes(16))
 
-    def test_strip_vlan_tag(self):
+    def test_strip_customer_tag(self):
         headers = ethernet(0x8100) + vlan_tag(100, 0x0800) + ipv4(46, 17, 0x4E83) + udp(26)
         frame = padded(headers, 68 + 4)
         policy = tables.policy_entry(strip=(tables.VLAN, False, -2, 4))
         outcome = hme_model.process(frame, 4, make_tables({4: policy}))
         self.assertFalse(outcome.strip_error)
         self.assertEqual(outcome.frame, frame[:12] + frame[16:])
+        self.assertEqual(outcome.frame[12:14], bytes.fromhex("0800"))
+
+    def test_strip_inner_tag_of_two(self):
+        headers = (ethernet(0x88A8) + vlan_tag(100, 0x8100) + vlan_tag(200, 0x0800)
+                   + ipv4(46, 17, 0x4E83) + udp(26))
+        frame = padded(headers, 80)
+        policy = tables.policy_entry(strip=(tables.VLAN, True, -2, 4))
+        outcome = hme_model.process(frame, 4, make_tables({4: policy}))
+        self.assertEqual(outcome.strip, (16, 4))
+        self.assertEqual(outcome.frame, frame[:16] + frame[20:])
+        self.assertEqual(outcome.frame[12:18], bytes.fromhex("88a8" "0064" "0800"))
 
     def test_strip_into_ip_header_is_an_error(self):
         headers = ethernet(0x8100) + vlan_tag(100, 0x0800) + ipv4(46, 17, 0x4E83) + udp(26)
@@ -229,6 +291,36 @@ class EditTest(unittest.TestCase):
         self.assertTrue(outcome.strip_error)
         self.assertEqual(outcome.frame, frame)
 
+    def test_strip_without_ip_record(self):
+        headers = ethernet(0x8847) + mpls_label(1000, 0) + mpls_label(2000, 1)
+        frame = padded(headers, 64)
+        policy = tables.policy_entry(strip=(tables.MPLS, False, 0, 4))
+        outcome = hme_model.process(frame, 4, make_tables({4: policy}))
+        self.assertFalse(outcome.strip_error)
+        self.assertEqual(outcome.frame, frame[:14] + frame[18:])
+
+    def test_cut_ipv4_header_checksum_covers_whole_header(self):
+        headers = (ethernet(0x0800) + ipv4(186, 17, 0) + udp(166, destination_port=4789)
+                   + vxlan(7) + ethernet(0x0800) + ipv4(136, 17, 0) + udp(116))
+        frame = padded(headers, 200)
+        policy = tables.policy_entry(truncate_mode=tables.TRUNCATE_FIXED, truncate_length=80)
+        outcome = hme_model.process(frame, 3, make_tables({3: policy}))
+        self.assertEqual(len(outcome.frame), 80)
+        inner = frame[64:84]
+        self.assertEqual(outcome.frame[74:76],
+                         hme_model.ipv4_checksum(inner).to_bytes(2, "big"))
+
+    def test_ipv4_header_past_frame_end_counts_zero(self):
+        ipv4_leaf = tables.state_entry(length_mask=0x0F, length_scale=2, leaf=True,
+                                       kind=tables.KIND_IPV4)
+        frame = ethernet(0x0800) + ipv4(40, 17, 0)[:16]
+        outcome = hme_model.process(frame, 0,
+                                    make_tables(states={tables.IPV4: ipv4_leaf}))
+        header = bytearray(frame[14:30] + bytes(4))
+        self.assertEqual(outcome.frame[24:26],
+                         hme_model.ipv4_checksum(bytes(header)).to_bytes(2, "big"))
+        self.assertEqual(len(outcome.frame), 30)
+
 
 class TableTest(unittest.TestCase):
 
@@ -236,13 +328,25 @@ class TableTest(unittest.TestCase):
         graph = tables.standard_graph()
         ethernet_entry = graph[tables.ETHERNET]
         self.assertEqual(ethernet_entry & 0x1F, 12)
-        self.assertEqual((ethernet_entry >> 23) & 0xFF, 14)
+        self.assertEqual((ethernet_entry >> 23) & 0xFF, 12)
         self.assertEqual((ethernet_entry >> 69) & 0xFFFF, 0x0800)
-        self.assertEqual((ethernet_entry >> 101) & 0x3F, tables.IPV4)
+        self.assertEqual((ethernet_entry >> 101) & 0x3F, tables.IPV4_ETHERTYPE)
         self.assertEqual((ethernet_entry >> 107) & 1, 1)
+        self.assertEqual((ethernet_entry >> 225) & 0x3F, tables.OTHER_ETHERTYPE)
         self.assertEqual((graph[tables.TCP] >> 231) & 1, 1)
         self.assertEqual((graph[tables.IPV4] >> 232) & 3, 1)
         self.assertEqual((graph[tables.UDP] >> 232) & 3, 3)
+
+    def test_split_state_has_no_length(self):
+        entry = hme_model.StateEntry(tables.standard_graph()[tables.OTHER_ETHERTYPE])
+        self.assertEqual((entry.length_base, entry.length_mask, entry.key_offset), (0, 0, 0))
+        self.assertEqual(entry.candidates[0][:3], (0x88A8, 0xFFFF, tables.TAG_ETHERTYPE))
+        self.assertEqual(entry.default_next, tables.UNKNOWN)
+
+    def test_graph_file_matches_generator(self):
+        with open(os.path.join(REPOSITORY, "tests", "cases", "standard_graph.hex")) as graph_file:
+            lines = graph_file.read().split()
+        self.assertEqual(lines, tables.hex_words(tables.standard_graph()))
 
 
 if __name__ == "__main__":

@@ -94,7 +94,7 @@ module hme_core_registers (
   logic         table_done;
   logic [255:0] table_read_data;
 
-  assign table_done = table_select == 2'd0 ? state_table_done : resolver_table_done;
+  assign table_done = state_table_done || resolver_table_done;
   assign table_read_data = table_select == 2'd0 ? state_table_read_data : resolver_table_read_data;
 
   // command sequence

@@ -6,6 +6,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import hme_model
 import tables
+import vectors
 
 REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
@@ -347,6 +348,47 @@ class TableTest(unittest.TestCase):
         with open(os.path.join(REPOSITORY, "tests", "cases", "standard_graph.hex")) as graph_file:
             lines = graph_file.read().split()
         self.assertEqual(lines, tables.hex_words(tables.standard_graph()))
+
+
+class VectorsTest(unittest.TestCase):
+
+    def setUp(self):
+        path = os.environ.get("HME_VECTORS",
+                              os.path.join(REPOSITORY, "tests", "cases", "model_vectors.txt"))
+        with open(path) as vectors_file:
+            self.text = vectors_file.read()
+
+    def test_file_matches_generator(self):
+        _, seed, count = self.text.split("\n", 1)[0].split()
+        self.assertEqual(self.text, vectors.generate(int(seed), int(count)))
+
+    def test_file_reproduces_from_its_own_lines(self):
+        checked = 0
+        for line in self.text.splitlines():
+            tokens = line.split()
+            if tokens[0] == "tables":
+                states = [0] * tables.STATE_COUNT
+                policies = tables.empty_policies()
+                profiles = tables.empty_profiles()
+            elif tokens[0] in ("state", "policy", "profile"):
+                target = {"state": states, "policy": policies, "profile": profiles}[tokens[0]]
+                target[int(tokens[1])] = int(tokens[2], 16)
+            elif tokens[0] == "frame":
+                frame = bytes.fromhex(tokens[5])
+                self.assertEqual(len(frame), int(tokens[4]))
+                outcome = hme_model.process(frame, int(tokens[3]),
+                                            hme_model.Tables(states, policies, profiles))
+            elif tokens[0] == "expect" and tokens[2] == "dropped":
+                self.assertEqual(outcome.drop, hme_model.DROP_PARSE, line[:40])
+                checked += 1
+            elif tokens[0] == "expect":
+                self.assertEqual(int(tokens[3]), int(outcome.strip_error), line[:40])
+                self.assertEqual(bytes.fromhex(tokens[5]), outcome.frame, line[:40])
+                self.assertEqual(int(tokens[4]), len(outcome.frame), line[:40])
+                checked += 1
+            else:
+                self.assertIn(tokens[0], ("vectors", "parse", "edit"), line[:40])
+        self.assertEqual(checked, int(self.text.split()[2]))
 
 
 if __name__ == "__main__":

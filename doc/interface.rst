@@ -240,8 +240,9 @@ apply in order.
 4. **Leaf.** If ``LEAF`` is set, the parse ends here and the leaf end is
    ``h + header length``.
 5. **Loop.** Otherwise, if ``LOOP_ENABLE`` is set and
-   ``(loop field & LOOP_MASK) == (LOOP_VALUE & LOOP_MASK)``, the next header has the
-   same state at ``h + header length``.
+   ``(loop field & LOOP_MASK) == (LOOP_VALUE & LOOP_MASK)``, the next header is at
+   ``h + header length`` and has state ``LOOP_NEXT``, or the same state when
+   ``LOOP_NEXT`` is 0.
 6. **Match.** Otherwise the key is compared with the four candidates. Candidate ``i``
    hits if its ``VALID`` bit is set and ``(key & MASK_i) == (VALUE_i & MASK_i)``. The
    lowest-numbered hit gives the next state. With no hit the next state is
@@ -251,9 +252,12 @@ A parse also ends as incomplete when it has not reached its leaf by its deadline
 happens only outside the envelope. An incomplete parse drops the frame and adds one to
 ``DROP_PARSE``.
 
-A header can have length 0. A state that needs more than four successors (an
-EtherType that can be IPv4, IPv6, MPLS or either VLAN tag type) is split into two
-states at the same offset, the second reading the same key with more candidates.
+The loop field works as a fifth candidate with its own field where a state needs one
+more successor. The Ethernet state, for example, matches 802.1ad (0x88A8) with its loop
+field and 802.1Q, IPv4, IPv6 and MPLS with its candidates.
+
+A header that starts at byte 128 or later makes the parse incomplete. A leaf that reads
+no length byte is complete even when it starts at or past the frame end.
 
 A VLAN tag stack loops on one state whose loop field is the inner EtherType, and an
 MPLS stack loops on the bottom-of-stack bit. Each pass through a loop is a header of
@@ -326,7 +330,10 @@ State entry
    * - 233:232
      - ``KIND``
      - 0 other, 1 IPv4, 2 IPv6, 3 UDP, for the patch stage
-   * - 255:234
+   * - 239:234
+     - ``LOOP_NEXT``
+     - state after a loop match, 0 for the same state
+   * - 255:240
      - reserved
      - stored and read back, no function
 
@@ -430,7 +437,7 @@ range is ``[a, a + n)`` with ``a = h + STRIP_START`` and ``n = STRIP_LENGTH``. I
 applied when ``n > 0``, ``a >= 0``, ``a + n <= min(L, 128)`` and ``a + n`` does not
 exceed the offset of the frame's first record of kind IPv4, IPv6 or UDP. If ``n > 0``
 and any of the other conditions fails, the range is not applied and
-``STRIP_ERRORS`` counts one. When the frame has no such record, the last condition holds. The strip is meant for
+``STRIP_ERRORS`` counts one. A dropped frame counts no strip error. When the frame has no such record, the last condition holds. The strip is meant for
 tags and labels in front of the IP
 header (for example ``STRIP_START`` = -2 and ``STRIP_LENGTH`` = 4 on an 802.1Q tag
 state removes the tag and keeps the inner EtherType in place).
@@ -575,7 +582,7 @@ error and on writes.
      - ``RX_FRAMES``
      - RO, core
      - 0
-     - frames taken at ingress, dropped ones included
+     - frames started at ingress, every dropped one included
    * - 0x044
      - ``TX_FRAMES``
      - RO, core

@@ -139,7 +139,7 @@ The tag counts accepted frames and wraps at ``HANDOFF_DEPTH`` = 20, so no two fr
 less than 20 frames apart share one. A frame takes at least 1.89 cycles at line rate,
 so a tag is reused no sooner than 37 cycles later, after its hand-off read at edge 33.
 Shorter frames or early ``in_sop`` beats could start faster, so ``u_ingress`` counts
-the frames started in the last 32 cycles and drops a new frame when that count has
+the frames taken in the last 32 cycles and drops a new frame when that count has
 reached ``HANDOFF_DEPTH``. Such a frame takes no tag, sends no beat on the FIFO stream
 and pulses ``count_drop_rate``, which ``u_core_registers`` adds to ``DROP_NO_CONTEXT``
 together with the resolver's ``count_drop_no_context`` (both can fire in one cycle).

@@ -24,6 +24,7 @@ module hme_core_registers (
   input  logic         count_rx_frame,
   input  logic         count_tx_frame,
   input  logic         count_drop_no_context,
+  input  logic         count_drop_rate,
   input  logic         count_drop_parse,
   input  logic         count_interface_error,
   input  logic         count_strip_error
@@ -137,18 +138,23 @@ module hme_core_registers (
   end
 
   // counters
-  logic [5:0]       count_event;
+  // DROP_NO_CONTEXT takes the ingress rate drops too, and both can come in one cycle
+  logic [5:0][1:0]  count_step;
   logic [5:0][31:0] counters;
 
-  assign count_event = {count_strip_error, count_interface_error, count_drop_parse, count_drop_no_context,
-                        count_tx_frame, count_rx_frame};
+  assign count_step[0] = {1'b0, count_rx_frame};
+  assign count_step[1] = {1'b0, count_tx_frame};
+  assign count_step[2] = {count_drop_no_context && count_drop_rate, count_drop_no_context != count_drop_rate};
+  assign count_step[3] = {1'b0, count_drop_parse};
+  assign count_step[4] = {1'b0, count_interface_error};
+  assign count_step[5] = {1'b0, count_strip_error};
 
   always_ff @(posedge clk) begin
     for (int number = 0; number < 6; number++) begin
       if (core_reset) begin
         counters[number] <= 32'd0;
-      end else if (count_event[number]) begin
-        counters[number] <= counters[number] + 32'd1;
+      end else if (count_step[number] != 2'd0) begin
+        counters[number] <= counters[number] + 32'(count_step[number]);
       end
     end
   end

@@ -65,7 +65,7 @@ module hme_apb_unit_tb;
   logic [255:0] state_table_read_data;
   logic         resolver_table_done;
   logic [255:0] resolver_table_read_data;
-  logic [5:0]   count_pulse = '0;
+  logic [6:0]   count_pulse = '0;
   logic [15:0]  answer_delay = 16'd3;
   int           served_count;
   logic         reset_checks = 1'b0;
@@ -118,7 +118,8 @@ module hme_apb_unit_tb;
     .count_drop_no_context    (count_pulse[2]),
     .count_drop_parse         (count_pulse[3]),
     .count_interface_error    (count_pulse[4]),
-    .count_strip_error        (count_pulse[5])
+    .count_strip_error        (count_pulse[5]),
+    .count_drop_rate          (count_pulse[6])
   );
 
   hme_table_stub u_table_stub (
@@ -164,11 +165,12 @@ module hme_apb_unit_tb;
     for (int number = 0; number < 6; number++) begin
       if (core_reset) begin
         expected_count[number] <= '0;
-      end else if (count_pulse[number]) begin
-        expected_count[number] <= expected_count[number] + 32'd1;
+      end else begin
+        expected_count[number] <= expected_count[number] + 32'(count_pulse[number])
+                                   + ((number == 2) ? 32'(count_pulse[6]) : 32'd0);
       end
     end
-    count_pulse <= counting ? 6'($urandom) : 6'd0;
+    count_pulse <= counting ? 7'($urandom) : 7'd0;
   end
 
   // reset synchronizer timing

@@ -306,3 +306,92 @@ qualified data.
 While the core is in reset ``core_acknowledge`` and ``core_ready`` are low, and the
 bridge ends a waiting core access with ``apb_pslverr`` as soon as its synchronized
 ``core_ready`` is low.
+
+Clock-domain crossings
+----------------------
+
+``clk`` and ``pclk`` are asynchronous. Every signal between them is either a level
+that enters an ``hme_sync_bit`` or a field that is held while such a level qualifies
+it, and each raw reset enters its own ``hme_reset_sync``. Paths from one clock to the
+other are bounded by one core period (888.9 ps) and have no hold check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - From
+     - To
+     - Scheme
+     - Reason
+   * - ``rst_n``
+     - port
+     - ``u_core_reset.first_stage``
+     - reset
+     - both edges of the core reset are sampled in ``clk``
+   * - ``presetn``
+     - port
+     - ``u_apb_reset.first_stage``
+     - reset
+     - both edges of the APB reset are sampled in ``pclk``
+   * - ``core_request``
+     - ``u_apb_bridge.core_request``
+     - ``u_core_registers.u_request_sync.first_stage``
+     - synchroniser
+     - request level of the handshake
+   * - ``request_counter``, ``request_command``, ``request_data``
+     - ``u_apb_bridge``: ``request_counter``, ``counter_number``,
+       ``command_table``, ``command_write``, ``command_index``, ``data_words``
+     - ``u_core_registers``: ``counter_read``, ``command_code``,
+       ``command_index``, ``entry_data``
+     - qualified
+     - taken in the first cycle in which the synchronized request is high and the
+       core side is idle and ready
+   * - ``core_acknowledge``
+     - ``u_core_registers.core_acknowledge``
+     - ``u_apb_bridge.u_acknowledge_sync.first_stage``
+     - synchroniser
+     - acknowledge level of the handshake
+   * - ``core_ready``
+     - ``u_core_registers.core_ready``
+     - ``u_apb_bridge.u_ready_sync.first_stage``
+     - synchroniser
+     - ends core accesses while the core is in reset, and is read as
+       ``STATUS.CORE_READY``
+   * - ``response_error``, ``response_data``
+     - ``u_core_registers``: ``response_error``, ``entry_data``
+     - ``u_apb_bridge``: ``apb_pslverr``, ``apb_prdata``, ``data_words``
+     - qualified
+     - taken when the synchronized acknowledge is high while a transfer waits for it
+
+``request_command`` is a multiplexer of bridge registers selected by
+``request_counter``, and ``response_data`` is the core side's ``entry_data`` register,
+which also drives ``table_write_data``.
+
+The request fields are written at or before the edge that raises ``core_request``. The
+core side takes them at least two ``clk`` edges later, so the one-period bound covers
+them. They then stay unchanged until the request falls, with one exception. An APB
+reset clears ``COMMAND`` and the staging registers, and local writes resume after it,
+while a request that the core has already taken can still be high. The earliest such
+change comes one ``pclk`` period (5 ns) after the request rose, and the core side has
+taken the fields within four ``clk`` cycles (3.6 ns) of the rise, so it never sees the
+change.
+
+The response fields are written at the edge that raises ``core_acknowledge``. They
+change only when the core side takes the next request, which the bridge raises only
+after it has seen the acknowledge fall.
+
+Two rules keep the handshake whole across resets. The APB reset does not lower
+``core_request``, so a command that the core side has taken completes, its
+acknowledge is consumed and its answer dropped. The bridge raises a request only while
+its own request and its synchronized acknowledge are both low, so the first command
+after the release waits for the old one. The bridge lowers ``core_request`` whenever
+its synchronized ``core_ready`` is low, which also settles the request after power-up.
+After a core reset ``core_ready`` rises only once the core side has seen the request
+low, so a command cut by a core reset of any length ends with ``apb_pslverr`` and never
+runs twice.
+
+The synchronized ``core_ready`` follows the core's release by two or three ``pclk``
+cycles, and core accesses in that time still end with ``apb_pslverr``. Software waits
+for ``STATUS.CORE_READY`` after a core reset. A transfer that an APB reset held
+waiting is taken again after the release like a new one, so a ``COMMAND`` write held
+that way runs again with the cleared staging registers.

@@ -605,6 +605,28 @@ module hme_apb_unit_tb;
     check_staging('0);
     check_read(ID_ADDRESS, IDENTIFIER, 1'b1);
 
+    // APB resets at every phase of a counter read, dropping the transfer each time
+    for (int delay = 1; delay <= 14; delay++) begin
+      @(negedge pclk);
+      apb_psel = 1'b1;
+      apb_penable = 1'b0;
+      apb_pwrite = 1'b0;
+      apb_paddr = COUNTER_ADDRESS + 12'h00C;
+      @(negedge pclk);
+      apb_penable = 1'b1;
+      repeat (delay) @(negedge pclk);
+      presetn = 1'b0;
+      apb_psel = 1'b0;
+      apb_penable = 1'b0;
+      repeat (2) @(negedge pclk);
+      presetn = 1'b1;
+      do begin
+        @(negedge pclk);
+      end while (apb_reset);
+      master_free = $realtime;
+      check_read(COUNTER_ADDRESS + 12'h00C, expected_count[3], 1'b0);
+    end
+
     // counters survive an APB reset
     counting = 1'b1;
     repeat (500) @(posedge clk);

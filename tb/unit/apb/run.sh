@@ -11,6 +11,7 @@ rtl="$root/rtl/hme_sync_bit.sv $root/rtl/hme_reset_sync.sv $root/rtl/hme_apb_bri
 # lint of the block's own files
 verilator --lint-only -Wall $rtl --top-module hme_apb_bridge
 verilator --lint-only -Wall $rtl --top-module hme_core_registers
+verilator --lint-only -Wall $root/rtl/hme_reset_sync.sv --top-module hme_reset_sync
 verilator --lint-only -Wall $root/rtl/hme_clock_gate.sv $root/macros/ICGx1_ASAP7_75t_L.sv --top-module hme_clock_gate
 
 build() {

@@ -5,7 +5,7 @@ module hme_apb_bridge (
   input  logic         apb_pwrite,
   // verilator lint_off UNUSEDSIGNAL
   // A transfer is taken from apb_psel alone, because its registered answer can only
-  // land in the access phase. Byte lanes and the protection type have no function.
+  // land in the access phase. The two low address bits and apb_pprot have no function.
   input  logic         apb_penable,
   input  logic [11:0]  apb_paddr,
   input  logic [2:0]   apb_pprot,
@@ -131,7 +131,8 @@ module hme_apb_bridge (
     end
   end
 
-  assign request_command = request_counter ? {15'd0, counter_number} : {command_index, 5'd0, command_write, command_table};
+  assign request_command = request_counter ? {15'd0, counter_number}
+                                           : {command_index, 5'd0, command_write, command_table};
   assign request_data = data_words;
 
   // local registers

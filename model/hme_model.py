@@ -49,6 +49,7 @@ class StateEntry:
         self.default_next = bits(word, 225, 6)
         self.leaf = bits(word, 231, 1) == 1
         self.kind = bits(word, 232, 2)
+        self.loop_next = bits(word, 234, 6)
 
 
 class PolicyEntry:
@@ -156,6 +157,7 @@ def parse(frame, states):
         if entry.loop_enable:
             loop_field = field16(frame, offset + entry.loop_offset)
             if loop_field & entry.loop_mask == entry.loop_value & entry.loop_mask:
+                state = entry.loop_next or state
                 offset += length
                 continue
 
@@ -178,6 +180,22 @@ class Outcome:
         self.strip_error = False
         self.truncation = None
         self.truncated = False
+
+
+class Counters:
+    def __init__(self):
+        self.rx_frames = 0
+        self.tx_frames = 0
+        self.drop_parse = 0
+        self.strip_errors = 0
+
+    def add(self, outcome):
+        self.rx_frames += 1
+        if outcome.drop == DROP_PARSE:
+            self.drop_parse += 1
+        else:
+            self.tx_frames += 1
+            self.strip_errors += int(outcome.strip_error)
 
 
 def strip_range(policy, parse_result, length):
@@ -370,13 +388,20 @@ def selftest():
     check("plain frame passes unchanged", passed.frame == frame)
     check("plain frame records", [(record.state, record.offset)
                                   for record in passed.parse.records]
-          == [(standard.ETHERNET, 0), (standard.IPV4_ETHERTYPE, 12), (standard.IPV4, 14),
-              (standard.UDP, 34), (standard.PAYLOAD, 42)])
+          == [(standard.ETHERNET, 0), (standard.IPV4, 14), (standard.UDP, 34),
+              (standard.PAYLOAD, 42)])
 
     unknown = process(frame[:12] + b"\x88\xb5" + frame[14:], 0, graph)
     check("unknown ethertype leaf", [record.state for record in unknown.parse.records]
-          == [standard.ETHERNET, standard.OTHER_ETHERTYPE, standard.UNKNOWN]
+          == [standard.ETHERNET, standard.UNKNOWN]
           and unknown.parse.leaf_end == 14)
+
+    tags = bytes.fromhex("88a8" "000a" "8100" "0014" "0800")
+    stacked = process(frame[:12] + tags + frame[14:] + bytes(8), 0, graph)
+    check("service and customer tag", [(record.state, record.offset)
+                                       for record in stacked.parse.records][:4]
+          == [(standard.ETHERNET, 0), (standard.VLAN, 14), (standard.VLAN, 18),
+              (standard.IPV4, 22)])
 
     longer = bytearray(frame + bytes(100))
     longer[16:18] = (146).to_bytes(2, "big")

@@ -16,28 +16,18 @@ TRUNCATE_FIXED = 1
 TRUNCATE_AFTER_LEAF = 2
 
 ETHERNET = 0
-IPV4_ETHERTYPE = 1
-IPV6_ETHERTYPE = 2
-MPLS_ETHERTYPE = 3
-TAG_ETHERTYPE = 4
-OTHER_ETHERTYPE = 5
-VLAN = 6
-MPLS = 7
-IPV4 = 8
-IPV6 = 9
-UDP = 10
-TCP = 11
-VXLAN = 12
-PAYLOAD = 13
-UNKNOWN = 14
+VLAN = 1
+MPLS = 2
+IPV4 = 3
+IPV6 = 4
+UDP = 5
+TCP = 6
+VXLAN = 7
+PAYLOAD = 8
+UNKNOWN = 9
 
 STATE_NAMES = {
     ETHERNET: "ethernet",
-    IPV4_ETHERTYPE: "ipv4_ethertype",
-    IPV6_ETHERTYPE: "ipv6_ethertype",
-    MPLS_ETHERTYPE: "mpls_ethertype",
-    TAG_ETHERTYPE: "tag_ethertype",
-    OTHER_ETHERTYPE: "other_ethertype",
     VLAN: "vlan",
     MPLS: "mpls",
     IPV4: "ipv4",
@@ -61,7 +51,7 @@ def candidate(value, next_state, mask=0xFFFF):
 
 
 def state_entry(key_offset=0, length_offset=0, length_mask=0, length_shift=0,
-                length_scale=0, length_base=0, loop=None, candidates=(),
+                length_scale=0, length_base=0, loop=None, loop_next=0, candidates=(),
                 default_next=0, leaf=False, kind=KIND_OTHER):
     word = 0
     word = put(word, key_offset, 0, 5)
@@ -87,6 +77,7 @@ def state_entry(key_offset=0, length_offset=0, length_mask=0, length_shift=0,
     word = put(word, default_next, 225, 6)
     word = put(word, int(leaf), 231, 1)
     word = put(word, kind, 232, 2)
+    word = put(word, loop_next, 234, 6)
     return word
 
 
@@ -134,31 +125,20 @@ def mask_profile(rules):
 def standard_graph():
     entries = [0] * STATE_COUNT
 
-    # ethernet ends before its ethertype, so that the states at offset 12 can read it
+    # 802.1ad takes the loop match, as the fifth successor of the ethertype
     entries[ETHERNET] = state_entry(
-        key_offset=12, length_base=12,
-        candidates=[candidate(0x0800, IPV4_ETHERTYPE), candidate(0x86DD, IPV6_ETHERTYPE),
-                    candidate(0x8847, MPLS_ETHERTYPE), candidate(0x8100, TAG_ETHERTYPE)],
-        default_next=OTHER_ETHERTYPE)
-
-    # known ethertypes as 2-byte headers of their own
-    for state, protocol in ((IPV4_ETHERTYPE, IPV4), (IPV6_ETHERTYPE, IPV6),
-                            (MPLS_ETHERTYPE, MPLS), (TAG_ETHERTYPE, VLAN)):
-        entries[state] = state_entry(length_base=2, default_next=protocol)
-
-    # second half of the ethertype match, with no length so that its successors
-    # start at the ethertype too
-    entries[OTHER_ETHERTYPE] = state_entry(
-        candidates=[candidate(0x88A8, TAG_ETHERTYPE)],
+        key_offset=12, length_base=14, loop=(12, 0x88A8, 0xFFFF), loop_next=VLAN,
+        candidates=[candidate(0x8100, VLAN), candidate(0x0800, IPV4),
+                    candidate(0x86DD, IPV6), candidate(0x8847, MPLS)],
         default_next=UNKNOWN)
 
     # the tag record starts at the tci and ends after the inner ethertype, so a strip
     # from -2 over 4 bytes removes exactly one tag
     entries[VLAN] = state_entry(
         key_offset=2, length_base=4, loop=(2, 0x8100, 0xFFFF),
-        candidates=[candidate(0x0800, IPV4), candidate(0x86DD, IPV6),
-                    candidate(0x8847, MPLS)],
-        default_next=PAYLOAD)
+        candidates=[candidate(0x88A8, VLAN), candidate(0x0800, IPV4),
+                    candidate(0x86DD, IPV6), candidate(0x8847, MPLS)],
+        default_next=UNKNOWN)
 
     # loop while the bottom-of-stack bit (bit 8 of bytes 2 and 3) is clear,
     # then pick the payload by the first nibble after the label
@@ -189,19 +169,18 @@ def standard_graph():
         length_offset=12, length_mask=0x0F, length_shift=4, length_scale=2,
         leaf=True)
 
-    # the vxlan record also takes the inner mac addresses and ethertype, which keeps
-    # an outer and an inner ipv4 and udp stack within eight records
+    # the vxlan record also takes the inner ethernet header and matches its ethertype
+    # like the ethernet state, so that a vxlan frame with an inner tag, ipv4 and udp
+    # still fits in eight records
     entries[VXLAN] = state_entry(
-        key_offset=20, length_base=22,
-        candidates=[candidate(0x0800, IPV4), candidate(0x86DD, IPV6),
-                    candidate(0x8100, VLAN)],
-        default_next=PAYLOAD)
+        key_offset=20, length_base=22, loop=(20, 0x88A8, 0xFFFF), loop_next=VLAN,
+        candidates=[candidate(0x8100, VLAN), candidate(0x0800, IPV4),
+                    candidate(0x86DD, IPV6), candidate(0x8847, MPLS)],
+        default_next=UNKNOWN)
 
     entries[PAYLOAD] = state_entry(leaf=True)
 
-    # the unknown leaf takes the ethertype, so its leaf end is 14, after the whole
-    # ethernet header
-    entries[UNKNOWN] = state_entry(length_base=2, leaf=True)
+    entries[UNKNOWN] = state_entry(leaf=True)
 
     return entries
 

@@ -74,7 +74,7 @@ def record_list(outcome):
     return [(record.state, record.offset) for record in outcome.parse.records]
 
 
-ETHERNET_IPV4 = [(tables.ETHERNET, 0), (tables.IPV4_ETHERTYPE, 12), (tables.IPV4, 14)]
+ETHERNET_IPV4 = [(tables.ETHERNET, 0), (tables.IPV4, 14)]
 
 # inner ipv4 at 64 with 56 bytes of options, so the next header starts at 120
 DEEP_HEADERS = (ethernet(0x0800) + ipv4(186, 17, 0) + udp(166, destination_port=4789)
@@ -100,34 +100,73 @@ class ParseTest(unittest.TestCase):
                    + ipv4(54, 6, 0) + tcp())
         outcome = hme_model.process(padded(headers, 80), 0, make_tables())
         self.assertEqual(record_list(outcome),
-                         [(tables.ETHERNET, 0), (tables.TAG_ETHERTYPE, 12), (tables.VLAN, 14),
-                          (tables.VLAN, 18), (tables.IPV4, 22), (tables.TCP, 42)])
+                         [(tables.ETHERNET, 0), (tables.VLAN, 14), (tables.VLAN, 18),
+                          (tables.IPV4, 22), (tables.TCP, 42)])
         self.assertEqual(outcome.parse.leaf_end, 62)
 
-    def test_service_tag_then_customer_tag(self):
+    def test_service_tag_takes_loop_next(self):
         headers = (ethernet(0x88A8) + vlan_tag(100, 0x8100) + vlan_tag(200, 0x0800)
                    + ipv4(54, 17, 0) + udp(34))
         outcome = hme_model.process(padded(headers, 80), 0, make_tables())
         self.assertTrue(outcome.parse.complete)
-        self.assertEqual(record_list(outcome),
-                         [(tables.ETHERNET, 0), (tables.OTHER_ETHERTYPE, 12),
-                          (tables.TAG_ETHERTYPE, 12), (tables.VLAN, 14), (tables.VLAN, 18),
-                          (tables.IPV4, 22), (tables.UDP, 42), (tables.PAYLOAD, 50)])
+        self.assertEqual(record_list(outcome)[:4],
+                         [(tables.ETHERNET, 0), (tables.VLAN, 14), (tables.VLAN, 18),
+                          (tables.IPV4, 22)])
+        self.assertEqual(record_list(outcome)[4:], [(tables.UDP, 42), (tables.PAYLOAD, 50)])
 
     def test_service_tag_then_ipv4(self):
         headers = ethernet(0x88A8) + vlan_tag(100, 0x0800) + ipv4(46, 6, 0) + tcp()
         outcome = hme_model.process(padded(headers, 80), 0, make_tables())
-        self.assertEqual(record_list(outcome)[-3:],
-                         [(tables.VLAN, 14), (tables.IPV4, 18), (tables.TCP, 38)])
+        self.assertEqual(record_list(outcome),
+                         [(tables.ETHERNET, 0), (tables.VLAN, 14), (tables.IPV4, 18),
+                          (tables.TCP, 38)])
+
+    def test_service_tag_inside_customer_tag(self):
+        headers = (ethernet(0x8100) + vlan_tag(100, 0x88A8) + vlan_tag(200, 0x86DD)
+                   + ipv6(8, 17) + udp(8))
+        outcome = hme_model.process(padded(headers, 96), 0, make_tables())
+        self.assertEqual(record_list(outcome),
+                         [(tables.ETHERNET, 0), (tables.VLAN, 14), (tables.VLAN, 18),
+                          (tables.IPV6, 22), (tables.UDP, 62), (tables.PAYLOAD, 70)])
+
+    def test_one_tag_64_bytes_within_envelope(self):
+        headers = ethernet(0x8100) + vlan_tag(100, 0x0800) + ipv4(42, 17, 0) + udp(22)
+        outcome = hme_model.process(padded(headers, 64), 0, make_tables())
+        self.assertEqual(record_list(outcome),
+                         [(tables.ETHERNET, 0), (tables.VLAN, 14), (tables.IPV4, 18),
+                          (tables.UDP, 38), (tables.PAYLOAD, 46)])
+
+    def test_loop_next_zero_keeps_the_state(self):
+        ethernet_loop = tables.state_entry(
+            key_offset=12, length_base=14, loop=(12, 0x88A8, 0xFFFF),
+            candidates=[tables.candidate(0x0800, tables.IPV4)], default_next=tables.UNKNOWN)
+        headers = ethernet(0x88A8) + ethernet(0x0800) + ipv4(46, 6, 0) + tcp()
+        outcome = hme_model.process(padded(headers, 96), 0,
+                                    make_tables(states={tables.ETHERNET: ethernet_loop}))
+        self.assertEqual(record_list(outcome),
+                         [(tables.ETHERNET, 0), (tables.ETHERNET, 14), (tables.IPV4, 28),
+                          (tables.TCP, 48)])
+
+    def test_loop_next_leaves_the_loop_field_unmatched(self):
+        headers = ethernet(0x88A8) + vlan_tag(100, 0x88A8) + vlan_tag(200, 0x0800)
+        outcome = hme_model.process(padded(headers + ipv4(46, 6, 0) + tcp(), 96), 0,
+                                    make_tables())
+        self.assertEqual(record_list(outcome)[:4],
+                         [(tables.ETHERNET, 0), (tables.VLAN, 14), (tables.VLAN, 18),
+                          (tables.IPV4, 22)])
 
     def test_unknown_ethertype_reaches_unknown_leaf(self):
         frame = padded(ethernet(0x88B5) + ipv4(46, 17, 0), 64)
         outcome = hme_model.process(frame, 0, make_tables())
-        self.assertEqual(record_list(outcome),
-                         [(tables.ETHERNET, 0), (tables.OTHER_ETHERTYPE, 12),
-                          (tables.UNKNOWN, 12)])
+        self.assertEqual(record_list(outcome), [(tables.ETHERNET, 0), (tables.UNKNOWN, 14)])
         self.assertEqual(outcome.parse.leaf_end, 14)
         self.assertEqual(outcome.frame, frame)
+
+    def test_unknown_ethertype_inside_tag(self):
+        frame = padded(ethernet(0x8100) + vlan_tag(100, 0x88B5), 64)
+        outcome = hme_model.process(frame, 0, make_tables())
+        self.assertEqual(record_list(outcome),
+                         [(tables.ETHERNET, 0), (tables.VLAN, 14), (tables.UNKNOWN, 18)])
 
     def test_mac_control_is_not_a_tag(self):
         frame = padded(ethernet(0x8808) + vlan_tag(1, 0x0800) + ipv4(46, 17, 0), 64)
@@ -139,9 +178,8 @@ class ParseTest(unittest.TestCase):
                    + ipv4(46, 17, 0) + udp(26))
         outcome = hme_model.process(padded(headers, 96), 0, make_tables())
         self.assertEqual(record_list(outcome),
-                         [(tables.ETHERNET, 0), (tables.MPLS_ETHERTYPE, 12), (tables.MPLS, 14),
-                          (tables.MPLS, 18), (tables.IPV4, 22), (tables.UDP, 42),
-                          (tables.PAYLOAD, 50)])
+                         [(tables.ETHERNET, 0), (tables.MPLS, 14), (tables.MPLS, 18),
+                          (tables.IPV4, 22), (tables.UDP, 42), (tables.PAYLOAD, 50)])
 
     def test_ninth_header_is_incomplete(self):
         labels = b"".join(mpls_label(16 + index, int(index == 6)) for index in range(7))
@@ -160,6 +198,16 @@ class ParseTest(unittest.TestCase):
                                           (tables.IPV4, 64), (tables.UDP, 84),
                                           (tables.PAYLOAD, 92)])
 
+    def test_vxlan_with_inner_tag_fits_eight_records(self):
+        headers = (ethernet(0x0800) + ipv4(104, 17, 0) + udp(84, destination_port=4789)
+                   + vxlan(7) + ethernet(0x8100) + vlan_tag(5, 0x0800) + ipv4(50, 17, 0)
+                   + udp(30))
+        outcome = hme_model.process(padded(headers, 128), 0, make_tables())
+        self.assertEqual(record_list(outcome),
+                         ETHERNET_IPV4 + [(tables.UDP, 34), (tables.VXLAN, 42),
+                                          (tables.VLAN, 64), (tables.IPV4, 68),
+                                          (tables.UDP, 88), (tables.PAYLOAD, 96)])
+
     def test_field_past_byte_128_is_incomplete(self):
         headers = (ethernet(0x86DD) + ipv6(200, 17) + udp(200, destination_port=4789)
                    + vxlan(7) + ethernet(0x86DD) + ipv6(100, 6) + tcp())
@@ -173,6 +221,14 @@ class ParseTest(unittest.TestCase):
         outcome = hme_model.process(padded(headers, 256), 0, make_tables())
         self.assertEqual(outcome.drop, hme_model.DROP_PARSE)
         self.assertEqual(record_list(outcome)[-1], (tables.UDP, 124))
+
+    def test_header_at_128_is_incomplete(self):
+        headers = (ethernet(0x86DD) + ipv6(200, 17) + udp(200, destination_port=4789)
+                   + vxlan(7) + ethernet(0x8100) + vlan_tag(5, 0x86DD) + ipv6(100, 47))
+        outcome = hme_model.process(padded(headers, 256), 0, make_tables())
+        self.assertEqual(outcome.drop, hme_model.DROP_PARSE)
+        self.assertEqual(record_list(outcome)[-1], (tables.IPV6, 88))
+        self.assertEqual(len(headers), 128)
 
     def test_fixed_length_leaf_at_120_is_complete(self):
         fixed_tcp = tables.state_entry(length_offset=12, length_base=20, leaf=True)
@@ -199,6 +255,31 @@ class ParseTest(unittest.TestCase):
         self.assertEqual(record_list(outcome)[-1], (tables.PAYLOAD, 34))
         self.assertEqual(len(frame), 34)
         self.assertEqual(hme_model.ipv4_checksum(outcome.frame[14:34]), 0)
+
+    def test_fixed_length_leaf_past_the_frame_end(self):
+        frame = (ethernet(0x0800) + ipv4(20, 47, 0))[:30]
+        outcome = hme_model.process(frame, 0, make_tables())
+        self.assertTrue(outcome.parse.complete)
+        self.assertEqual(record_list(outcome)[-1], (tables.PAYLOAD, 34))
+        self.assertEqual(outcome.parse.leaf_end, 34)
+
+
+class CounterTest(unittest.TestCase):
+
+    def test_dropped_frame_counts_no_strip_error(self):
+        headers = ethernet(0x8100) + vlan_tag(100, 0x0800) + ipv4(46, 17, 0x4E83)
+        policy = tables.policy_entry(strip=(tables.VLAN, False, 8, 12))
+        graph = make_tables({4: policy})
+        counters = hme_model.Counters()
+        dropped = hme_model.process(headers[:26], 4, graph)
+        counters.add(dropped)
+        self.assertEqual(dropped.drop, hme_model.DROP_PARSE)
+        self.assertEqual(record_list(dropped), [(tables.ETHERNET, 0), (tables.VLAN, 14)])
+        self.assertEqual((counters.rx_frames, counters.tx_frames, counters.drop_parse,
+                          counters.strip_errors), (1, 0, 1, 0))
+        counters.add(hme_model.process(padded(headers + udp(26), 72), 4, graph))
+        self.assertEqual((counters.rx_frames, counters.tx_frames, counters.drop_parse,
+                          counters.strip_errors), (2, 1, 1, 1))
 
 
 class EditTest(unittest.TestCase):
@@ -329,20 +410,27 @@ class TableTest(unittest.TestCase):
         graph = tables.standard_graph()
         ethernet_entry = graph[tables.ETHERNET]
         self.assertEqual(ethernet_entry & 0x1F, 12)
-        self.assertEqual((ethernet_entry >> 23) & 0xFF, 12)
-        self.assertEqual((ethernet_entry >> 69) & 0xFFFF, 0x0800)
-        self.assertEqual((ethernet_entry >> 101) & 0x3F, tables.IPV4_ETHERTYPE)
+        self.assertEqual((ethernet_entry >> 23) & 0xFF, 14)
+        self.assertEqual((ethernet_entry >> 31) & 1, 1)
+        self.assertEqual((ethernet_entry >> 32) & 0x1F, 12)
+        self.assertEqual((ethernet_entry >> 37) & 0xFFFF, 0x88A8)
+        self.assertEqual((ethernet_entry >> 53) & 0xFFFF, 0xFFFF)
+        self.assertEqual((ethernet_entry >> 69) & 0xFFFF, 0x8100)
+        self.assertEqual((ethernet_entry >> 101) & 0x3F, tables.VLAN)
         self.assertEqual((ethernet_entry >> 107) & 1, 1)
-        self.assertEqual((ethernet_entry >> 225) & 0x3F, tables.OTHER_ETHERTYPE)
+        self.assertEqual((ethernet_entry >> 225) & 0x3F, tables.UNKNOWN)
+        self.assertEqual((ethernet_entry >> 234) & 0x3F, tables.VLAN)
+        self.assertEqual(ethernet_entry >> 240, 0)
+        self.assertEqual((graph[tables.VLAN] >> 234) & 0x3F, 0)
         self.assertEqual((graph[tables.TCP] >> 231) & 1, 1)
         self.assertEqual((graph[tables.IPV4] >> 232) & 3, 1)
         self.assertEqual((graph[tables.UDP] >> 232) & 3, 3)
 
-    def test_split_state_has_no_length(self):
-        entry = hme_model.StateEntry(tables.standard_graph()[tables.OTHER_ETHERTYPE])
-        self.assertEqual((entry.length_base, entry.length_mask, entry.key_offset), (0, 0, 0))
-        self.assertEqual(entry.candidates[0][:3], (0x88A8, 0xFFFF, tables.TAG_ETHERTYPE))
-        self.assertEqual(entry.default_next, tables.UNKNOWN)
+    def test_loop_next_decoded(self):
+        entry = hme_model.StateEntry(tables.standard_graph()[tables.ETHERNET] | 0xFFFF << 240)
+        self.assertEqual(entry.loop_next, tables.VLAN)
+        self.assertEqual((entry.loop_offset, entry.loop_value, entry.loop_mask),
+                         (12, 0x88A8, 0xFFFF))
 
     def test_graph_file_matches_generator(self):
         with open(os.path.join(REPOSITORY, "tests", "cases", "standard_graph.hex")) as graph_file:
@@ -364,6 +452,8 @@ class VectorsTest(unittest.TestCase):
 
     def test_file_reproduces_from_its_own_lines(self):
         checked = 0
+        counters = hme_model.Counters()
+        totals = None
         for line in self.text.splitlines():
             tokens = line.split()
             if tokens[0] == "tables":
@@ -378,6 +468,7 @@ class VectorsTest(unittest.TestCase):
                 self.assertEqual(len(frame), int(tokens[4]))
                 outcome = hme_model.process(frame, int(tokens[3]),
                                             hme_model.Tables(states, policies, profiles))
+                counters.add(outcome)
             elif tokens[0] == "expect" and tokens[2] == "dropped":
                 self.assertEqual(outcome.drop, hme_model.DROP_PARSE, line[:40])
                 checked += 1
@@ -386,9 +477,14 @@ class VectorsTest(unittest.TestCase):
                 self.assertEqual(bytes.fromhex(tokens[5]), outcome.frame, line[:40])
                 self.assertEqual(int(tokens[4]), len(outcome.frame), line[:40])
                 checked += 1
+            elif tokens[0] == "counters":
+                totals = [int(token) for token in tokens[1:]]
             else:
                 self.assertIn(tokens[0], ("vectors", "parse", "edit"), line[:40])
         self.assertEqual(checked, int(self.text.split()[2]))
+        self.assertEqual(totals, [counters.rx_frames, counters.tx_frames,
+                                  counters.drop_parse, counters.strip_errors])
+        self.assertEqual(self.text.splitlines()[-1].split()[0], "counters")
 
 
 if __name__ == "__main__":

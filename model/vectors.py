@@ -48,6 +48,10 @@ spaces. Numbers are decimal unless they are called hex. Lines come in this order
       the frame leaves with LENGTH bytes (FCS slot included), HEX as for
       frame lines. STRIP_ERRORS is what the frame adds to that counter (0 or 1).
 
+  counters RX_FRAMES TX_FRAMES DROP_PARSE STRIP_ERRORS
+      last line, the counters after every frame of the file, starting from
+      zero. Every frame counts in RX_FRAMES, dropped ones included.
+
 The frames are processed one at a time and timing drops do not occur, so
 DROP_NO_CONTEXT stays zero. Directed frames come first, then random ones
 drawn from SEED.
@@ -149,6 +153,15 @@ def directed(builder):
     builder.add("service_tag_ipv4",
                 padded(eth + field(0x88A8) + field(10) + field(0x0800) + ipv4_header(58, 6)
                        + tcp_header(), 80))
+    builder.add("customer_tag_service_tag_ipv6",
+                padded(eth + field(0x8100) + field(10) + field(0x88A8) + field(20)
+                       + field(0x86DD) + ipv6_header(8, 17) + udp_header(8), 96))
+    builder.add("one_tag_ipv4_udp_64_bytes",
+                padded(eth + field(0x8100) + field(100) + field(0x0800) + ipv4_header(42, 17)
+                       + udp_header(22), 64))
+    builder.add("unknown_ethertype_inside_tag",
+                padded(eth + field(0x8100) + field(100) + field(0x88B5), 64),
+                policy(truncate_mode=after_leaf, truncate_length=50))
     builder.add("unknown_ethertype", padded(eth + field(0x88B5), 64),
                 policy(truncate_mode=after_leaf, truncate_length=50))
     builder.add("mac_control_is_not_a_tag",
@@ -167,6 +180,11 @@ def directed(builder):
                 policy(truncate_mode=fixed, truncate_length=100))
     builder.add("vxlan_cut_inner_ipv4_checksum", vxlan_frame,
                 policy(truncate_mode=fixed, truncate_length=80))
+    builder.add("vxlan_inner_tag_eight_records",
+                padded(eth + field(0x0800) + ipv4_header(186, 17) + udp_header(166, port=4789)
+                       + vxlan_header(7, 0x8100) + field(5) + field(0x0800)
+                       + ipv4_header(132, 17) + udp_header(112), 200),
+                policy(truncate_mode=fixed, truncate_length=100))
 
     long_ipv4 = padded(eth + field(0x0800) + ipv4_header(238, 17) + udp_header(218), 256)
     builder.add("masked_source_truncated", long_ipv4,
@@ -191,6 +209,9 @@ def directed(builder):
                 padded(eth + field(0x8100) + field(100) + field(0x0800) + ipv4_header(54, 17)
                        + udp_header(34), 72),
                 policy(strip=(tables.VLAN, False, 2, 4)))
+    builder.add("dropped_frame_counts_no_strip_error",
+                (eth + field(0x8100) + field(100) + field(0x0800) + ipv4_header(54, 17))[:26],
+                policy(strip=(tables.VLAN, False, 8, 12)))
     builder.add("ipv6_truncated",
                 padded(eth + field(0x86DD) + ipv6_header(142, 17) + udp_header(142), 200),
                 policy(truncate_mode=fixed, truncate_length=100))
@@ -207,6 +228,10 @@ def directed(builder):
                 padded(deep_ipv6 + ipv6_header(100, 6) + tcp_header(), 256))
     builder.add("leaf_past_byte_127",
                 padded(deep_ipv6 + ipv6_header(100, 17) + udp_header(100), 256))
+    deep_tagged_ipv6 = (eth + field(0x86DD) + ipv6_header(200, 17) + udp_header(200, port=4789)
+                        + vxlan_header(7, 0x8100) + field(5) + field(0x86DD))
+    builder.add("header_at_128",
+                padded(deep_tagged_ipv6 + ipv6_header(100, 47), 256))
 
     deep_ipv4 = (eth + field(0x0800) + ipv4_header(186, 17) + udp_header(166, port=4789)
                  + vxlan_header(7, 0x0800))
@@ -216,6 +241,9 @@ def directed(builder):
                 padded(deep_ipv6 + ipv4_header(160, 47, words=12), 256),
                 policy(truncate_mode=fixed, truncate_length=100))
     builder.add("leaf_at_frame_end", eth + field(0x0800) + ipv4_header(20, 47, checksum=0))
+    builder.add("leaf_past_frame_end",
+                (eth + field(0x0800) + ipv4_header(20, 47))[:30],
+                policy(truncate_mode=after_leaf, truncate_length=30))
     builder.add("short_frame", eth + field(0x0800) + ipv4_header(46, 17) + udp_header(26)[:6])
 
     # fixed-length tcp leaf that keeps a length offset, and ip in ip
@@ -239,18 +267,26 @@ def directed(builder):
     builder.table_set("ipv4_leaf", {tables.IPV4: ipv4_leaf})
     builder.add("ipv4_header_past_frame_end", (eth + field(0x0800) + ipv4_header(40, 17))[:30])
 
+    ethernet_loop = tables.state_entry(
+        key_offset=12, length_base=14, loop=(12, 0x88A8, 0xFFFF),
+        candidates=[tables.candidate(0x0800, tables.IPV4)], default_next=tables.UNKNOWN)
+    builder.table_set("loop_next_zero", {tables.ETHERNET: ethernet_loop})
+    builder.add("loop_on_the_same_state",
+                padded(eth + field(0x88A8) + eth + field(0x0800) + ipv4_header(46, 17)
+                       + udp_header(26), 96))
+
 
 def random_headers(source):
     layers = ["ethernet"]
     follows = {
         "ethernet": ["ipv4", "ipv4", "ipv6", "mpls", "vlan", "service_vlan", "unknown"],
-        "vlan": ["ipv4", "ipv6", "mpls", "vlan", "unknown"],
-        "service_vlan": ["ipv4", "vlan", "unknown"],
+        "vlan": ["ipv4", "ipv6", "mpls", "vlan", "service_vlan", "unknown"],
+        "service_vlan": ["ipv4", "ipv6", "mpls", "vlan", "unknown"],
         "mpls": ["mpls", "ipv4", "ipv6", "unknown"],
         "ipv4": ["udp", "udp", "tcp", "unknown"],
         "ipv6": ["udp", "tcp", "unknown"],
         "udp": ["vxlan", "vxlan", "unknown"],
-        "vxlan": ["ipv4", "ipv6", "vlan"],
+        "vxlan": ["ipv4", "ipv6", "mpls", "vlan", "service_vlan", "unknown"],
     }
     while layers[-1] in follows and len(layers) < 11:
         layers.append(source.choice(follows[layers[-1]]))
@@ -275,7 +311,8 @@ def random_frame(source):
                 data += mac_header(bytes(source.randint(0, 255) for _ in range(6)))
                 data += field(ethertype)
         elif layer in ("vlan", "service_vlan"):
-            types = {"ipv4": 0x0800, "ipv6": 0x86DD, "mpls": 0x8847, "vlan": 0x8100}
+            types = {"ipv4": 0x0800, "ipv6": 0x86DD, "mpls": 0x8847, "vlan": 0x8100,
+                     "service_vlan": 0x88A8}
             ethertype = types.get(following, source.choice(UNKNOWN_ETHERTYPES))
             data += field(source.randint(0, 0xFFFF)) + field(ethertype)
         elif layer == "mpls":
@@ -300,7 +337,7 @@ def random_frame(source):
 
 
 def random_policy(source, frame_states, profile):
-    states = list(range(15))
+    states = list(range(len(tables.STATE_NAMES)))
     strip = None
     if source.random() < 0.4:
         strip = (source.choice(frame_states + states), source.random() < 0.5,
@@ -328,7 +365,7 @@ def random_cases(builder, source, count):
     # reserved bits have no function
     for index, word in enumerate(current["states"]):
         if word:
-            current["states"][index] = word | source.randint(0, (1 << 22) - 1) << 234
+            current["states"][index] = word | source.randint(0, (1 << 16) - 1) << 240
     graph = hme_model.Tables(current["states"], tables.empty_policies(), tables.empty_profiles())
     for _ in range(count):
         frame = random_frame(source)
@@ -370,6 +407,7 @@ def generate(seed, count):
     random_cases(builder, random.Random(seed), count - len(builder.frames))
 
     lines = ["vectors %d %d" % (seed, count)]
+    counters = hme_model.Counters()
     for table_set in builder.sets:
         if not table_set["frames"]:
             continue
@@ -394,7 +432,11 @@ def generate(seed, count):
         for number, name, policy_number, frame in table_set["frames"]:
             lines.append("frame %d %s %d %d %s" % (number, name, policy_number, len(frame),
                                                    frame.hex()))
-            lines += outcome_lines(number, hme_model.process(frame, policy_number, model_tables))
+            outcome = hme_model.process(frame, policy_number, model_tables)
+            counters.add(outcome)
+            lines += outcome_lines(number, outcome)
+    lines.append("counters %d %d %d %d" % (counters.rx_frames, counters.tx_frames,
+                                           counters.drop_parse, counters.strip_errors))
     return "\n".join(lines) + "\n"
 
 
@@ -402,7 +444,7 @@ def main():
     parser = argparse.ArgumentParser(description=FORMAT,
                                      formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("--seed", type=int, default=1)
-    parser.add_argument("--count", type=int, default=44, help="frames in all, directed first")
+    parser.add_argument("--count", type=int, default=56, help="frames in all, directed first")
     parser.add_argument("--output", default=os.path.join(
         os.path.dirname(os.path.dirname(os.path.abspath(__file__))),
         "tests", "cases", "model_vectors.txt"))

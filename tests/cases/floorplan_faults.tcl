@@ -1,0 +1,33 @@
+# known faults for scripts/check_floorplan.tcl, which must report each of them
+
+set block [ord::get_db_block]
+
+# a unit column turned so that its pins face the back of the delay FIFO
+foreach inst [$block getInsts] {
+  if {[string match {gen_unit?0?.u_parse_unit.*} [string map {\\ {}} [$inst getName]]]} {
+    $inst setPlacementStatus PLACED
+    $inst setOrient R0
+  }
+}
+
+# egress bit 7 one track below ingress bit 7
+set port [$block findBTerm {out_data[7]}]
+foreach pin [$port getBPins] {
+  foreach shape [$pin getBoxes] {
+    set layer [$shape getTechLayer]
+    set box [list [$shape xMin] [expr {[$shape yMin] - 64}] [$shape xMax] [expr {[$shape yMax] - 64}]]
+  }
+  odb::dbBPin_destroy $pin
+}
+set pin [odb::dbBPin_create $port]
+odb::dbBox_create $pin $layer {*}$box
+$pin setPlacementStatus FIRM
+
+# a cell dropped beside the pin edge of the profile macro
+set profile [$block findInst u_profile.u_macro]
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setLocation [expr {[[$profile getBBox] xMin] - 200}] [[$profile getBBox] yMin]
+    break
+  }
+}

@@ -524,7 +524,9 @@ those of accepted frames, at their fixed latency.
 
 Table contents survive a core reset. A core reset alone leaves the APB side running.
 Table commands and counter reads that arrive while the core is in reset, or that are
-cut by a core reset, end with ``apb_pslverr``. A state-table write that is cut can
+cut by a core reset, end with ``apb_pslverr``. The APB side learns of the release
+through ``STATUS.CORE_READY``, which rises within four ``pclk`` cycles after the core
+leaves reset, and core accesses end with ``apb_pslverr`` until it has risen. A state-table write that is cut can
 leave the four parse-unit copies unequal. Software then writes the entry again, and
 frames parsed before that can take either version in each unit.
 
@@ -534,8 +536,9 @@ APB reset
 Let edge ``A`` be the first rising edge of ``pclk`` at which ``presetn`` is sampled low
 and ``B`` the first at which it is sampled high again. The APB side is in reset from
 edge ``A + 2`` to edge ``B + 2``. During that time ``apb_pready`` is low, so no
-transfer is accepted, and a transfer that is waiting completes after the release. The
-staging registers and ``COMMAND`` are zero after an APB reset. Traffic is not
+transfer is accepted. A transfer still presented after the release is taken as a new
+one, with the staging registers and ``COMMAND`` already zero, so the master (which
+the same reset normally clears) must not hold a transfer through an APB reset. Traffic is not
 affected. A table command that the core has already taken completes there and its
 answer is dropped, and the first command after the release waits until the core has
 finished it.

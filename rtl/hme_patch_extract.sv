@@ -1,0 +1,54 @@
+module hme_patch_extract (
+  input  logic [511:0] data,
+  input  logic [7:0]   position,
+  input  logic         beat,
+  output logic         high_present,
+  output logic         low_present,
+  output logic [7:0]   high_byte,
+  output logic [7:0]   low_byte
+);
+
+  logic [7:0]       low_position;
+  logic [5:0]       lane;
+  logic [64:0][7:0] window;
+  logic [32:0][7:0] by_32;
+  logic [16:0][7:0] by_16;
+  logic [8:0][7:0]  by_8;
+  logic [4:0][7:0]  by_4;
+  logic [2:0][7:0]  by_2;
+  logic [1:0][7:0]  pair;
+
+  assign low_position = position + 8'd1;
+  assign high_present = position[7:6] == {1'b0, beat};
+  assign low_present = low_position[7:6] == {1'b0, beat};
+
+  // A field that crosses into the next beat finds its low byte at lane 0 there.
+  assign lane = high_present ? position[5:0] : low_position[5:0];
+  assign window = {8'd0, data};
+
+  // the byte at the lane and the one above it, widest step first
+  always_comb begin
+    for (int index = 0; index < 33; index++) begin
+      by_32[index] = lane[5] ? window[index + 32] : window[index];
+    end
+    for (int index = 0; index < 17; index++) begin
+      by_16[index] = lane[4] ? by_32[index + 16] : by_32[index];
+    end
+    for (int index = 0; index < 9; index++) begin
+      by_8[index] = lane[3] ? by_16[index + 8] : by_16[index];
+    end
+    for (int index = 0; index < 5; index++) begin
+      by_4[index] = lane[2] ? by_8[index + 4] : by_8[index];
+    end
+    for (int index = 0; index < 3; index++) begin
+      by_2[index] = lane[1] ? by_4[index + 2] : by_4[index];
+    end
+    for (int index = 0; index < 2; index++) begin
+      pair[index] = lane[0] ? by_2[index + 1] : by_2[index];
+    end
+  end
+
+  assign high_byte = pair[0];
+  assign low_byte = high_present ? pair[1] : pair[0];
+
+endmodule

@@ -210,7 +210,7 @@ module hme_ingress #(
   end
 
   // root copy of state entry 0, written by state-table commands
-  logic [233:0] root_entry;
+  logic [239:0] root_entry;
   logic         root_entry_clk;
   logic         state_command;
   logic         root_copy_write;
@@ -231,7 +231,7 @@ module hme_ingress #(
   );
 
   always_ff @(posedge root_entry_clk) begin
-    root_entry <= table_write_data[233:0];
+    root_entry <= table_write_data[239:0];
   end
 
   // dispatch
@@ -275,7 +275,7 @@ module hme_ingress #(
   // the root fields lie in the first 33 bytes, so only a one-beat frame can end before them
   assign first_length = 7'd64 - 7'(beat_empty);
   assign fields_outside = beat_eop
-                          && (7'(length_offset) >= first_length
+                          && ((root_entry[17:10] != 8'd0 && 7'(length_offset) >= first_length)
                               || (!leaf && (7'(key_offset) + 7'd1 >= first_length
                                             || (root_entry[31] && 7'(loop_offset) + 7'd1 >= first_length))));
 

@@ -248,15 +248,8 @@ module hme_parse_unit (
   logic [1:0]         read_context;
   logic [6:0]         read_offset;
   logic [5:0]         read_state;
+  logic [7:0]         read_limit;
   logic signed [8:0]  read_room;
-  logic [3:0][8:0]    room;
-
-  // bytes from the header start to the frame end or byte 128
-  always_comb begin
-    for (int c = 0; c < CONTEXTS; c++) begin
-      room[c] = 9'(limit[c]) - 9'(offset[c]);
-    end
-  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -267,17 +260,20 @@ module hme_parse_unit (
     read_context <= step_context;
     read_offset <= offset[step_context];
     read_state <= state[step_context];
-    read_room <= room[step_context];
+    read_limit <= limit[step_context];
   end
 
-  logic [233:0] entry;
+  // bytes from the header start to the frame end or byte 128, ready before the macros
+  assign read_room = 9'(read_limit) - 9'(read_offset);
+
+  logic [239:0] entry;
   logic [15:0]  key;
   logic [15:0]  loop_field;
   logic [7:0]   length_byte;
   logic         read_leaf;
   logic         read_fail;
 
-  assign entry = table_read_data[233:0];
+  assign entry = table_read_data[239:0];
 
   // The banks were read so that frame byte q sits in bank q[5] at byte q[4:0], so the
   // two rows form a 64-byte window indexed by the low six bits of the frame position.
@@ -308,7 +304,8 @@ module hme_parse_unit (
     .field  (length_byte)
   );
 
-  // every byte read lies below the frame length and below 128
+  // every byte read lies below the frame length and below 128; the length byte is read
+  // only under a length mask
   logic signed [8:0] key_end;
   logic signed [8:0] length_at;
   logic signed [8:0] loop_end;
@@ -317,7 +314,7 @@ module hme_parse_unit (
   assign length_at = 9'(entry[9:5]);
   assign loop_end = 9'(entry[36:32]) + 9'sd1;
   assign read_leaf = entry[231];
-  assign read_fail = length_at >= read_room
+  assign read_fail = (entry[17:10] != 8'd0 && length_at >= read_room)
                      || (!read_leaf && (key_end >= read_room || (entry[31] && loop_end >= read_room)));
 
   logic         select_valid;
@@ -333,6 +330,7 @@ module hme_parse_unit (
   logic         select_loop_enable;
   logic [31:0]  select_loop_match;
   logic [161:0] select_candidates;
+  logic [5:0]   select_loop_next;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -352,6 +350,7 @@ module hme_parse_unit (
     select_loop_enable <= entry[31];
     select_loop_match <= entry[68:37];
     select_candidates <= entry[230:69];
+    select_loop_next <= entry[239:234];
   end
 
   // records 1 to 7, one gated slot each; record 0 is the root header (state 0, offset 0)
@@ -382,8 +381,8 @@ module hme_parse_unit (
   logic [11:0] end_offset;
 
   hme_step_match u_match (
-    .entry       ({3'b000, select_candidates, select_loop_match, 5'd0, select_loop_enable, 8'd0,
-                   select_length_format, 10'd0}),
+    .entry       ({select_loop_next, 3'b000, select_candidates, select_loop_match, 5'd0, select_loop_enable,
+                   8'd0, select_length_format, 10'd0}),
     .state       (select_state),
     .key         (select_key),
     .loop_field  (select_loop),

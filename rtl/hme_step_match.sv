@@ -1,7 +1,7 @@
 module hme_step_match (
   // verilator lint_off UNUSEDSIGNAL
   // offsets, base, leaf and kind are taken before this stage
-  input  logic [233:0] entry,
+  input  logic [239:0] entry,
   // verilator lint_on UNUSEDSIGNAL
   input  logic [5:0]   state,
   input  logic [15:0]  key,
@@ -30,11 +30,13 @@ module hme_step_match (
   logic        loop_enable;
   logic [15:0] loop_value;
   logic [15:0] loop_mask;
+  logic [5:0]  loop_next;
   logic        loop_hit;
 
   assign loop_enable = entry[31];
   assign loop_value = entry[52:37];
   assign loop_mask = entry[68:53];
+  assign loop_next = entry[239:234];
   assign loop_hit = loop_enable && ((loop_field ^ loop_value) & loop_mask) == 16'd0;
 
   // candidates, first hit wins
@@ -51,7 +53,7 @@ module hme_step_match (
 
   always_comb begin
     if (loop_hit) begin
-      next_state = state;
+      next_state = loop_next != 6'd0 ? loop_next : state;
     end else if (candidate_hit[0]) begin
       next_state = candidate_next[0];
     end else if (candidate_hit[1]) begin

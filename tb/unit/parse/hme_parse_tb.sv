@@ -176,7 +176,8 @@ module hme_parse_tb;
   function automatic logic [255:0] state_entry(
     input int key_offset, input int length_offset, input int length_mask, input int length_shift,
     input int length_scale, input int length_base, input bit loop_enable, input int loop_offset,
-    input int loop_value, input int loop_mask, input int default_next, input bit leaf, input int kind);
+    input int loop_value, input int loop_mask, input int default_next, input bit leaf, input int kind,
+    input int loop_next = 0);
     logic [255:0] entry;
     entry = '0;
     entry[4:0] = 5'(key_offset);
@@ -192,7 +193,8 @@ module hme_parse_tb;
     entry[230:225] = 6'(default_next);
     entry[231] = leaf;
     entry[233:232] = 2'(kind);
-    entry[255:234] = 22'h2A5A5A;
+    entry[239:234] = 6'(loop_next);
+    entry[255:240] = 16'hA55A;
     return entry;
   endfunction
 
@@ -210,7 +212,8 @@ module hme_parse_tb;
 
   task automatic build_graph();
     logic [255:0] entry;
-    entry = state_entry(12, 0, 0, 0, 0, 14, 0, 0, 0, 0, PAYLOAD, 0, 0);
+    // Ethernet takes 802.1ad through its loop field, which leads to the tag state
+    entry = state_entry(12, 0, 0, 0, 0, 14, 1, 12, 'h88A8, 'hFFFF, PAYLOAD, 0, 0, VLAN);
     entry = candidate(entry, 0, 'h8100, 'hFFFF, VLAN);
     entry = candidate(entry, 1, 'h0800, 'hFFFF, IPV4);
     entry = candidate(entry, 2, 'h86DD, 'hFFFF, IPV6);
@@ -570,7 +573,11 @@ module hme_parse_tb;
       key_at = h + int'(entry[4:0]);
       length_at = h + int'(entry[9:5]);
       loop_at = h + int'(entry[36:32]);
-      if (length_at >= limit || (!entry[231] && (key_at + 1 >= limit || (entry[31] && loop_at + 1 >= limit)))) begin
+      if (h >= 128) begin
+        return 1;
+      end
+      if ((entry[17:10] != 0 && length_at >= limit)
+          || (!entry[231] && (key_at + 1 >= limit || (entry[31] && loop_at + 1 >= limit)))) begin
         return 1;
       end
       if (records_state.size() == 8) begin
@@ -587,7 +594,7 @@ module hme_parse_tb;
       loop_field = {frame_bytes[loop_at], frame_bytes[loop_at + 1]};
       next = int'(entry[230:225]);
       if (entry[31] && ((loop_field ^ int'(entry[52:37])) & int'(entry[68:53])) == 0) begin
-        next = state;
+        next = entry[239:234] != 0 ? int'(entry[239:234]) : state;
       end else begin
         for (int i = 3; i >= 0; i--) begin
           if (entry[69 + 39 * i + 38] && ((key ^ int'(entry[69 + 39 * i +: 16])) & int'(entry[69 + 39 * i + 16 +: 16])) == 0) begin
@@ -608,7 +615,7 @@ module hme_parse_tb;
     tcp = 1'($urandom);
     if ($urandom_range(2) == 0) begin
       tags = $urandom_range(inner ? 1 : 7);
-      add_ethernet(tags != 0 ? 'h8100 : version_6 ? 'h86DD : 'h0800);
+      add_ethernet(tags == 0 ? (version_6 ? 'h86DD : 'h0800) : $urandom_range(1) ? 'h88A8 : 'h8100);
       for (int i = 0; i < tags; i++) begin
         add_vlan(i != tags - 1 ? 'h8100 : version_6 ? 'h86DD : 'h0800);
       end
@@ -687,9 +694,29 @@ module hme_parse_tb;
     place_frame("ninth header", plan_cycle, 1, 0);
     plan_cycle += 40;
 
-    // fields past the frame end: the payload's length byte at 42 of a 40-byte frame
+    // 802.1ad through the Ethernet loop field, then an 802.1Q tag
+    frame_begin(80);
+    add_ethernet('h88A8);
+    add_vlan('h8100);
+    add_vlan('h0800);
+    add_ipv4(17);
+    add_udp(53);
+    expect_record(ETHERNET, 0, 0);
+    expect_record(VLAN, 14, 0);
+    expect_record(VLAN, 18, 0);
+    expect_record(IPV4, 22, 1);
+    expect_record(UDP, 42, 3);
+    expect_record(PAYLOAD, 50, 0);
+    place_frame("802.1ad and 802.1Q", plan_cycle, 0, 50);
+    plan_cycle += 40;
+
+    // fields past the frame end: the UDP key at bytes 36 and 37 of a 36-byte frame
+    frame_ethernet_ipv4_udp(36);
+    place_frame("key past the end", plan_cycle, 1, 0);
+    plan_cycle += 40;
+    // a leaf of fixed length reads nothing, so it completes at byte 42 of a 40-byte frame
     frame_ethernet_ipv4_udp(40);
-    place_frame("length byte past the end", plan_cycle, 1, 0);
+    place_frame("fixed leaf past the end", plan_cycle, 0, 42);
     plan_cycle += 40;
     // the root key at bytes 12 and 13 of a 12-byte frame
     frame_begin(12);
@@ -872,6 +899,11 @@ module hme_parse_tb;
     records_kind.delete();
     expect_record(ETHERNET, 0, 2);
     place_frame("root leaf", plan_cycle, 0, 20);
+    plan_cycle += 20;
+    // its length offset of 31 lies past this 20-byte frame, but a fixed length reads nothing
+    frame_begin(20);
+    expect_record(ETHERNET, 0, 2);
+    place_frame("root leaf, short frame", plan_cycle, 0, 20);
     plan_cycle += 60;
   endtask
 
@@ -1065,7 +1097,7 @@ module hme_parse_tb;
     end
 
     wait (edge_number == root_leaf_cycle - 20);
-    table_command(1'b1, ETHERNET, state_entry(12, 0, 0, 0, 0, 20, 0, 0, 0, 0, 0, 1, 2), read_data, cycles);
+    table_command(1'b1, ETHERNET, state_entry(12, 31, 0, 0, 0, 20, 0, 0, 0, 0, 0, 1, 2), read_data, cycles);
 
     last_frame = 0;
     foreach (pins[cycle]) begin

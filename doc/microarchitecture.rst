@@ -395,3 +395,118 @@ cycles, and core accesses in that time still end with ``apb_pslverr``. Software 
 for ``STATUS.CORE_READY`` after a core reset. A transfer that an APB reset held
 waiting is taken again after the release like a new one, so a ``COMMAND`` write held
 that way runs again with the cleared staging registers.
+
+Ingress to parse units
+----------------------
+
+``u_ingress`` claims contexts, writes the first two beats of each frame and hands the
+root step's result to the unit that holds the frame. It also forwards state-table
+commands to every unit copy. Signals that concern one unit are packed arrays indexed
+``[unit]`` over ``NUM_PARSE_UNITS``, so the top connects element ``k`` to
+``gen_unit[k].u_parse_unit`` in its generate loop. The other signals go to every unit.
+Both modules also take ``test_enable`` for their clock gates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Direction
+     - Meaning
+   * - ``window_write``
+     - ``[NUM_PARSE_UNITS-1:0]``
+     - to units
+     - a beat for this unit's window banks
+   * - ``window_beat``
+     - 1
+     - to units
+     - 0 for beat 0, which also claims the context, 1 for beat 1
+   * - ``window_context``
+     - 2
+     - to units
+     - context of the beat
+   * - ``window_data``
+     - 512
+     - to units
+     - the beat, from the ingress register
+   * - ``claim_tag``
+     - 5
+     - to units
+     - frame tag, with beat 0
+   * - ``root_valid``
+     - ``[NUM_PARSE_UNITS-1:0]``
+     - to units
+     - root step result for this unit
+   * - ``root_context``
+     - 2
+     - to units
+     - context of the result
+   * - ``root_continue``
+     - 1
+     - to units
+     - the parse goes on, else the context is freed
+   * - ``root_state``
+     - 6
+     - to units
+     - state of the second header
+   * - ``root_offset``
+     - 7
+     - to units
+     - offset of the second header
+   * - ``root_kind``
+     - 2
+     - to units
+     - ``KIND`` of the root record
+   * - ``root_limit``
+     - 8
+     - to units
+     - frame length, or 128 for longer frames, for the range checks
+   * - ``context_busy``
+     - ``[NUM_PARSE_UNITS-1:0][3:0]``
+     - from units
+     - contexts in use
+   * - ``unit_table_request``
+     - ``[NUM_PARSE_UNITS-1:0]``
+     - to units
+     - state-table command pending in this unit
+   * - ``unit_table_write``
+     - 1
+     - to units
+     - write, else read
+   * - ``unit_table_index``
+     - 6
+     - to units
+     - entry number
+   * - ``unit_table_write_data``
+     - 256
+     - to units
+     - entry
+   * - ``unit_table_done``
+     - ``[NUM_PARSE_UNITS-1:0]``
+     - from units
+     - command finished in this unit
+   * - ``unit_table_read_data``
+     - ``[NUM_PARSE_UNITS-1:0][255:0]``
+     - from units
+     - entry read, valid with done
+
+Beat 0 of a frame is on ``window_data`` in cycle 1 and is written at edge 2, and beat 1
+follows in cycle 2. The claim is decided one cycle early from the pins and from the
+busy bits of the cycle before, so ``window_write``, ``window_beat`` and
+``window_context`` are decoded from registers. A context freed at an edge can be claimed by a
+frame whose first beat is on the pins in the cycle after that edge. The root result is
+valid in cycle 2, the context takes it at edge 3, and its first step is due at edge 4.
+A frame whose parse ends at its root step still claims a context, which
+``root_continue`` low frees at edge 3, and its beat 1 is not written when entry 0 is a
+leaf.
+
+Port 4 writes a frame's hand-off entry at its edge 4. A unit writes it two edges after
+the issue of the step that ends the parse, or at edge 32 with status incomplete for a
+context that has not finished by then.
+
+``unit_table_request`` stays high until the unit's done pulse has been seen, and a
+read goes to unit 0 alone. A unit runs the command in the first cycle in which its
+state table serves no step and pulses ``unit_table_done`` in the next cycle, when a
+read's data is on ``unit_table_read_data``. ``u_ingress`` writes its copy of entry 0
+in a cycle in which no root step starts and raises ``state_table_done`` once every copy
+is written, or passes unit 0's done and data on for a read.

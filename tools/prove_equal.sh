@@ -24,7 +24,7 @@ lib_args=()
 for lib in $libs; do
   lib_args+=(--lib "$lib")
 done
-gatesyn ref --top tucuman_hme "${lib_args[@]}" --remove-port scan_out -o "$work/inputs/ref.v" "${rtl[@]}" > "$work/ref.log" 2>&1
+gatesyn ref --top tucuman_hme "${lib_args[@]}" --remove-port scan_out --findings "$work/ref.findings" -o "$work/inputs/ref.v" "${rtl[@]}" > "$work/ref.log" 2>&1
 
 # netlist copy without the scan outputs
 python3 - "$netlist" "$work/inputs/net.v" <<'PYTHON'
@@ -50,7 +50,7 @@ verilog_design1_top: 'tucuman_hme'
 verilog_design2_top: 'tucuman_hme'
 liberty_files: [${lib_list%, }]
 mode: replace
-golden_x: free
+golden_x: dont_care
 coarse_cells: true
 clock: ['clk', 'pclk']
 constants: {scan_en: 0}

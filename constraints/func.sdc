@@ -18,8 +18,3 @@ set_max_delay 888.9 -ignore_clock_latency -from [get_clocks pclk] -to [get_clock
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 
-# scan ports
-# With scan_en held low every scan flop ignores SI, so nothing captures scan_in in this mode.
-set_false_path -from [get_ports scan_in*]
-# scan_out carries the last flop of each chain, which the tester reads only while shifting at 5 ns.
-set_false_path -to [get_ports scan_out*]

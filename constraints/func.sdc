@@ -17,4 +17,3 @@ set_max_delay 888.9 -ignore_clock_latency -from [get_clocks pclk] -to [get_clock
 # Hold has no meaning between asynchronous clocks. The synchronizers own the metastability.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
-

@@ -50,3 +50,6 @@ close $loop_report
 
 close_stage 5_repair
 write_verilog $stage_dir/5_repair.v
+
+# congestion of the placed design, from a trial global route that is not saved
+global_route -allow_congestion -verbose

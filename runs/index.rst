@@ -12,4 +12,8 @@ Run                          Stage reached WNS (ps) TNS (ps) Hold (ps) Overflow 
 `first_netlist`_             placement     +59.6    0        -15.1     not run   not run 13,344
 ============================ ============= ======== ======== ========= ========= ======= ============
 
+The check of the floorplan itself was run once on a layout with planted
+faults, in `floorplan_check`_.
+
 .. _first_netlist: first_netlist.rst
+.. _floorplan_check: floorplan_check.rst

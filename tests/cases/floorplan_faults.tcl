@@ -5,8 +5,13 @@ set block [ord::get_db_block]
 # a unit column turned so that its pins face the back of the delay FIFO
 foreach inst [$block getInsts] {
   if {[string match {gen_unit?0?.u_parse_unit.*} [string map {\\ {}} [$inst getName]]]} {
+    set box [$inst getBBox]
+    set left [$box xMin]
+    set bottom [$box yMin]
     $inst setPlacementStatus PLACED
     $inst setOrient R0
+    $inst setLocation $left $bottom
+    $inst setPlacementStatus FIRM
   }
 }
 
@@ -24,7 +29,11 @@ odb::dbBox_create $pin $layer {*}$box
 $pin setPlacementStatus FIRM
 
 # a cell dropped beside the pin edge of the profile macro
-set profile [$block findInst u_profile.u_macro]
+foreach inst [$block getInsts] {
+  if {[string match *u_profile.u_macro [$inst getName]]} {
+    set profile $inst
+  }
+}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setLocation [expr {[[$profile getBBox] xMin] - 200}] [[$profile getBBox] yMin]

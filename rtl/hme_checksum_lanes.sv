@@ -6,11 +6,11 @@ module hme_checksum_lanes (
   output logic [63:0] lanes
 );
 
-  function automatic logic [6:0] lane_bound(input logic [7:0] position_in);
-    if (position_in[7:6] < {1'b0, beat}) begin
+  function automatic logic [6:0] lane_bound(input logic [7:0] position_in, input logic beat_index);
+    if (position_in[7:6] < {1'b0, beat_index}) begin
       return 7'd0;
     end
-    if (position_in[7:6] == {1'b0, beat}) begin
+    if (position_in[7:6] == {1'b0, beat_index}) begin
       return {1'b0, position_in[5:0]};
     end
     return 7'd64;
@@ -23,12 +23,12 @@ module hme_checksum_lanes (
   assign header_end = 8'(position) + {2'b00, header_words, 2'b00};
 
   hme_mask_thermometer u_start (
-    .count (lane_bound({1'b0, position})),
+    .count (lane_bound({1'b0, position}, beat)),
     .lanes (below_start)
   );
 
   hme_mask_thermometer u_end (
-    .count (lane_bound(header_end)),
+    .count (lane_bound(header_end, beat)),
     .lanes (below_end)
   );
 

@@ -61,6 +61,7 @@ module hme_datapath (
     logic [3:0][7:0]  field;
     logic [3:0][15:0] length;
     logic [1:0]       checksum_valid;
+    logic [1:0][1:0]  checksum_slot;
     logic [1:0][6:0]  checksum_position;
     logic [1:0][15:0] length_term;
   } patch_t;
@@ -405,6 +406,25 @@ module hme_datapath (
     );
   end
 
+  // Old lengths are read before the mask, from the shift a register.
+  logic [3:0]      high_present;
+  logic [3:0]      low_present;
+  logic [3:0][7:0] high_byte;
+  logic [3:0][7:0] low_byte;
+
+  for (genvar slot = 0; slot < 4; slot++) begin : gen_slot_extract
+    hme_patch_extract u_extract (
+      .coarse_data  (coarse_data),
+      .fine_step    (coarse_step),
+      .position     (coarse_patch.slot_field[slot]),
+      .beat         (coarse_beat[0]),
+      .high_present (high_present[slot]),
+      .low_present  (low_present[slot]),
+      .high_byte    (high_byte[slot]),
+      .low_byte     (low_byte[slot])
+    );
+  end
+
   logic              fine_valid;
   logic              fine_sop;
   logic              fine_eop;
@@ -413,6 +433,10 @@ module hme_datapath (
   logic [511:0]      fine_data;
   logic [63:0]       fine_mask;
   logic [1:0][63:0]  fine_sum_lanes;
+  logic [3:0]        fine_high_present;
+  logic [3:0]        fine_low_present;
+  logic [3:0][7:0]   fine_high_byte;
+  logic [3:0][7:0]   fine_low_byte;
   logic              fine_clock;
 
   always_ff @(posedge clk) begin
@@ -442,6 +466,10 @@ module hme_datapath (
     fine_data <= shifted_fine;
     fine_mask <= mask_lanes;
     fine_words <= header_words;
+    fine_high_present <= coarse_head ? high_present : '0;
+    fine_low_present <= coarse_head ? low_present : '0;
+    fine_high_byte <= high_byte;
+    fine_low_byte <= low_byte;
     for (int header = 0; header < 2; header++) begin
       fine_sum_lanes[header] <= checksum_lanes[header] & ~mask_lanes;
     end
@@ -463,7 +491,7 @@ module hme_datapath (
 
   // mask, checksum sums and old lengths, edge 38
   logic [511:0]     masked_next;
-  logic [1:0][20:0] header_sum;
+  logic [1:0][1:0][19:0] header_sum;
 
   always_comb begin
     for (int lane = 0; lane < 64; lane++) begin
@@ -471,31 +499,15 @@ module hme_datapath (
     end
   end
 
+  // each header sums its beat in two halves, which the hold stage adds
   for (genvar header = 0; header < 2; header++) begin : gen_header_sum
-    hme_checksum_sum u_sum (
-      .data  (fine_data),
-      .lanes (fine_sum_lanes[header]),
-      .sum   (header_sum[header])
-    );
-  end
-
-  // Old lengths are read before the mask, and the mask over the total length is kept
-  // for the checksum of a length that is not rewritten.
-  logic [3:0]      high_present;
-  logic [3:0]      low_present;
-  logic [3:0][7:0] high_byte;
-  logic [3:0][7:0] low_byte;
-
-  for (genvar slot = 0; slot < 4; slot++) begin : gen_slot_extract
-    hme_patch_extract u_extract (
-      .data         (fine_data),
-      .position     (fine_patch.slot_field[slot]),
-      .beat         (fine_second),
-      .high_present (high_present[slot]),
-      .low_present  (low_present[slot]),
-      .high_byte    (high_byte[slot]),
-      .low_byte     (low_byte[slot])
-    );
+    for (genvar half = 0; half < 2; half++) begin : gen_half
+      hme_checksum_sum u_sum (
+        .data  (fine_data[256 * half +: 256]),
+        .lanes (fine_sum_lanes[header][32 * half +: 32]),
+        .sum   (header_sum[header][half])
+      );
+    end
   end
 
   logic [1:0]      mask_high_present;
@@ -522,7 +534,7 @@ module hme_datapath (
   logic [5:0]   masked_empty;
   logic         masked_second;
   logic [511:0] masked_data;
-  logic [1:0][20:0] masked_sum;
+  logic [1:0][1:0][19:0] masked_sum;
   logic         masked_clock;
 
   always_ff @(posedge clk) begin
@@ -569,11 +581,11 @@ module hme_datapath (
       head_merged.length_masked = '1;
     end
     for (int slot = 0; slot < 4; slot++) begin
-      if (high_present[slot]) begin
-        head_merged.old_length[slot][15:8] = high_byte[slot];
+      if (fine_high_present[slot]) begin
+        head_merged.old_length[slot][15:8] = fine_high_byte[slot];
       end
-      if (low_present[slot]) begin
-        head_merged.old_length[slot][7:0] = low_byte[slot];
+      if (fine_low_present[slot]) begin
+        head_merged.old_length[slot][7:0] = fine_low_byte[slot];
       end
     end
     for (int header = 0; header < 2; header++) begin
@@ -645,6 +657,7 @@ module hme_datapath (
       logic [1:0] slot;
       slot = head_next.control.checksum_slot[header];
       patch_next.checksum_valid[header] = header_inside[header];
+      patch_next.checksum_slot[header] = slot;
       patch_next.checksum_position[header] = head_next.control.checksum_position[header];
       if (patch_next.length_write[slot]) begin
         patch_next.length_term[header] = patch_next.length[slot];
@@ -694,7 +707,9 @@ module hme_datapath (
 
   always_ff @(posedge hold_clock) begin
     hold_data <= masked_data;
-    hold_sum <= masked_sum;
+    for (int header = 0; header < 2; header++) begin
+      hold_sum[header] <= 21'(masked_sum[header][0]) + 21'(masked_sum[header][1]);
+    end
   end
 
   hme_clock_gate u_patch_gate (
@@ -722,7 +737,7 @@ module hme_datapath (
       odd = patch.checksum_position[header][0];
       total = 22'(hold_sum[header]);
       if (masked_valid && masked_second) begin
-        total = total + 22'(masked_sum[header]);
+        total = total + 22'(masked_sum[header][0]) + 22'(masked_sum[header][1]);
       end
       if (odd) begin
         total = total + 22'({patch.length_term[header][7:0], patch.length_term[header][15:8]});
@@ -753,6 +768,7 @@ module hme_datapath (
   logic [5:0][7:0]     source_position;
   logic [5:0]          source_wide;
   logic [5:0][3:0][7:0] source_bytes;
+  logic [5:0][5:0]      source_yield;
   logic [511:0]        patched_data;
 
   assign head_beat = hold_sop || hold_second;
@@ -770,8 +786,14 @@ module hme_datapath (
       source_wide[slot] = patch.udp_clear[slot];
       source_bytes[slot] = {8'd0, 8'd0, patch.length[slot][7:0], patch.length[slot][15:8]};
     end
+    // A checksum comes after every length field, but gives way to the fields of the
+    // slots behind its own.
+    source_yield = '0;
     for (int header = 0; header < 2; header++) begin
       logic [15:0] value;
+      for (int slot = 0; slot < 4; slot++) begin
+        source_yield[4 + header][slot] = 2'(slot) > patch.checksum_slot[header];
+      end
       value = hold_sop ? checksum[header] : checksum_held[header];
       source_enable[4 + header] = head_beat && patch.checksum_valid[header];
       source_position[4 + header] = 8'(patch.checksum_position[header]) + 8'd10;
@@ -790,6 +812,7 @@ module hme_datapath (
     .source_position (source_position),
     .source_wide     (source_wide),
     .source_bytes    (source_bytes),
+    .source_yield    (source_yield),
     .patched_data    (patched_data)
   );
 

@@ -26,15 +26,16 @@ module hme_delay_fifo (
   logic [63:0] read_sideband;
   // verilator lint_on UNUSEDSIGNAL
 
+  // both addresses count from their own register, as they fan out to nine macros
   always_ff @(posedge clk) begin
     if (reset) begin
       write_address <= '0;
+      read_address <= -READ_DISTANCE;
     end else begin
       write_address <= write_address + 6'd1;
+      read_address <= read_address + 6'd1;
     end
   end
-
-  assign read_address = write_address - READ_DISTANCE;
 
   assign write_sideband = {50'd0, stream_tag, stream_empty, stream_eop, stream_sop, stream_valid};
 

@@ -8,11 +8,11 @@ module hme_mask_lanes (
 );
 
   // a position as a lane bound within this beat
-  function automatic logic [6:0] lane_bound(input logic [9:0] position);
-    if (position[9:6] < beat) begin
+  function automatic logic [6:0] lane_bound(input logic [9:0] position, input logic [3:0] beat_index);
+    if (position[9:6] < beat_index) begin
       return 7'd0;
     end
-    if (position[9:6] == beat) begin
+    if (position[9:6] == beat_index) begin
       return {1'b0, position[5:0]};
     end
     return 7'd64;
@@ -24,12 +24,12 @@ module hme_mask_lanes (
 
   for (genvar range = 0; range < 8; range++) begin : gen_range
     hme_mask_thermometer u_start (
-      .count (lane_bound(range_start[range])),
+      .count (lane_bound(range_start[range], beat)),
       .lanes (below_start[range])
     );
 
     hme_mask_thermometer u_end (
-      .count (lane_bound(range_end[range])),
+      .count (lane_bound(range_end[range], beat)),
       .lanes (below_end[range])
     );
   end

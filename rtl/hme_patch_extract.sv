@@ -1,5 +1,6 @@
 module hme_patch_extract (
-  input  logic [511:0] data,
+  input  logic [567:0] coarse_data,
+  input  logic [2:0]   fine_step,
   input  logic [7:0]   position,
   input  logic         beat,
   output logic         high_present,
@@ -9,8 +10,9 @@ module hme_patch_extract (
 );
 
   logic [7:0]       low_position;
-  logic [5:0]       lane;
-  logic [64:0][7:0] window;
+  logic [6:0]       lane;
+  logic [71:0][7:0] window;
+  logic [63:0][7:0] low_lanes;
   logic [32:0][7:0] by_32;
   logic [16:0][7:0] by_16;
   logic [8:0][7:0]  by_8;
@@ -22,14 +24,18 @@ module hme_patch_extract (
   assign high_present = position[7:6] == {1'b0, beat};
   assign low_present = low_position[7:6] == {1'b0, beat};
 
-  // A field that crosses into the next beat finds its low byte at lane 0 there.
-  assign lane = high_present ? position[5:0] : low_position[5:0];
-  assign window = {8'd0, data};
+  // A field that crosses into the next beat finds its low byte at lane 0 there. Fields
+  // lie behind the strip range, so shift b would move them by the fine step.
+  assign lane = 7'(high_present ? position[5:0] : low_position[5:0]) + 7'(fine_step);
+  assign window = {8'd0, coarse_data};
 
   // the byte at the lane and the one above it, widest step first
   always_comb begin
+    for (int index = 0; index < 64; index++) begin
+      low_lanes[index] = lane[6] && index < 8 ? window[index + 64] : window[index];
+    end
     for (int index = 0; index < 33; index++) begin
-      by_32[index] = lane[5] ? window[index + 32] : window[index];
+      by_32[index] = lane[5] ? (index < 32 ? low_lanes[index + 32] : window[64]) : low_lanes[index];
     end
     for (int index = 0; index < 17; index++) begin
       by_16[index] = lane[4] ? by_32[index + 16] : by_32[index];

@@ -19,7 +19,7 @@ module hme_handoff_buffer #(
   input  logic [4:0]           read_tag,
   output logic                 read_written,
   output logic [1:0]           read_status,
-  output logic [3:0]           read_count,
+  output logic [7:0]           read_valid,
   output logic [7:0][5:0]      read_state,
   output logic [7:0][6:0]      read_offset,
   output logic [7:0][1:0]      read_kind,
@@ -113,21 +113,52 @@ module hme_handoff_buffer #(
   end
 
   // read at edge 33
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      read_written <= 1'b0;
-    end else begin
-      read_written <= read_enable && written[read_tag];
+  logic            selected_written;
+  logic [1:0]      selected_status;
+  logic [3:0]      selected_count;
+  logic [7:0][5:0] selected_state;
+  logic [7:0][6:0] selected_offset;
+  logic [7:0][1:0] selected_kind;
+  logic [11:0]     selected_leaf_end;
+
+  always_comb begin
+    selected_written = 1'b0;
+    selected_status = '0;
+    selected_count = '0;
+    selected_state = '0;
+    selected_offset = '0;
+    selected_kind = '0;
+    selected_leaf_end = '0;
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      if (read_tag == 5'(entry)) begin
+        selected_written = written[entry];
+        selected_status = entry_status[entry];
+        selected_count = entry_count[entry];
+        selected_state = entry_state[entry];
+        selected_offset = entry_offset[entry];
+        selected_kind = entry_kind[entry];
+        selected_leaf_end = entry_leaf_end[entry];
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    read_status <= entry_status[read_tag];
-    read_count <= entry_count[read_tag];
-    read_state <= entry_state[read_tag];
-    read_offset <= entry_offset[read_tag];
-    read_kind <= entry_kind[read_tag];
-    read_leaf_end <= entry_leaf_end[read_tag];
+    if (reset) begin
+      read_written <= 1'b0;
+    end else begin
+      read_written <= read_enable && selected_written;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_status <= selected_status;
+    for (int record = 0; record < 8; record++) begin
+      read_valid[record] <= 4'(record) < selected_count;
+    end
+    read_state <= selected_state;
+    read_offset <= selected_offset;
+    read_kind <= selected_kind;
+    read_leaf_end <= selected_leaf_end;
   end
 
 endmodule

@@ -9,19 +9,18 @@ module hme_resolve_range (
 );
 
   // input positions to output positions: the strip range closes up onto its start
-  function automatic logic [9:0] output_position(input logic [9:0] position);
-    logic [9:0] strip_end;
-    strip_end = 10'(strip_start) + 10'(strip_length);
-    if (position <= 10'(strip_start)) begin
+  function automatic logic [9:0] output_position(input logic [9:0] position, input logic [6:0] first,
+                                                  input logic [5:0] length);
+    if (position <= 10'(first)) begin
       return position;
     end
-    if (position <= strip_end) begin
-      return 10'(strip_start);
+    if (position <= 10'(first) + 10'(length)) begin
+      return 10'(first);
     end
-    return position - 10'(strip_length);
+    return position - 10'(length);
   endfunction
 
-  assign start_out = strip_apply ? output_position(start_in) : start_in;
-  assign end_out = strip_apply ? output_position(end_in) : end_in;
+  assign start_out = strip_apply ? output_position(start_in, strip_start, strip_length) : start_in;
+  assign end_out = strip_apply ? output_position(end_in, strip_start, strip_length) : end_in;
 
 endmodule

@@ -81,8 +81,10 @@ module hme_resolver (
   logic [12:0] length_table [HANDOFF_DEPTH];
 
   always_ff @(posedge clk) begin
-    if (stream_valid && stream_eop) begin
-      length_table[stream_tag] <= frame_length;
+    for (int tag = 0; tag < HANDOFF_DEPTH; tag++) begin
+      if (stream_valid && stream_eop && stream_tag == 5'(tag)) begin
+        length_table[tag] <= frame_length;
+      end
     end
   end
 
@@ -100,6 +102,15 @@ module hme_resolver (
     end
   end
 
+  // reset, so that the policy mux never selects on an unknown value
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      line_policy_upper <= 1'b0;
+    end else begin
+      line_policy_upper <= line_policy[28][8];
+    end
+  end
+
   always_ff @(posedge clk) begin
     line_tag[1] <= stream_tag;
     line_policy[1] <= stream_policy;
@@ -109,7 +120,6 @@ module hme_resolver (
     for (int stage = 2; stage <= 28; stage++) begin
       line_policy[stage] <= line_policy[stage - 1];
     end
-    line_policy_upper <= line_policy[28][8];
   end
 
   // policy read at edge 31, profile read at edge 32
@@ -263,7 +273,7 @@ module hme_resolver (
 
   logic            handoff_written;
   logic [1:0]      handoff_read_status;
-  logic [3:0]      record_count;
+  logic [7:0]      record_valid;
   logic [7:0][5:0] record_state;
   logic [7:0][6:0] record_offset;
   logic [7:0][1:0] record_kind;
@@ -287,7 +297,7 @@ module hme_resolver (
     .read_tag         (line_tag[30]),
     .read_written     (handoff_written),
     .read_status      (handoff_read_status),
-    .read_count       (record_count),
+    .read_valid       (record_valid),
     .read_state       (record_state),
     .read_offset      (record_offset),
     .read_kind        (record_kind),
@@ -308,22 +318,19 @@ module hme_resolver (
   end
 
   always_ff @(posedge clk) begin
+    fetch_length <= '0;
+    for (int tag = 0; tag < HANDOFF_DEPTH; tag++) begin
+      if (line_tag[30] == 5'(tag)) begin
+        fetch_length <= length_table[tag];
+      end
+    end
     if (stream_valid && !stream_sop && stream_tag == line_tag[30]) begin
       fetch_length <= LENGTH_LIMIT;
-    end else begin
-      fetch_length <= length_table[line_tag[30]];
     end
   end
 
   // edge 34: occurrences and slots
-  logic [7:0] record_valid;
   logic [1:0] frame_status;
-
-  always_comb begin
-    for (int record = 0; record < 8; record++) begin
-      record_valid[record] = 4'(record) < record_count;
-    end
-  end
 
   assign frame_status = handoff_written ? handoff_read_status : 2'd1;
 

@@ -2,12 +2,13 @@
 
 module hme_datapath_unit_tb;
 
-  localparam int CYCLES = 1400;
+  localparam int CYCLES = 1760;
   localparam int LATENCY = 38;
   localparam int HANDOFF_DEPTH = 20;
 
   localparam int KIND_OTHER = 0;
   localparam int KIND_IPV4 = 1;
+  localparam int KIND_IPV6 = 2;
   localparam int KIND_UDP = 3;
 
   localparam int STATE_ETHERNET = 0;
@@ -16,11 +17,14 @@ module hme_datapath_unit_tb;
   localparam int STATE_UDP = 3;
   localparam int STATE_VXLAN = 4;
   localparam int STATE_INNER_ETHERNET = 5;
+  localparam int STATE_IPV6 = 8;
   localparam int STATE_FILLER = 9;
+  localparam int STATE_LABEL = 10;
 
   localparam int ETHERTYPE_IPV4 = 16'h0800;
   localparam int ETHERTYPE_VLAN = 16'h8100;
   localparam int ETHERTYPE_LOCAL = 16'h88b5;
+  localparam int ETHERTYPE_IPV6 = 16'h86dd;
 
   typedef byte unsigned frame_t [$];
 
@@ -524,6 +528,11 @@ module hme_datapath_unit_tb;
   localparam int POLICY_VXLAN = 7;
   localparam int POLICY_STRIP_ERROR = 8;
   localparam int POLICY_TRUNCATE_SHORT = 9;
+  localparam int POLICY_MASK_OPTION = 10;
+  localparam int POLICY_STRIP_LABEL = 11;
+  localparam int POLICY_MASK_LATE = 12;
+  localparam int POLICY_STRIP_AFTER_LEAF = 13;
+  localparam int POLICY_TRUNCATE_100 = 14;
   localparam int POLICY_UPPER_MASK = 300;
 
   function automatic void define_tables();
@@ -537,6 +546,11 @@ module hme_datapath_unit_tb;
     policy_values[POLICY_VXLAN] = policy_entry(3, 1, 0, 0, 0, 0, 2, 16);
     policy_values[POLICY_STRIP_ERROR] = policy_entry(0, 0, 1, STATE_UDP, 0, 8, 0, 0);
     policy_values[POLICY_TRUNCATE_SHORT] = policy_entry(0, 0, 0, 0, 0, 0, 1, 10);
+    policy_values[POLICY_MASK_OPTION] = policy_entry(4, 1, 0, 0, 0, 0, 0, 0);
+    policy_values[POLICY_STRIP_LABEL] = policy_entry(5, 1, 1, STATE_LABEL, 0, 4, 0, 0);
+    policy_values[POLICY_MASK_LATE] = policy_entry(6, 1, 0, 0, 0, 0, 0, 0);
+    policy_values[POLICY_STRIP_AFTER_LEAF] = policy_entry(0, 0, 1, STATE_VLAN, -2, 4, 2, 40);
+    policy_values[POLICY_TRUNCATE_100] = policy_entry(0, 0, 0, 0, 0, 0, 1, 100);
     policy_values[POLICY_UPPER_MASK] = policy_entry(1, 1, 0, 0, 0, 0, 0, 0) | 64'h0000_7f00_0000_0000;
     // profile 1 masks the IPv4 source, and its other rules are off or name absent states
     profile_values[1] = '0;
@@ -548,6 +562,13 @@ module hme_datapath_unit_tb;
     profile_values[2][127:96] = rule(STATE_IPV4, 0, 16, 4);
     profile_values[3] = '0;
     profile_values[3][31:0] = rule(STATE_IPV4, 1, 12, 4);
+    profile_values[4] = '0;
+    profile_values[4][63:32] = rule(STATE_IPV4, 0, 20, 2);
+    profile_values[5] = '0;
+    profile_values[5][255:224] = rule(STATE_LABEL, 0, 2, 6);
+    profile_values[6] = '0;
+    profile_values[6][95:64] = rule(STATE_ETHERNET, 0, 200, 50);
+    profile_values[6][159:128] = rule(STATE_UDP, 0, 255, 255);
   endfunction
 
   // the cases
@@ -787,6 +808,167 @@ module hme_datapath_unit_tb;
     zero(expected, 26, 4);
     set16(expected, 24, 16'h0f4c);
     void'(send(1225, frame, POLICY_MASK_SOURCE, stack_ipv4_udp(14), expected, 0));
+
+    // IPv6 and UDP truncated at 100: UDP behind IPv6 keeps its checksum
+    frame = '{};
+    ethernet(frame, ETHERTYPE_IPV6);
+    put32(frame, 32'h60000000);
+    put16(frame, 142);
+    put16(frame, 16'h1140);
+    repeat (8) begin
+      put32(frame, 32'h20010db8);
+    end
+    udp(frame, 16'h0035, 142, 16'h4444);
+    payload(frame, 200, 50);
+    expected = frame;
+    cut(expected, 100);
+    set16(expected, 18, 42);
+    set16(expected, 58, 42);
+    handoff = new();
+    handoff.add(STATE_ETHERNET, 0, KIND_OTHER);
+    handoff.add(STATE_IPV6, 14, KIND_IPV6);
+    handoff.add(STATE_UDP, 54, KIND_UDP);
+    handoff.leaf_end = 62;
+    handoff.edge_number = 17;
+    void'(send(1300, frame, POLICY_TRUNCATE_100, handoff, expected, 0));
+
+    // IPv4 with four bytes of options, two of them masked
+    frame = '{};
+    ethernet(frame, ETHERTYPE_IPV4);
+    put16(frame, 16'h4600);
+    put16(frame, 102);
+    put16(frame, 16'h1c46);
+    put16(frame, 16'h4000);
+    put16(frame, 16'h4011);
+    put16(frame, 16'h0033);
+    put32(frame, 32'h0a010203);
+    put32(frame, 32'h0a040506);
+    put32(frame, 32'h01010100);
+    udp(frame, 16'h0035, 78, 16'h5555);
+    payload(frame, 120, 51);
+    expected = frame;
+    zero(expected, 34, 2);
+    set16(expected, 24, 16'h0134);
+    handoff = new();
+    handoff.add(STATE_ETHERNET, 0, KIND_OTHER);
+    handoff.add(STATE_IPV4, 14, KIND_IPV4);
+    handoff.add(STATE_UDP, 38, KIND_UDP);
+    handoff.leaf_end = 46;
+    handoff.edge_number = 21;
+    void'(send(1340, frame, POLICY_MASK_OPTION, handoff, expected, 0));
+
+    // IPv4 at 110 ends past byte 127, so even its wrong checksum is left
+    frame = '{};
+    ethernet(frame, ETHERTYPE_LOCAL);
+    filler(frame, 96);
+    ipv4(frame, 86, 16'hbeef);
+    payload(frame, 200, 52);
+    expected = frame;
+    cut(expected, 128);
+    handoff = new();
+    handoff.add(STATE_ETHERNET, 0, KIND_OTHER);
+    handoff.add(STATE_FILLER, 14, KIND_OTHER);
+    handoff.add(STATE_IPV4, 110, KIND_IPV4);
+    handoff.leaf_end = 130;
+    handoff.edge_number = 25;
+    void'(send(1380, frame, POLICY_TRUNCATE_128, handoff, expected, 0));
+
+    // a label stripped across beats 0 and 1, with a mask from inside the strip range
+    // over the IPv4 version and total length
+    frame = '{};
+    ethernet(frame, 16'h8847);
+    filler(frame, 48);
+    put32(frame, 32'h00065140);
+    ipv4(frame, 80, 16'h034a);
+    udp(frame, 16'h0035, 60, 16'h6666);
+    payload(frame, 150, 53);
+    expected = frame;
+    remove(expected, 62, 4);
+    zero(expected, 62, 4);
+    set16(expected, 72, 16'h489a);
+    handoff = new();
+    handoff.add(STATE_ETHERNET, 0, KIND_OTHER);
+    handoff.add(STATE_FILLER, 14, KIND_OTHER);
+    handoff.add(STATE_LABEL, 62, KIND_OTHER);
+    handoff.add(STATE_IPV4, 66, KIND_IPV4);
+    handoff.add(STATE_UDP, 86, KIND_UDP);
+    handoff.leaf_end = 94;
+    handoff.edge_number = 29;
+    void'(send(1420, frame, POLICY_STRIP_LABEL, handoff, expected, 0));
+
+    // masks in beats 3 to 8
+    frame = plain_frame(600, 582, 16'h0154, 562, 54);
+    expected = frame;
+    zero(expected, 200, 50);
+    zero(expected, 289, 255);
+    void'(send(1460, frame, POLICY_MASK_LATE, stack_ipv4_udp(14), expected, 0));
+
+    // strip, then truncation 40 bytes after the leaf: T = 46 - 4 + 40 = 82
+    frame = vlan_frame(200, 178, 16'h02e8, 158, 55);
+    expected = frame;
+    remove(expected, 12, 4);
+    cut(expected, 82);
+    set16(expected, 16, 64);
+    set16(expected, 24, 16'h035a);
+    set16(expected, 38, 44);
+    set16(expected, 40, 16'h0000);
+    void'(send(1500, frame, POLICY_STRIP_AFTER_LEAF, stack_ipv4_udp(18), expected, 0));
+
+    // IHL 4 leaves the IPv4 slot unchanged, while the UDP slot behind it is patched
+    frame = plain_frame(200, 111, 16'h042b, 91, 56);
+    frame[14] = 8'h44;
+    expected = frame;
+    cut(expected, 128);
+    set16(expected, 38, 90);
+    set16(expected, 40, 16'h0000);
+    void'(send(1540, frame, POLICY_TRUNCATE_128, stack_ipv4_udp(14), expected, 0));
+
+    // A UDP record inside the IPv4 header: its length, from the later slot, lands on the
+    // IPv4 checksum field and wins. Its old length is the input checksum, 811.
+    frame = plain_frame(200, 111, 16'h032b, 91, 57);
+    expected = frame;
+    cut(expected, 128);
+    set16(expected, 16, 110);
+    set16(expected, 24, 104);
+    set16(expected, 26, 16'h0000);
+    handoff = new();
+    handoff.add(STATE_ETHERNET, 0, KIND_OTHER);
+    handoff.add(STATE_IPV4, 14, KIND_IPV4);
+    handoff.add(STATE_UDP, 20, KIND_UDP);
+    handoff.leaf_end = 28;
+    handoff.edge_number = 11;
+    void'(send(1580, frame, POLICY_TRUNCATE_128, handoff, expected, 0));
+
+    // two slots on one length field: the UDP record of the later slot wins
+    frame = '{};
+    ethernet(frame, ETHERTYPE_IPV6);
+    put32(frame, 32'h60000000);
+    put16(frame, 142);
+    put16(frame, 16'h1140);
+    repeat (8) begin
+      put32(frame, 32'h20010db8);
+    end
+    udp(frame, 16'h0035, 142, 16'h4444);
+    payload(frame, 200, 58);
+    expected = frame;
+    cut(expected, 100);
+    set16(expected, 18, 82);
+    set16(expected, 58, 42);
+    handoff = new();
+    handoff.add(STATE_ETHERNET, 0, KIND_OTHER);
+    handoff.add(STATE_IPV6, 14, KIND_IPV6);
+    handoff.add(STATE_UDP, 14, KIND_UDP);
+    handoff.add(STATE_UDP, 54, KIND_UDP);
+    handoff.leaf_end = 62;
+    handoff.edge_number = 26;
+    void'(send(1620, frame, POLICY_TRUNCATE_100, handoff, expected, 0));
+
+    // after the strip, 76 bytes are left, within T = 82: no truncation, and no patch
+    // for lengths that claim more
+    frame = vlan_frame(80, 178, 16'h02e8, 158, 59);
+    expected = frame;
+    remove(expected, 12, 4);
+    void'(send(1660, frame, POLICY_STRIP_AFTER_LEAF, stack_ipv4_udp(18), expected, 0));
   endfunction
 
   // drive and check, at the falling edge
@@ -860,7 +1042,7 @@ module hme_datapath_unit_tb;
         write_entry(1, index, {192'd0, policy_values[index]});
       end
     end
-    for (int index = 1; index < 4; index++) begin
+    for (int index = 1; index < 7; index++) begin
       write_entry(2, index, profile_values[index]);
     end
     check_entry(1, POLICY_PASS, {192'd0, policy_values[POLICY_PASS]});
@@ -877,8 +1059,8 @@ module hme_datapath_unit_tb;
     end
     check_entry(1, POLICY_UPPER_MASK, {192'd0, policy_values[POLICY_UPPER_MASK]});
     check_entry(2, 3, profile_values[3]);
-    write_entry(1, 12, {192'd0, policy_values[POLICY_STRIP]});
-    check_entry(1, 12, {192'd0, policy_values[POLICY_STRIP]});
+    write_entry(1, 20, {192'd0, policy_values[POLICY_STRIP]});
+    check_entry(1, 20, {192'd0, policy_values[POLICY_STRIP]});
 
     while (cycle < CYCLES) begin
       @(negedge clk);

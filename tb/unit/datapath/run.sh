@@ -28,14 +28,15 @@ verilator --binary --timing --assert -j 2 -Wno-fatal -Wno-lint -Wno-style --x-in
   exit 1
 }
 
-# a run passes if it exits cleanly and its last line, the simulator's own notes aside, is BENCH PASS
+# A run passes if it exits cleanly with no error or failed assertion, and its last line, the
+# simulator's own notes aside, is BENCH PASS.
 cd "$root"
 for seed in 1 2; do
   log=$out/unit_seed$seed.log
   status=0
   "$out/obj/Vhme_datapath_unit_tb" +verilator+error+limit+1000 +verilator+seed+$seed +verilator+rand+reset+2 +verilator+quiet \
     > "$log" 2>&1 || status=$?
-  if [ $status -ne 0 ] || [ "$(grep -v '^- ' "$log" | tail -n 1)" != "BENCH PASS" ]; then
+  if [ $status -ne 0 ] || grep -q '%Error' "$log" || [ "$(grep -v '^- ' "$log" | tail -n 1)" != "BENCH PASS" ]; then
     tail -40 "$log"
     echo "FAIL $log"
     exit 1

@@ -224,14 +224,15 @@ module hme_datapath (
     end
   end
 
-  // The strip can empty the last beat, whose bytes then end the beat before it.
+  // A strip can leave the last beat empty, and the beat before it then ends the frame.
   assign beat_present = !window_eop || natural_remaining > 9'sd0;
   assign natural_count = natural_last ? natural_remaining[6:0] : 7'd64;
 
   assign truncate_remaining = $signed({1'b0, frame_truncate_point}) - $signed({1'b0, window_beat, 6'd0});
   assign beat_after_cut = frame_truncate && truncate_remaining <= 14'sd0;
   assign beat_cut = frame_truncate && truncate_remaining > 14'sd0
-                    && (natural_last ? truncate_remaining < $signed({7'd0, natural_count}) : truncate_remaining <= 14'sd64);
+                    && (natural_last ? truncate_remaining < $signed({7'd0, natural_count})
+                                     : truncate_remaining <= 14'sd64);
 
   assign beat_valid = window_valid && !frame_drop && beat_present && !beat_after_cut;
   assign beat_sop = beat_valid && window_sop;
@@ -364,11 +365,11 @@ module hme_datapath (
   );
 
   // IPv4 header length and the lanes that its checksum sums
-  logic            coarse_head;
-  logic [1:0][3:0] header_words;
-  logic [1:0][3:0] found_words;
+  logic             coarse_head;
+  logic [1:0][3:0]  header_words;
+  logic [1:0][3:0]  found_words;
   logic [1:0][63:0] checksum_lanes;
-  logic [1:0][3:0] fine_words;
+  logic [1:0][3:0]  fine_words;
 
   assign coarse_head = coarse_beat[3:1] == 3'd0;
 
@@ -489,8 +490,8 @@ module hme_datapath (
     fine_patch <= coarse_patch;
   end
 
-  // mask, checksum sums and old lengths, edge 38
-  logic [511:0]     masked_next;
+  // mask and checksum sums, edge 38
+  logic [511:0]          masked_next;
   logic [1:0][1:0][19:0] header_sum;
 
   always_comb begin
@@ -510,10 +511,11 @@ module hme_datapath (
     end
   end
 
-  logic [1:0]      mask_high_present;
-  logic [1:0]      mask_low_present;
-  logic [1:0]      mask_high;
-  logic [1:0]      mask_low;
+  // mask over the total length, for the checksum of a length that is not rewritten
+  logic [1:0] mask_high_present;
+  logic [1:0] mask_low_present;
+  logic [1:0] mask_high;
+  logic [1:0] mask_low;
 
   always_comb begin
     for (int header = 0; header < 2; header++) begin
@@ -528,14 +530,14 @@ module hme_datapath (
     end
   end
 
-  logic         masked_valid;
-  logic         masked_sop;
-  logic         masked_eop;
-  logic [5:0]   masked_empty;
-  logic         masked_second;
-  logic [511:0] masked_data;
+  logic                  masked_valid;
+  logic                  masked_sop;
+  logic                  masked_eop;
+  logic [5:0]            masked_empty;
+  logic                  masked_second;
+  logic [511:0]          masked_data;
   logic [1:0][1:0][19:0] masked_sum;
-  logic         masked_clock;
+  logic                  masked_clock;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -762,14 +764,14 @@ module hme_datapath (
   end
 
   // patch, edge 40
-  logic                head_beat;
-  logic [63:0]         frame_lanes;
-  logic [5:0]          source_enable;
-  logic [5:0][7:0]     source_position;
-  logic [5:0]          source_wide;
+  logic                 head_beat;
+  logic [63:0]          frame_lanes;
+  logic [5:0]           source_enable;
+  logic [5:0][7:0]      source_position;
+  logic [5:0]           source_wide;
   logic [5:0][3:0][7:0] source_bytes;
   logic [5:0][5:0]      source_yield;
-  logic [511:0]        patched_data;
+  logic [511:0]         patched_data;
 
   assign head_beat = hold_sop || hold_second;
 

@@ -304,8 +304,9 @@ module hme_resolver (
     .read_leaf_end    (leaf_end)
   );
 
-  // A frame that is still on the stream has not written its length yet. It has had 31
-  // beats by now, so it is longer than any bound that the strip or the patches compare.
+  // A frame still on the stream has not written its length. Its last beat is taken as
+  // it passes, and a longer frame has had 31 beats, so it is taken as longer than T + n,
+  // which is exact while T + n is below 1,985 bytes.
   logic        fetch_valid;
   logic [12:0] fetch_length;
 
@@ -325,7 +326,7 @@ module hme_resolver (
       end
     end
     if (stream_valid && !stream_sop && stream_tag == line_tag[30]) begin
-      fetch_length <= LENGTH_LIMIT;
+      fetch_length <= stream_eop ? frame_length : LENGTH_LIMIT;
     end
   end
 

@@ -2,7 +2,7 @@
 
 module hme_datapath_unit_tb;
 
-  localparam int CYCLES = 1760;
+  localparam int CYCLES = 1800;
   localparam int LATENCY = 38;
   localparam int HANDOFF_DEPTH = 20;
 
@@ -533,6 +533,7 @@ module hme_datapath_unit_tb;
   localparam int POLICY_MASK_LATE = 12;
   localparam int POLICY_STRIP_AFTER_LEAF = 13;
   localparam int POLICY_TRUNCATE_100 = 14;
+  localparam int POLICY_TRUNCATE_1000 = 15;
   localparam int POLICY_UPPER_MASK = 300;
 
   function automatic void define_tables();
@@ -551,6 +552,7 @@ module hme_datapath_unit_tb;
     policy_values[POLICY_MASK_LATE] = policy_entry(6, 1, 0, 0, 0, 0, 0, 0);
     policy_values[POLICY_STRIP_AFTER_LEAF] = policy_entry(0, 0, 1, STATE_VLAN, -2, 4, 2, 40);
     policy_values[POLICY_TRUNCATE_100] = policy_entry(0, 0, 0, 0, 0, 0, 1, 100);
+    policy_values[POLICY_TRUNCATE_1000] = policy_entry(0, 0, 0, 0, 0, 0, 1, 1000);
     policy_values[POLICY_UPPER_MASK] = policy_entry(1, 1, 0, 0, 0, 0, 0, 0) | 64'h0000_7f00_0000_0000;
     // profile 1 masks the IPv4 source, and its other rules are off or name absent states
     profile_values[1] = '0;
@@ -969,6 +971,16 @@ module hme_datapath_unit_tb;
     expected = frame;
     remove(expected, 12, 4);
     void'(send(1660, frame, POLICY_STRIP_AFTER_LEAF, stack_ipv4_udp(18), expected, 0));
+
+    // 2100 bytes, still arriving when its hand-off entry is read, cut at 1000
+    frame = plain_frame(2100, 2082, 16'hfb77, 2062, 60);
+    expected = frame;
+    cut(expected, 1000);
+    set16(expected, 16, 982);
+    set16(expected, 24, 16'hffc3);
+    set16(expected, 38, 962);
+    set16(expected, 40, 16'h0000);
+    void'(send(1700, frame, POLICY_TRUNCATE_1000, stack_ipv4_udp(14), expected, 0));
   endfunction
 
   // drive and check, at the falling edge

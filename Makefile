@@ -74,13 +74,14 @@ bench:
 mutants:
 	signoff run $(CONFIG) --only lock,design,bench,mutants
 
+MACRO_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,fakeram7_64x256.lef fakeram_256x64.lef fakeregfile_64x64.lef)
+
 pictures: $(FLOW)/5_repair.odb
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW)/1_floorplan.def PICTURE_PNG=$(FLOW)/1_floorplan.png \
 	  openroad -no_init -exit scripts/picture.tcl > $(FLOW)/pictures.log 2>&1
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PLACED_DEF) PICTURE_PNG=$(FLOW)/5_repair.png \
 	  openroad -no_init -exit scripts/picture.tcl >> $(FLOW)/pictures.log 2>&1
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PLACED_DEF) PICTURE_PNG=$(FLOW)/5_repair_congestion.png PICTURE_CONGESTION=1 \
-	  openroad -no_init -exit scripts/picture.tcl >> $(FLOW)/pictures.log 2>&1
+	python3 scripts/congestion_map.py $(PLACED_DEF) $(FLOW)/5_repair_congestion.png $(MACRO_LEFS)
 
 # everything CI runs, one tool run at a time
 ci:

@@ -1,4 +1,4 @@
-# openroad -no_init -exit scripts/picture.tcl, with PICTURE_DEF, PICTURE_PNG and optionally PICTURE_CONGESTION
+# openroad -no_init -exit scripts/picture.tcl, with PICTURE_DEF and PICTURE_PNG
 set platform $::env(FLOW_HOME)/platforms/asap7
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
@@ -14,9 +14,4 @@ foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9 V0 V1 V2 V3 V4 V5 V6 V7 V8 V9 Pad} {
   lappend options -display_option [list Layers/$layer false]
 }
 
-# the estimated congestion (RUDY) needs no routes, so it serves at global placement
-if {[info exists ::env(PICTURE_CONGESTION)]} {
-  gui::set_heatmap RUDY rebuild
-  lappend options -display_option {{Heat Maps/Estimated Congestion (RUDY)} true}
-}
 save_image -resolution 0.25 {*}$options $::env(PICTURE_PNG)

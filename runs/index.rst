@@ -3,7 +3,7 @@ Runs
 
 Each row is one run of the flow. Slacks are at SS with 5% OCV and 25 ps setup
 uncertainty; before the clock tree they use ideal clocks and estimated wires.
-Hold before the clock tree is with ideal clocks. Overflow is the global
+Hold before the clock tree is timed with ideal clocks. Overflow is the global
 router's, where it ran. Area is standard cells and taps, without macros.
 
 =============================== ============= ======== ======== ========= ========= ======= ============

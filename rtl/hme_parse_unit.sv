@@ -141,25 +141,43 @@ module hme_parse_unit (
   assign any_ready = |ready;
   assign held_needed = |(waiting & needs_beat_1 & held_here);
 
-  // least slack first, from the previous cycle's counts and ages
-  logic [3:0][5:0] weight;
-  logic [3:0][3:0] urgent_next;
-  logic [3:0][3:0] urgent;
+  // least slack first, from the previous cycle's counts and ages; busy contexts never
+  // share an age, so one comparison serves each pair
+  localparam int PAIRS = CONTEXTS * (CONTEXTS - 1) / 2;
+
+  function automatic int pair_index(input int first, input int second);
+    return first * (2 * CONTEXTS - first - 1) / 2 + second - first - 1;
+  endfunction
+
+  logic [3:0][5:0]  weight;
+  logic [PAIRS-1:0] urgent_next;
+  logic [PAIRS-1:0] urgent_pair;
+  logic [3:0][3:0]  urgent;
 
   always_comb begin
     for (int i = 0; i < CONTEXTS; i++) begin
       weight[i] = 6'(count[i]) * 6'd3;
     end
     for (int i = 0; i < CONTEXTS; i++) begin
-      for (int j = 0; j < CONTEXTS; j++) begin
-        urgent_next[i][j] = weight[i] + 6'(age[j]) < weight[j] + 6'(age[i])
-                            || (weight[i] + 6'(age[j]) == weight[j] + 6'(age[i]) && age[i] > age[j]);
+      for (int j = i + 1; j < CONTEXTS; j++) begin
+        urgent_next[pair_index(i, j)] = weight[i] + 6'(age[j]) < weight[j] + 6'(age[i])
+                                        || (weight[i] + 6'(age[j]) == weight[j] + 6'(age[i]) && age[i] > age[j]);
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    urgent <= urgent_next;
+    urgent_pair <= urgent_next;
+  end
+
+  always_comb begin
+    urgent = '0;
+    for (int i = 0; i < CONTEXTS; i++) begin
+      for (int j = i + 1; j < CONTEXTS; j++) begin
+        urgent[i][j] = urgent_pair[pair_index(i, j)];
+        urgent[j][i] = !urgent_pair[pair_index(i, j)];
+      end
+    end
   end
 
   // A context at its last grant wins over the slack order, so the step issued at its

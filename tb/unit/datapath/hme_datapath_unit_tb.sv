@@ -986,6 +986,12 @@ module hme_datapath_unit_tb;
   // drive and check, at the falling edge
   always @(negedge clk) begin
     if (cycle < CYCLES) begin
+      // a four-state simulator shows unknowns here, which the comparisons below would pass over
+      if ($isunknown({out_valid, out_sop, out_eop, out_empty, out_data, count_tx_frame, count_drop_parse,
+                      count_drop_no_context, count_strip_error, resolver_table_done})) begin
+        errors++;
+        $error("cycle %0d: unknown value on the egress or a pulse", cycle);
+      end
       if (expect_valid_at[cycle]) begin
         checked_beats++;
         if (!out_valid || out_sop != expect_sop_at[cycle] || out_eop != expect_eop_at[cycle]

@@ -60,6 +60,8 @@ package hme_bench_env_pkg;
     int active_span;
     frame_record missed[$];
     longint check_from;
+    int explained;
+    int explain_limit;
     int latency_max;
     int latency_min;
     int latency_count;
@@ -86,6 +88,7 @@ package hme_bench_env_pkg;
     longint apb_start_cycle;
     longint apb_end_cycle;
     int apb_max_waits;
+    bit apb_grace;
     command_record abandoned[$];
 
     // policy pool of the current traffic
@@ -240,6 +243,48 @@ package hme_bench_env_pkg;
       frames_in++;
     endfunction
 
+    function string bytes_text(byte unsigned data[], int first, int count);
+      string text = "";
+      for (int i = first; i < first + count && i < data.size(); i++) text = {text, $sformatf("%02h", data[i]), (i % 16 == 15) ? " " : ""};
+      return text;
+    endfunction
+
+    // the first failing frames are described in full, to tell a bench fault from a design fault
+    function void explain(frame_record frame, outcome expected, int index);
+      policy_entry_t policy;
+      string records = "";
+      if (explained >= explain_limit) return;
+      explained++;
+      $display("  frame %0d: %0d bytes, policy %0d, %0d possible results, sop cycle %0d", frame.number, frame.length, frame.policy,
+               frame.alternatives.size(), frame.sop_cycle);
+      if (expected.parsed != null) begin
+        for (int i = 0; i < expected.parsed.count; i++) records = {records, $sformatf(" (%0d,%0d,%0d)", expected.parsed.state[i], expected.parsed.offset[i], expected.parsed.kind[i])};
+        $display("  parse complete %0b, leaf end %0d, records (state,offset,kind):%s", expected.parsed.complete, expected.parsed.leaf_end, records);
+        policy = policy_entry_t'(expected.policy);
+        $display("  policy %016h: profile %0d mask %0b strip %0b state %0d last %0b start %0d length %0d truncate mode %0d length %0d",
+                 expected.policy, policy.profile, policy.mask_enable, policy.strip_enable, policy.strip_state, policy.strip_last,
+                 $signed(policy.strip_start), policy.strip_length, policy.truncate_mode, policy.truncate_length);
+        if (policy.mask_enable) $display("  profile %064h", expected.profile);
+      end
+      $display("  result: drop %0d, strip error %0b, %0d bytes", expected.drop, expected.strip_error, expected.length);
+      for (int row = 0; row < 2; row++) begin
+        $display("  input    %0d: %s", index * 64 + 32 * row, bytes_text(frame.data, index * 64 + 32 * row, 32));
+        if (expected.drop == DROP_NONE) $display("  expected %0d: %s", index * 64 + 32 * row, bytes_text(expected.data, index * 64 + 32 * row, 32));
+        begin
+          byte unsigned seen[];
+          seen = new[64];
+          for (int i = 0; i < 64; i++) seen[i] = egress_data[8*i +: 8];
+          $display("  output   %0d: %s (valid %0b sop %0b eop %0b empty %0d)", index * 64 + 32 * row, bytes_text(seen, 32 * row, 32),
+                   egress_valid, egress_sop, egress_eop, egress_empty);
+        end
+      end
+      foreach (model.log[i]) begin
+        command_record command = model.log[i];
+        if (command.start_cycle <= frame.sop_cycle + LATENCY_CYCLES + 2 && command.end_cycle >= frame.sop_cycle)
+          $display("  table %0d entry %0d written in cycles %0d to %0d", command.table_id, command.index, command.start_cycle, command.end_cycle);
+      end
+    endfunction
+
     function void check_active();
       outcome kept[$];
       if (egress_valid && egress_sop && active_beat == 0) note_latency(int'(cycle - active.sop_cycle));
@@ -254,6 +299,7 @@ package hme_bench_env_pkg;
       foreach (live[i]) if (beat_matches(live[i], active_beat)) kept.push_back(live[i]);
       if (kept.size() == 0) begin
         fail($sformatf("%s: %s", frame_text(active), beat_difference(live[0], active_beat)));
+        explain(active, live[0], active_beat);
         if (active_beat == 0 && !egress_valid) missed.push_back(active);
         active_failed = 1;
       end
@@ -656,7 +702,8 @@ package hme_bench_env_pkg;
       int waits;
       apb_transfer(1, address, value, strobe, read_data, error, waits);
       if (error) fail($sformatf("apb write %08h to %03h ended with pslverr", value, address));
-      if (local_register(address) && address[11:2] != 10'h002 && waits != 0) fail($sformatf("apb write to local %03h took %0d wait states", address, waits));
+      if (!apb_grace && local_register(address) && address[11:2] != 10'h002 && waits != 0) fail($sformatf("apb write to local %03h took %0d wait states", address, waits));
+      apb_grace = 0;
     endtask
 
     task apb_read(bit [11:0] address, output bit [31:0] value);
@@ -664,7 +711,8 @@ package hme_bench_env_pkg;
       int waits;
       apb_transfer(0, address, 0, 0, value, error, waits);
       if (error) fail($sformatf("apb read of %03h ended with pslverr", address));
-      if (local_register(address) && waits != 0) fail($sformatf("apb read of local %03h took %0d wait states", address, waits));
+      if (!apb_grace && local_register(address) && waits != 0) fail($sformatf("apb read of local %03h took %0d wait states", address, waits));
+      apb_grace = 0;
     endtask
 
     task apb_expect(bit [11:0] address, bit [31:0] expected, string what);
@@ -875,6 +923,7 @@ package hme_bench_env_pkg;
       int watchdog_us;
       if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
       if (!$value$plusargs("seed=%d", seed)) seed = 1;
+      if (!$value$plusargs("explain=%d", explain_limit)) explain_limit = 4;
       if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.8889;
       bus.clock_high_ps = int'(period_ns * 1000.0) / 2;
       bus.clock_low_ps = int'(period_ns * 1000.0) - bus.clock_high_ps;
@@ -907,6 +956,7 @@ package hme_bench_env_pkg;
       cut_pending = 0;
       active = null;
       check_from = 3;
+      explained = 0;
       latency_max = -1;
       latency_min = 1 << 30;
       latency_count = 0;

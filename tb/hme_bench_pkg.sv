@@ -605,6 +605,9 @@ package hme_bench_pkg;
   class outcome;
     int drop;
     bit strip_error;
+    parse_result parsed;
+    bit [63:0] policy;
+    bit [255:0] profile;
     int length;
     byte unsigned data[];
     bit care[];
@@ -1018,6 +1021,9 @@ package hme_bench_pkg;
           foreach (profiles[r]) begin
             outcome result = apply(frame.data, frame.length, parses[p], policy, profile_t'(profiles[r]));
             bit known = 0;
+            result.parsed = parses[p];
+            result.policy = policy;
+            result.profile = profiles[r];
             foreach (frame.alternatives[k]) if (frame.alternatives[k].same(result)) known = 1;
             if (!known) frame.alternatives.push_back(result);
           end

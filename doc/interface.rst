@@ -200,7 +200,9 @@ the cycles that follow, one a cycle. The latency is the same for every frame. A
 dropped frame leaves no beat, and ``out_valid`` stays low in the cycles that it would
 have used. In every cycle with ``out_valid`` low, ``out_sop``, ``out_eop``,
 ``out_empty`` and ``out_data`` are zero, and ``out_empty`` is zero on every beat
-without ``out_eop``.
+without ``out_eop``. The unused bytes at the top of a frame's last beat are zero, and a
+frame left with no byte at all leaves no beat and counts neither as sent nor as
+dropped.
 
 The output frame is the input frame with the strip range removed, cut to the
 truncation point, with masked bytes set to zero and then with lengths and checksums
@@ -500,7 +502,8 @@ checksum.
 
 Patched fields are written after the mask, so a patch wins over a mask, and their old
 values are taken from before the mask. If two slots write the same byte, the later slot
-wins, which a well-formed parse graph never causes.
+wins, and an IPv4 checksum counts only its own header's new total length, not what
+other slots write inside its header. A well-formed parse graph never causes either.
 
 Resets
 ------

@@ -284,7 +284,7 @@ proc source_of {net} {
     }
     set inst [$driver getInst]
     set master [[$inst getMaster] getName]
-    if {[string match INV* $master]} {
+    if {[string match INV* $master] || [string match CKINV* $master]} {
       incr inversions
     } elseif {![string match BUF* $master] && ![string match HB* $master]} {
       return [list $inst $inversions]

@@ -87,6 +87,10 @@ proc load_constraints {} {
     error "constraints: a constraint matches nothing: $unmatched"
   }
   source $platform/setRC.tcl
+  # The kit gives M8 and M9 no resistance, which stops any analysis of the grid, so they take the values of the
+  # extraction rules.
+  set_layer_rc -layer M8 -resistance 8.4e-3
+  set_layer_rc -layer M9 -resistance 8.9e-3
 }
 
 # Every endpoint must be timed and every register clocked.

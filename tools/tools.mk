@@ -14,5 +14,8 @@ layout_stage = FLOW_HOOKS=tools/hooks $(PNR_TOOL) -exit $(1) > $(2) 2>&1 || { ta
 # a script of OpenROAD commands on a saved layout: $(call layout_script,SCRIPT)
 layout_script = $(PNR_TOOL) -exit $(1)
 
+# four-state simulation with xcheck_tb as the top: $(four_state_sim) FILES...
+four_state_sim = $(SIM_TOOL) sim --top xcheck_tb --threads 4
+
 # equivalence of a flow netlist with the RTL: $(call prove_equal,WORK_DIR,NETLIST,RTL FILES)
 prove_equal = tools/prove_equal.sh $(1) $(2) $(3)

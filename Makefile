@@ -1,4 +1,5 @@
 include tools/tools.mk
+include tb/bench.mk
 
 SHELL := /bin/bash
 .DELETE_ON_ERROR:

@@ -13,6 +13,7 @@ Run                             Stage reached WNS (ps) TNS (ps) Hold (ps) Overfl
 `channel_trials`_, as set       placement     +40.7    0        -14.9     0         not run 13,386
 `channel_trials`_, pair 23.76   placement     +62.5    0        -14.9     0         not run 13,462
 `channel_trials`_, density 0.5  placement     +38.8    0        -14.9     0         not run 13,414
+RTL at f2bd653, 75,640 cells    placement     +44.1    0        -14.9     0         not run 13,402
 =============================== ============= ======== ======== ========= ========= ======= ============
 
 The check of the floorplan itself was run once on a layout with planted

@@ -84,7 +84,7 @@ pictures: $(FLOW)/5_repair.odb
 	  openroad -no_init -exit scripts/picture.tcl >> $(FLOW)/pictures.log 2>&1
 	python3 scripts/congestion_map.py $(PLACED_DEF) $(FLOW)/5_repair_congestion.png $(MACRO_LEFS)
 
-# everything CI runs, one tool run at a time; a failure stops only what depends on it
+# everything CI runs, one tool run at a time
 ci:
 	$(MAKE) -j1 -k mutants place check-floorplan eqcheck early
 

@@ -101,8 +101,9 @@ logic, about 2 x 1,400 flops with their selects, and get the remaining width.
 
 The halo of 1.08 um on each side of a macro keeps cells off the M4 pin
 escapes and leaves room for the macro grid's straps. Above and below a macro
-the rows also stop 1.08 um away, while the macro grid ends 0.54 um away, so the
-last rail under a macro still meets a strap.
+the rows also stop 1.08 um away, while the macro grid ends at the macro's
+edge, so the last rail under a macro still meets a strap, and an M6 strap
+that crosses the seam between two stacked macros has vias on both.
 
 Pins
 ----

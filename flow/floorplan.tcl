@@ -123,8 +123,8 @@ foreach unit {0 1 2 3} {
 set units_east $x
 
 # profile and policy macros in the east half of the south band, flush with the south edge
-# The profile and policy 0 stand back to back; the two policy macros face a shared channel where their read data
-# meet.
+# The profile and policy 0 stand back to back, and the two policy macros face a shared channel where their read
+# data meet.
 set policy [macros_of fakeram_256x64 {u_policy_(\d)\.u_macro$}]
 set profile [macros_of fakeram7_64x256 {u_(profile)\.u_macro$}]
 if {[llength $policy] != 2 || [llength $profile] != 1} { error "floorplan: expected two policy macros and one profile macro" }

@@ -8,7 +8,7 @@ file mkdir $report_dir
 estimate_parasitics -placement
 repair_design
 
-# setup repair; hold waits for the clock tree
+# setup repair
 run_hook repair
 repair_timing -setup
 detailed_placement

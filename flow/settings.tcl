@@ -30,12 +30,13 @@ set pair_channel 19.008
 set clock_channel 16.416
 set policy_channel 16.416
 set egress_channel 17.28
-# the delay FIFO macros are 28 um tall; a pitch of 28.08 um keeps each one on the row and M4 track grid
+# The delay FIFO macros are 28 um tall. A pitch of 28.08 um keeps each one on the row and M4 track grid.
 set fifo_pitch 28.08
 set macro_halo_x 1.08
 set macro_halo_y 1.08
-# the macro grids stop closer to the macros than the rows do, so that the last rail under a macro still meets a strap
-set grid_halo_y 0.54
+# The macro grids end at the macros' top and bottom edges, short of where the rows end, so that the last rail under
+# a macro still meets a strap, and an M6 strap over two stacked macros gets its vias on both.
+set grid_halo_y 0.0
 
 # pins
 set stream_pin_layer M6

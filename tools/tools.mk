@@ -1,4 +1,4 @@
-# the tool behind each step; flow scripts and the Makefile call these variables only
+# the tool behind each step, which the flow scripts and the Makefile reach only through these variables
 
 SYNTH_TOOL := gatesyn
 PNR_TOOL := laypnr

@@ -36,7 +36,6 @@ proc snap {value step} {
 # core size from the cell and macro area at the starting utilization
 set cell_area 0.0
 set macro_area 0.0
-set unit_area [dict create]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
@@ -44,22 +43,9 @@ foreach inst [$block getInsts] {
     set macro_area [expr {$macro_area + $area}]
   } else {
     set cell_area [expr {$cell_area + $area}]
-    set unit [lindex [split [string map {\\ {}} [$inst getName]] .] 0]
-    if {![string match u_* $unit] && ![string match gen_* $unit]} {
-      set unit other
-    }
-    if {![dict exists $unit_area $unit]} {
-      dict set unit_area $unit 0.0
-    }
-    dict set unit_area $unit [expr {[dict get $unit_area $unit] + $area}]
   }
 }
-dict for {unit area} $unit_area {
-  puts [format "floorplan: %-24s %9.1f um2" $unit $area]
-}
-if {[info exists ::env(FLOW_CORE)]} {
-  lassign $::env(FLOW_CORE) core_width core_height
-} elseif {![info exists core_width]} {
+if {![info exists core_width]} {
   set core_area [expr {($cell_area + $macro_area) / $utilization}]
   set core_height [snap [expr {sqrt($core_area / $aspect)}] $y_step]
   set core_width [snap [expr {$core_height * $aspect}] $x_step]

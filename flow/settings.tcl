@@ -3,6 +3,7 @@ set design_root [file normalize [file join [file dirname [info script]] ..]]
 set stage_dir [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "$design_root/build/flow"}]
 set netlist [expr {[info exists ::env(FLOW_NETLIST)] ? $::env(FLOW_NETLIST) : "$stage_dir/synth/tucuman_hme.v"}]
 set macro_masters {fakeram7_64x256 fakeram_256x64 fakeregfile_64x64}
+set thread_count 8
 
 # libraries
 set lef_files [list \
@@ -55,9 +56,6 @@ set rail_pitch 0.54
 set place_density 0.60
 set signal_layers M2-M7
 set clock_layers M4-M7
-
-# repair
-set thread_count 8
 
 proc load_libraries {} {
   global lef_files corner_libs platform macro_masters

@@ -140,6 +140,7 @@ tapcell -tapcell_master $tap_master -endcap_master $tap_master -distance $tap_di
 set die_right [expr {$core_right + $die_margin}]
 set die_top [expr {$core_top + $die_margin}]
 set pitch [expr {$stream_pin_tracks * 0.064}]
+# the first M6 track (offset 0.016 um, pitch 0.064 um) at least 1 um below the core top
 set y [expr {floor(($core_top - 1.0 - 0.016) / 0.064) * 0.064 + 0.016}]
 set ingress {}
 set egress {}

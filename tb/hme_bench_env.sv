@@ -43,8 +43,6 @@ package hme_bench_env_pkg;
     bit core_reset_now;
     bit core_release_now;
     longint core_low_cycle;
-    longint core_release_cycle;
-    bit core_in_reset;
     longint cut_cycle;
     longint cut_limit;
     bit cut_pending;
@@ -58,6 +56,8 @@ package hme_bench_env_pkg;
     int active_beat;
     bit active_failed;
     int active_span;
+    bit deferring;
+    longint check_cycle;
     frame_record missed[$];
     longint check_from;
     int explained;
@@ -84,7 +84,6 @@ package hme_bench_env_pkg;
 
     // apb
     bit [31:0] staging[8];
-    bit apb_in_reset;
     longint apb_start_cycle;
     longint apb_end_cycle;
     int apb_max_waits;
@@ -134,7 +133,7 @@ package hme_bench_env_pkg;
     function void fail(string message);
       errors++;
       if (error_lines < 40) begin
-        $display("ERROR [%s] cycle %0d: %s", phase, cycle, message);
+        $display("ERROR [%s] cycle %0d: %s", phase, check_cycle, message);
         error_lines++;
       end
     endfunction
@@ -231,8 +230,6 @@ package hme_bench_env_pkg;
     endfunction
 
     function void start_frame();
-      while (missed.size() > 0 && missed[0].sop_cycle + 2 * LATENCY_CYCLES < cycle) void'(missed.pop_front());
-      active = pending.pop_front();
       model.prune(cycle);
       model.process(active);
       live = active.alternatives;
@@ -240,7 +237,6 @@ package hme_bench_env_pkg;
       active_failed = 0;
       active_span = 0;
       foreach (live[i]) active_span = max2(active_span, live[i].beats());
-      frames_in++;
     endfunction
 
     function string bytes_text(byte unsigned data[], int first, int count);
@@ -287,10 +283,10 @@ package hme_bench_env_pkg;
 
     function void check_active();
       outcome kept[$];
-      if (egress_valid && egress_sop && active_beat == 0) note_latency(int'(cycle - active.sop_cycle));
+      if (egress_valid && egress_sop && active_beat == 0) note_latency(int'(check_cycle - active.sop_cycle));
       if (egress_valid && egress_sop && active_beat == 0) begin
         observed_tx++;
-        tx_events.push_back(cycle);
+        tx_events.push_back(check_cycle);
       end
       if (active_failed) begin
         active_beat++;
@@ -313,10 +309,10 @@ package hme_bench_env_pkg;
       longint best_distance = 1 << 30;
       frame_record candidates[$];
       foreach (missed[i]) candidates.push_back(missed[i]);
-      foreach (pending[i]) if (pending[i].sop_cycle < cycle) candidates.push_back(pending[i]);
+      foreach (pending[i]) if (pending[i].sop_cycle < check_cycle && pending[i].closed) candidates.push_back(pending[i]);
       foreach (candidates[i]) begin
         frame_record frame = candidates[i];
-        longint distance = cycle - frame.sop_cycle - LATENCY_CYCLES;
+        longint distance = check_cycle - frame.sop_cycle - LATENCY_CYCLES;
         if (distance < 0) distance = -distance;
         if (frame.alternatives.size() == 0) model.process(frame);
         foreach (frame.alternatives[k]) begin
@@ -336,8 +332,8 @@ package hme_bench_env_pkg;
         frame_record frame = late_or_early_frame();
         observed_tx++;
         if (frame != null) begin
-          note_latency(int'(cycle - frame.sop_cycle));
-          fail($sformatf("first beat of %s at latency %0d", frame_text(frame), cycle - frame.sop_cycle));
+          note_latency(int'(check_cycle - frame.sop_cycle));
+          fail($sformatf("first beat of %s at latency %0d", frame_text(frame), check_cycle - frame.sop_cycle));
           return;
         end
       end
@@ -348,7 +344,10 @@ package hme_bench_env_pkg;
     function void apply_cut();
       if (!cut_pending || cycle < cut_cycle) return;
       cut_pending = 0;
-      if (active != null && active.sop_cycle <= cut_limit) active = null;
+      if (active != null && active.sop_cycle <= cut_limit) begin
+        active = null;
+        deferring = 0;
+      end
       while (pending.size() > 0 && pending[0].sop_cycle <= cut_limit) void'(pending.pop_front());
       missed = '{};
       expect_rx = 0;
@@ -365,22 +364,95 @@ package hme_bench_env_pkg;
       tx_events = '{};
     endfunction
 
-    function void check_egress();
-      if (cycle < check_from) return;
-      apply_cut();
+    // one egress sample against the active frame, or against an idle port
+    function void check_sample();
       if (active != null && active_beat >= active_span) finish_frame();
       if (active != null && !active_failed) begin
         bit running = 0;
         foreach (live[i]) if (live[i].beats() > active_beat) running = 1;
         if (!running) finish_frame();
       end
-      if (active == null && pending.size() > 0 && pending[0].sop_cycle + LATENCY_CYCLES < cycle) begin
-        fail($sformatf("bench: %s was not complete at its output cycle", frame_text(pending[0])));
-        void'(pending.pop_front());
+      if (active == null && pending.size() > 0 && pending[0].sop_cycle + LATENCY_CYCLES == check_cycle) begin
+        while (missed.size() > 0 && missed[0].sop_cycle + 2 * LATENCY_CYCLES < check_cycle) void'(missed.pop_front());
+        active = pending.pop_front();
+        frames_in++;
+        if (!active.closed) begin
+          deferring = 1;
+          return;
+        end
+        start_frame();
       end
-      if (active == null && pending.size() > 0 && pending[0].sop_cycle + LATENCY_CYCLES == cycle) start_frame();
       if (active != null) check_active();
       else check_idle();
+    endfunction
+
+    // a frame longer than the latency is still arriving when its output begins, so its samples wait for its end
+    function void replay();
+      logic valid = egress_valid;
+      logic sop = egress_sop;
+      logic eop = egress_eop;
+      logic [5:0] empty = egress_empty;
+      logic [511:0] data = egress_data;
+      beat_t seen[$] = active.seen;
+      longint seen_cycle[$] = active.seen_cycle;
+      deferring = 0;
+      start_frame();
+      foreach (seen[i]) begin
+        egress_valid = seen[i].valid;
+        egress_sop = seen[i].sop;
+        egress_eop = seen[i].eop;
+        egress_empty = seen[i].empty;
+        egress_data = seen[i].data;
+        check_cycle = seen_cycle[i];
+        if (i > 0) begin
+          if (active != null && active_beat >= active_span) finish_frame();
+          if (active != null && !active_failed) begin
+            bit running = 0;
+            foreach (live[k]) if (live[k].beats() > active_beat) running = 1;
+            if (!running) finish_frame();
+          end
+        end
+        if (active != null) check_active();
+        else check_idle();
+      end
+      egress_valid = valid;
+      egress_sop = sop;
+      egress_eop = eop;
+      egress_empty = empty;
+      egress_data = data;
+      check_cycle = cycle;
+    endfunction
+
+    function void check_egress();
+      if (cycle < check_from) return;
+      check_cycle = cycle;
+      apply_cut();
+      if (active == null) deferring = 0;
+      if (deferring) begin
+        beat_t sample;
+        sample = '0;
+        sample.valid = egress_valid;
+        sample.sop = egress_sop;
+        sample.eop = egress_eop;
+        sample.empty = egress_empty;
+        sample.data = egress_data;
+        active.seen.push_back(sample);
+        active.seen_cycle.push_back(cycle);
+        if (active.closed) replay();
+        return;
+      end
+      check_sample();
+      if (deferring) begin
+        beat_t sample;
+        sample = '0;
+        sample.valid = egress_valid;
+        sample.sop = egress_sop;
+        sample.eop = egress_eop;
+        sample.empty = egress_empty;
+        sample.data = egress_data;
+        active.seen.push_back(sample);
+        active.seen_cycle.push_back(cycle);
+      end
     endfunction
 
     // framing rules at the ingress pins
@@ -390,8 +462,7 @@ package hme_bench_env_pkg;
       frame.length = length;
       frame.data = new[length];
       for (int i = 0; i < length; i++) frame.data[i] = open_beats[i / BEAT_BYTES][8*(i % BEAT_BYTES) +: 8];
-      if (open_beats.size() >= LATENCY_CYCLES) fail($sformatf("bench: %s is longer than the latency", frame_text(frame)));
-      pending.push_back(frame);
+      frame.closed = 1;
       frame_open = 0;
       open_beats = '{};
     endfunction
@@ -418,6 +489,8 @@ package hme_bench_env_pkg;
         open_frame.policy = beat.policy;
         open_frame.at_risk = risk;
         open_frame.note = phase;
+        open_frame.closed = 0;
+        pending.push_back(open_frame);
         frame_open = 1;
         frame_skip = 0;
         expect_rx++;
@@ -471,7 +544,6 @@ package hme_bench_env_pkg;
       if (action == ACTION_ASSERT || core_reset_now) begin
         core_reset_now = 0;
         pin_rst_n = 0;
-        core_in_reset = 1;
         core_low_cycle = cycle;
         cut_cycle = cycle + 3;
         cut_limit = cycle + 1;
@@ -485,8 +557,6 @@ package hme_bench_env_pkg;
       if (action == ACTION_RELEASE || core_release_now) begin
         core_release_now = 0;
         pin_rst_n = 1;
-        core_in_reset = 0;
-        core_release_cycle = cycle;
         accept_from = cycle + 2;
         core_releases++;
       end
@@ -626,7 +696,8 @@ package hme_bench_env_pkg;
           if (kind < 30) length = 64;
           else if (kind < 60) length = source.between(69, 127);
           else if (kind < 85) length = source.between(128, 256);
-          else length = source.between(257, 1518);
+          else if (kind < 97) length = source.between(257, 1518);
+          else length = source.between(1519, 9600);
           most = length < 128 ? 5 : 8;
           records = source.chance(50) ? most : source.between(2, most);
           send_stack(records, length, pick_policy());
@@ -654,7 +725,7 @@ package hme_bench_env_pkg;
       wait_cycles(72);
     endtask
 
-    // apb master, driving on the falling edge and sampling just before the rising edge
+    // apb master: the top module drives its choice 0.1 ns after the falling edge and samples 0.8 ns after it
 
     task apb_transfer(input bit write, input bit [11:0] address, input bit [31:0] value, input bit [3:0] strobe,
                                 output bit [31:0] read_data, output bit error, output int waits);
@@ -911,6 +982,12 @@ package hme_bench_env_pkg;
       program_policy(POLICY_SLICE_64, make_policy(PROFILE_INNER, 1, 1, 64));
       policy_pool = '{POLICY_PASS, POLICY_MASK_ADDRESSES, POLICY_SLICE_128, POLICY_STRIP_TAG, POLICY_HEADERS_ONLY,
                       POLICY_STRIP_LABEL, POLICY_MASK_PAYLOAD, POLICY_SLICE_64};
+
+      // the same policies in the upper half of the table, which has its own macro
+      for (int i = 0; i < 8; i++) begin
+        table_write(TABLE_POLICY, POLICY_UPPER + i, model.current(TABLE_POLICY, i));
+        policy_pool.push_back(POLICY_UPPER + i);
+      end
     endtask
 
     task standard_setup();
@@ -952,9 +1029,10 @@ package hme_bench_env_pkg;
       core_release_now = 0;
       core_asserts = 0;
       core_releases = 0;
-      core_in_reset = 1;
       cut_pending = 0;
       active = null;
+      deferring = 0;
+      check_cycle = 0;
       check_from = 3;
       explained = 0;
       latency_max = -1;
@@ -973,7 +1051,6 @@ package hme_bench_env_pkg;
       strip_min = 0;
       strip_max = 0;
       for (int i = 0; i < 8; i++) staging[i] = 0;
-      apb_in_reset = 1;
 
       pin_rst_n = 0;
       pin_presetn = 0;
@@ -1011,7 +1088,6 @@ package hme_bench_env_pkg;
       // power-up: both resets held, then released
       repeat (4) @(negedge bus.pclk);
       pin_presetn = 1;
-      apb_in_reset = 0;
       repeat (3) @(negedge bus.pclk);
       wait_cycles(8);
       core_release_now = 1;

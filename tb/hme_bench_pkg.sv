@@ -465,12 +465,6 @@ package hme_bench_pkg;
       return total;
     endfunction
 
-    function int offset(int index);
-      int total = 0;
-      for (int i = 0; i < index; i++) total += headers[i].size();
-      return total;
-    endfunction
-
     function bit [15:0] type_for(header_e next, bit outer_tag, random_source source);
       case (next)
         H_VLAN: return outer_tag ? 16'h88A8 : 16'h8100;
@@ -645,6 +639,9 @@ package hme_bench_pkg;
   // one frame as accepted at ingress
   class frame_record;
     int number;
+    bit closed;
+    beat_t seen[$];
+    longint seen_cycle[$];
     longint sop_cycle;
     int policy;
     int length;
@@ -712,6 +709,12 @@ package hme_bench_pkg;
       while (log.size() > 0 && log[0].end_cycle != NEVER && log[0].end_cycle + 200 < cycle) void'(log.pop_front());
     endfunction
 
+    // inside on a queue of wide values is not relied on, since one simulator gets it wrong
+    static function void add_value(ref bit [255:0] values[$], input bit [255:0] value);
+      foreach (values[i]) if (values[i] == value) return;
+      values.push_back(value);
+    endfunction
+
     // every value that a frame in [window_start, window_end] may see
     function void lookup(int table_id, int index, ref bit [255:0] values[$]);
       bit [255:0] value = current(table_id, index);
@@ -724,10 +727,10 @@ package hme_bench_pkg;
           continue;
         end
         if (command.end_cycle < window_start) break;
-        if (!(value inside {values})) values.push_back(value);
+        add_value(values, value);
         value = command.old_value;
       end
-      if (!(value inside {values})) values.push_back(value);
+      add_value(values, value);
     endfunction
 
     function parse_result parse(ref byte unsigned data[], input int length, input int choices, output int used);
@@ -753,8 +756,9 @@ package hme_bench_pkg;
 
         lookup(TABLE_STATE, state, values);
         if (values.size() > 1) begin
-          int pick = (choices >> used) & 3;
-          used += values.size() > 2 ? 2 : 1;
+          int width = $clog2(values.size());
+          int pick = (choices >> used) & ((1 << width) - 1);
+          used += width;
           entry = state_entry_t'(values[pick % values.size()]);
         end
         else begin
@@ -1003,7 +1007,7 @@ package hme_bench_pkg;
       window_end = frame.sop_cycle + LATENCY_CYCLES;
       frame.alternatives = '{};
 
-      for (int choices = 0; choices < 512 && (choices == 0 || choices < (1 << widest)); choices++) begin
+      for (int choices = 0; choices < 4096 && (choices == 0 || choices < (1 << widest)); choices++) begin
         parse_result parsed = parse(frame.data, frame.length, choices, used);
         bit known = 0;
         if (used > widest) widest = used;
@@ -1120,10 +1124,10 @@ package hme_bench_pkg;
   localparam int POLICY_STRIP_LABEL = 5;
   localparam int POLICY_MASK_PAYLOAD = 6;
   localparam int POLICY_SLICE_64 = 7;
+  localparam int POLICY_UPPER = 256;
 
   localparam int PROFILE_ADDRESSES = 1;
   localparam int PROFILE_INNER = 2;
   localparam int PROFILE_PORTS = 3;
-
 
 endpackage

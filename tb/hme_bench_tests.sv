@@ -61,17 +61,6 @@ package hme_bench_tests_pkg;
       send_bytes(data, builder.length, policy);
     endfunction
 
-    function int header_offset(frame_builder builder, header_e kind, bit last);
-      int found = -1;
-      foreach (builder.headers[i]) begin
-        if (builder.headers[i].kind == kind) begin
-          found = builder.offset(i);
-          if (!last) return found;
-        end
-      end
-      return found;
-    endfunction
-
     // workload: sustained line rate over the envelope
 
     virtual task test_workload();
@@ -466,6 +455,14 @@ package hme_bench_tests_pkg;
             core_release_now = 1;
             wait (core_releases > releases);
             wait_core_ready();
+
+            // parse unit 0's copy, which a read returns, holds one version or the other
+            begin
+              bit [255:0] value;
+              table_read(TABLE_STATE, graph.state(H_UDP), value);
+              if (value != entry && value != graph.entry[graph.state(H_UDP)])
+                fail($sformatf("state entry %0d reads %h after a cut write, neither the old nor the new entry", graph.state(H_UDP), value));
+            end
           end
         join
       end
@@ -484,7 +481,6 @@ package hme_bench_tests_pkg;
     task apb_reset_assert();
       @(negedge bus.pclk);
       pin_presetn = 0;
-      apb_in_reset = 1;
     endtask
 
     // the bench holds a transfer through an apb reset, as a master on its own reset would not see it
@@ -503,7 +499,6 @@ package hme_bench_tests_pkg;
       @(negedge bus.pclk);
       pin_apb_penable = 1;
       pin_presetn = 0;
-      apb_in_reset = 1;
 
       // the transfer may still complete before the apb side is in reset
       for (int i = 0; i < 3 && !completed; i++) begin
@@ -535,7 +530,6 @@ package hme_bench_tests_pkg;
         @(negedge bus.pclk);
       end
       pin_presetn = 1;
-      apb_in_reset = 0;
       for (int i = 0; i < 2; i++) begin
         #1ns;
         if (sampled_pready !== 1'b0) fail("apb_pready high before the apb side left reset");
@@ -603,7 +597,6 @@ package hme_bench_tests_pkg;
           apb_reset_assert();
           repeat (5) @(negedge bus.pclk);
           pin_presetn = 1;
-          apb_in_reset = 0;
           apb_grace = 1;
           apb_expect(REG_ID, ID_VALUE, "ID in the first cycle after the apb release");
           apb_write(REG_DATA0 + 12'h4, 32'hA5A5_5A5A);
@@ -615,7 +608,6 @@ package hme_bench_tests_pkg;
           apb_reset_assert();
           repeat (4) @(negedge bus.pclk);
           pin_presetn = 1;
-          apb_in_reset = 0;
           apb_grace = 1;
           for (int w = 0; w < 8; w++) staging[w] = 0;
           counter_bounds(COUNTER_TX);
@@ -1067,6 +1059,27 @@ package hme_bench_tests_pkg;
           truncation_frame('{H_ETH, H_VLAN, H_IPV6, H_UDP, H_PAYLOAD}, 130, policy_number, -1, 5, "strip before ipv6");
         end
       end
+      // strips past the first beat, in frames without an ip header
+      phase = "strip past byte 64";
+      for (int i = 0; i < 8; i++) begin
+        int start = 4 * i;
+        int length = 1 + 9 * i;
+        program_policy(120 + i, with_strip(make_policy(14, i % 2, i % 3 == 0 ? 1 : 0, 100 + 40 * i), graph.state(H_PAYLOAD), 0, start, length));
+      end
+      pace_restart();
+      for (int i = 0; i < 8; i++) begin
+        truncation_frame('{H_ETH, H_VLAN, H_VLAN, H_VLAN, H_VLAN, H_VLAN, H_VLAN, H_PAYLOAD}, 200 + 30 * i, 120 + i, -1, 8, "six tags and a strip");
+        truncation_frame('{H_ETH, H_MPLS, H_MPLS, H_MPLS, H_MPLS, H_PAYLOAD}, 64 + 20 * i, 120 + i, -1, 6, "four labels and a strip");
+        truncation_frame('{H_ETH, H_VLAN, H_VLAN, H_PAYLOAD}, 110 + i, 120 + i, -1, 4, "two tags and a strip near the end");
+      end
+
+      // jumbo frames, cut at fixed points and after the leaf
+      phase = "jumbo frames";
+      pace_restart();
+      for (int i = 0; i < 6; i++) begin
+        truncation_frame('{H_ETH, H_IPV4, H_UDP, H_PAYLOAD}, 9000 + 100 * i, 40 + 3 * i, -1, 4, "jumbo ipv4 udp");
+        truncation_frame('{H_ETH, H_VLAN, H_IPV6, H_TCP}, 4000 + 900 * i, i % 2 == 0 ? 60 + i : POLICY_PASS, -1, 4, "jumbo ipv6 tcp");
+      end
       check_counters("truncation");
     endtask
 
@@ -1136,14 +1149,15 @@ package hme_bench_tests_pkg;
         program_profile(p, profile);
       end
       for (int p = 0; p < 48; p++) begin
+        int index = p < 24 ? p : 256 + 10 * (p - 24) + source.below(10);
         policy_entry_t policy = policy_entry_t'({source.next(), source.next()});
         policy.profile = 6'(source.below(18));
         policy.strip_state = 6'(states[source.below(3)]);
         policy.strip_start = 6'(source.between(-6, 6));
         policy.strip_length = 6'(source.chance(80) ? source.below(10) : source.below(64));
         policy.truncate_length = 10'(source.chance(70) ? source.below(160) : source.below(1024));
-        program_policy(p, policy);
-        policy_pool.push_back(p);
+        program_policy(index, policy);
+        policy_pool.push_back(index);
       end
       for (int p = 16; p < 18; p++) program_profile(p, '0);
 
@@ -1158,7 +1172,8 @@ package hme_bench_tests_pkg;
         if (kind < 30) length = 64;
         else if (kind < 60) length = source.between(69, 127);
         else if (kind < 88) length = source.between(128, 256);
-        else length = source.between(257, 1518);
+        else if (kind < 98) length = source.between(257, 1518);
+        else length = source.between(1519, 9600);
         most = length < 128 ? 5 : 8;
         builder = stack_frame(source.chance(50) ? most : source.between(2, most), length);
         if (builder == null) continue;

@@ -19,3 +19,6 @@ four_state_sim = $(SIM_TOOL) sim --top xcheck_tb --threads 4
 
 # equivalence of a flow netlist with the RTL: $(call prove_equal,WORK_DIR,NETLIST,RTL FILES)
 prove_equal = tools/prove_equal.sh $(1) $(2) $(3)
+
+# gate-level simulation of a netlist with the kit's cell models and no timing checks: $(scan_sim) FILES...
+scan_sim = $(SIM_TOOL) sim --top scan_shift_tb -nospecify

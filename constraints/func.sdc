@@ -17,3 +17,10 @@ set_max_delay 888.9 -ignore_clock_latency -from [get_clocks pclk] -to [get_clock
 # Hold has no meaning between asynchronous clocks. The synchronizers own the metastability.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+
+# scan ports
+# The chains shift only in mode shift. Here scan_en is held at 0, yet the SI setup check of the scan flops is
+# unconditional, so the 2 ns scan budgets would be held to the core period. The equivalence check proves the netlist
+# with scan_en at 0 equal to the RTL, which has no path from scan_in and drives scan_out low.
+set_false_path -from [get_ports scan_in*]
+set_false_path -to [get_ports scan_out*]

@@ -1,0 +1,199 @@
+source [file join [file dirname [info script]] settings.tcl]
+
+open_stage $stage_dir/6_stitch.odb
+set block [ord::get_db_block]
+set db [ord::get_db]
+set report_dir $stage_dir/reports
+file mkdir $report_dir
+
+proc macro_column {unit part} {
+  set inst [[ord::get_db_block] findInst "gen_unit\\\[$unit\\\].u_parse_unit.$part.u_macro"]
+  if {$inst eq "NULL"} { error "cts: no $part macro in unit $unit" }
+  return [$inst getBBox]
+}
+
+proc um {value} {
+  ord::dbu_to_microns $value
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# clock wires
+# The kit's estimate for clock wires is far above what the tree gets on M5 and up, and would make the builder add
+# buffers for delay that the routed tree does not have.
+set_wire_rc -clock -layer M5
+
+# macro clock pins
+# The SRAM clock pins leave the core clock while the tree is built, and are joined to the register tree's leaves
+# after it, so that they are clocked with the registers that feed them rather than on a separate macro branch.
+set core_clock [[$block findBTerm clk] getNet]
+set macro_pins {}
+foreach iterm [$core_clock getITerms] {
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    lappend macro_pins $iterm
+  }
+}
+foreach iterm $macro_pins {
+  $iterm disconnect
+}
+puts "cts: [llength $macro_pins] macro clock pins held off the tree"
+
+# planned trunk
+# The root stands at the north end of the clock channel between units 1 and 2. The trunk runs south through that
+# channel and across to three branch buffers: the west branch serves the delay FIFO, the ingress and units 0 and 1,
+# the middle branch units 2 and 3, and the east branch the resolver and the egress. The south band goes with the
+# branch above it.
+set core [$block getCoreArea]
+set unit1 [macro_column 1 u_state_table]
+set unit2 [macro_column 2 u_state_table]
+set unit0 [macro_column 0 u_state_table]
+set unit3 [macro_column 3 u_state_table]
+set middle_y [expr {([$core yMin] + [$core yMax]) / 2}]
+set channel_x [expr {([$unit1 xMax] + [$unit2 xMin]) / 2}]
+set west_edge [$unit1 xMax]
+set east_edge [$unit3 xMax]
+set branches [list \
+  west [expr {([$unit0 xMax] + [$unit1 xMin]) / 2}] $middle_y \
+  middle [expr {([$unit2 xMax] + [$unit3 xMin]) / 2}] $middle_y \
+  east [expr {([$unit3 xMax] + [$core xMax]) / 2}] $middle_y]
+set trunk_master [$db findMaster BUFx16f_ASAP7_75t_SL]
+
+set root [odb::dbInst_create $block $trunk_master clock_trunk_root]
+$root setLocation $channel_x [expr {[$core yMax] - [ord::microns_to_dbu 6.0]}]
+$root setPlacementStatus PLACED
+set trunk [odb::dbNet_create $block clock_trunk]
+$trunk setSigType CLOCK
+[$root findITerm Y] connect $trunk
+
+set branch_nets {}
+foreach {name x y} $branches {
+  set buffer [odb::dbInst_create $block $trunk_master clock_branch_$name]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $trunk
+  set net [odb::dbNet_create $block clock_branch_$name]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  dict set branch_nets $name $net
+}
+
+# sinks to branches by the column edges
+set moved 0
+foreach iterm [$core_clock getITerms] {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  }
+  if {$x < $west_edge} {
+    set name west
+  } elseif {$x < $east_edge} {
+    set name middle
+  } else {
+    set name east
+  }
+  $iterm disconnect
+  $iterm connect [dict get $branch_nets $name]
+  incr moved
+}
+[$root findITerm A] connect $core_clock
+puts "cts: $moved sinks moved to the branches"
+
+create_ndr -name clock_trunk -width {M6:M7 *2} -spacing {M6:M7 *2}
+assign_ndr -ndr clock_trunk -net clock_trunk
+detailed_placement
+
+# the tree below the trunk, and pclk's own
+# Both trees are built from their clock sources, so that the registers behind the clock gates are balanced against
+# the rest. The trunk buffers are held, and the tree goes on below them.
+set_dont_touch [list clock_trunk_root {*}[lmap name [dict keys $branch_nets] { string cat clock_branch_ $name }]]
+set ::tree_options {}
+run_hook cts_tree
+clock_tree_synthesis \
+  -buf_list {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
+  -root_buf BUFx12f_ASAP7_75t_SL \
+  -apply_ndr half \
+  {*}$::tree_options
+
+# macro clock pins
+# Each macro clock pin gets a buffer of its own, driven from the net that feeds the nearest leaf buffer, so that the
+# pin sees about the leaf's arrival. A 25 fF macro pin hung on a leaf directly came 70 ps later than its registers.
+set leaves {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [net_driver $net]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+  foreach iterm [$net getITerms] {
+    if {[string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+      lassign [$driver getAvgXY] found x y
+      lappend leaves [list $x $y [$driver getInst]]
+      break
+    }
+  }
+}
+set macro_buffer [$db findMaster BUFx8_ASAP7_75t_SL]
+set count 0
+foreach iterm $macro_pins {
+  lassign [$iterm getAvgXY] found x y
+  set best {}
+  foreach leaf $leaves {
+    lassign $leaf leaf_x leaf_y leaf_inst
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $leaf_inst]
+    }
+  }
+  set parent [[[lindex $best 1] findITerm A] getNet]
+  set box [[$iterm getInst] getBBox]
+  set side [expr {$x > ([$box xMin] + [$box xMax]) / 2 ? 1 : -1}]
+  set buffer [odb::dbInst_create $block $macro_buffer clock_macro_$count]
+  $buffer setLocation [expr {$x + $side * [ord::microns_to_dbu 2.5]}] $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $parent
+  set net [odb::dbNet_create $block clock_macro_$count]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  incr count
+}
+puts "cts: $count macro clock pins buffered from [llength $leaves] leaves"
+detailed_placement
+
+# timing with the tree
+set ::clock_tree_built 1
+load_constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_skew > $report_dir/7_cts_skew_before_repair.rpt
+report_clock_latency >> $report_dir/7_cts_skew_before_repair.rpt
+
+# repair with both corners loaded
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin 5
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+run_hook cts
+
+report_tns
+report_wns
+report_worst_slack -max
+report_worst_slack -min
+report_clock_skew > $report_dir/7_cts_skew.rpt
+report_clock_latency >> $report_dir/7_cts_skew.rpt
+report_checks -path_delay max -group_path_count 20 -format end > $report_dir/7_cts_ends.rpt
+report_checks -path_delay min -group_path_count 20 -format end > $report_dir/7_cts_hold_ends.rpt
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} > $report_dir/7_cts_paths.rpt
+report_design_area
+
+close_stage 7_cts
+write_verilog $stage_dir/7_cts.v

@@ -14,11 +14,20 @@ SDC_FILES := $(wildcard constraints/*.sdc)
 HOOKS := $(wildcard tools/hooks/*.tcl)
 PLACED_DEF := $(FLOW)/5_repair.def
 PLACED_NETLIST := $(FLOW)/5_repair.v
+FINAL := $(FLOW)/final
+FINAL_DEF := $(FINAL)/$(TOP).def
+FINAL_NETLIST := $(FINAL)/$(TOP).v
+FINAL_GDS := $(FINAL)/$(TOP).gds
+CHAINS := $(FLOW)/6_stitch.chains
+VIEWS := build/views
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 
 export FLOW_NETLIST := $(NETLIST)
 export FLOW_DIR := $(FLOW)
 
-.PHONY: all synth floorplan place check-floorplan check-floorplan-faults eqcheck early bench mutants ci signoff pictures clean FORCE
+.PHONY: all synth floorplan place check-floorplan check-floorplan-faults eqcheck early bench mutants ci signoff pictures clean FORCE \
+  stitch cts route final gds views scan-shift scan-shift-faults check-clock check-clock-faults check-cells check-cells-faults \
+  check-targets
 
 all: place
 
@@ -46,11 +55,38 @@ $(eval $(call stage_rules,2_scan,scan,$(FLOW)/1_floorplan.key,$(FLOW)/1_floorpla
 $(eval $(call stage_rules,3_grid,grid,$(FLOW)/2_scan.key,$(FLOW)/2_scan.odb))
 $(eval $(call stage_rules,4_place,place,$(FLOW)/3_grid.key,$(FLOW)/3_grid.odb))
 $(eval $(call stage_rules,5_repair,repair,$(FLOW)/4_place.key,$(FLOW)/4_place.odb))
+$(eval $(call stage_rules,6_stitch,stitch,$(FLOW)/5_repair.key,$(FLOW)/5_repair.odb))
+$(eval $(call stage_rules,7_cts,cts,$(FLOW)/6_stitch.key,$(FLOW)/6_stitch.odb))
+$(eval $(call stage_rules,8_route,route,$(FLOW)/7_cts.key,$(FLOW)/7_cts.odb))
 
 $(PLACED_DEF) $(PLACED_NETLIST): $(FLOW)/5_repair.odb
+$(CHAINS): $(FLOW)/6_stitch.odb
+
+# hand-off database, DEF, netlist and the flow's own extraction
+$(FLOW)/9_final.key: $(FLOW)/8_route.key FORCE
+	@scripts/content_key $@ flow/settings.tcl flow/final.tcl tools/tools.mk $(SDC_FILES) $(HOOKS) $<
+
+$(FINAL_DEF): $(FLOW)/9_final.key | $(FLOW)/8_route.odb
+	$(call layout_stage,flow/final.tcl,$(FLOW)/9_final.log)
+
+$(FINAL_NETLIST): $(FINAL_DEF)
+
+# the kit's cell layouts merged into the routed DEF; the fakeram macros have none
+CELL_GDS := $(addprefix $(PLATFORM_DIR)/gds/,asap7sc7p5t_28_L_220121a.gds asap7sc7p5t_28_SL_220121a.gds)
+ALL_LEFS := $(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
+  asap7sc7p5t_28_SL_1x_220121a.lef fakeram7_64x256.lef fakeram_256x64.lef fakeregfile_64x64.lef)
+
+$(FINAL_GDS): $(FINAL_DEF) flow/stream.py
+	klayout -zz -r flow/stream.py -rd def=$(FINAL_DEF) -rd gds=$@ -rd platform=$(PLATFORM_DIR) \
+	  -rd lefs="$(ALL_LEFS)" -rd cells="$(CELL_GDS)" > $(FLOW)/9_stream.log 2>&1 || { tail -20 $(FLOW)/9_stream.log; exit 1; }
 
 floorplan: $(FLOW)/1_floorplan.odb
 place: $(FLOW)/5_repair.odb
+stitch: $(FLOW)/6_stitch.odb
+cts: $(FLOW)/7_cts.odb
+route: $(FLOW)/8_route.odb
+final: $(FINAL_DEF)
+gds: $(FINAL_GDS)
 
 # own checks of the floorplan, pins, macros, chains and layers
 check-floorplan: $(FLOW)/5_repair.odb
@@ -88,8 +124,52 @@ pictures: $(FLOW)/5_repair.odb
 ci:
 	$(MAKE) -j1 -k mutants place check-floorplan eqcheck early
 
-signoff: place
-	signoff run $(CONFIG)
+# shift through every chain of the final netlist, and once through a chain broken on purpose
+scan-shift: $(FINAL_NETLIST) $(CHAINS)
+	scripts/scan_shift "$(scan_sim)" $(FINAL_NETLIST) $(CHAINS) build/scan/final
+
+scan-shift-faults: $(FINAL_NETLIST) $(CHAINS)
+	mkdir -p build/scan
+	python3 tests/cases/scan_broken_chain.py $(FINAL_NETLIST) $(CHAINS) build/scan/broken_chain.v
+	! scripts/scan_shift "$(scan_sim)" build/scan/broken_chain.v $(CHAINS) build/scan/broken
+
+# the whole sign-off run, then the project's own target checks, which run even if sign-off fails
+signoff: $(FINAL_GDS) $(FINAL_NETLIST)
+	status=0; signoff run $(CONFIG) -j 8 || status=1; \
+	$(MAKE) -k check-targets || status=1; exit $$status
+
+check-targets: scan-shift check-clock check-cells
+
+# insertion delay and skew at SS on extracted parasitics, the flow's own unless SPEF names sign-off's
+SPEF ?= $(FINAL)/$(TOP).spef
+$(FINAL)/$(TOP).odb $(FINAL)/$(TOP).spef: $(FINAL_DEF)
+
+check-clock: $(FINAL)/$(TOP).spef
+	CLOCK_DB=$(FINAL)/$(TOP).odb CLOCK_SPEF=$(SPEF) $(call layout_script,scripts/clock_targets.tcl) > $(FLOW)/check_clock.log 2>&1; \
+	  status=$$?; grep -v '^\[\|^read\|^generated\|^  ' $(FLOW)/check_clock.log; exit $$status
+
+check-clock-faults: $(FINAL)/$(TOP).spef
+	! CLOCK_DB=$(FINAL)/$(TOP).odb CLOCK_SPEF=$(SPEF) CLOCK_FAULTS=tests/cases/clock_late_macro.tcl \
+	  $(call layout_script,scripts/clock_targets.tcl)
+
+# SLVT share and utilization of the final layout
+check-cells: $(FINAL)/$(TOP).odb
+	CELLS_DB=$(FINAL)/$(TOP).odb $(call layout_script,scripts/cell_share.tcl)
+
+check-cells-faults: $(FINAL)/$(TOP).odb
+	! CELLS_DB=$(FINAL)/$(TOP).odb CELLS_FAULTS=tests/cases/cell_share_slvt.tcl $(call layout_script,scripts/cell_share.tcl)
+
+# hand-off views, each corner's timing model in a session of its own
+$(VIEWS)/sdc/func.sdc: $(SDC_FILES)
+	mkdir -p $(VIEWS)/sdc
+	for file in $(SDC_FILES); do grep -v '^set_driving_cell' $$file > $(VIEWS)/sdc/$$(basename $$file); done
+
+views: $(FINAL_GDS) $(FINAL)/$(TOP).spef $(VIEWS)/sdc/func.sdc
+	for corner in slow fast; do \
+	  VIEW_CORNER=$$corner VIEW_SDC=$(VIEWS)/sdc/func.sdc VIEW_DIR=$(VIEWS) $(call layout_script,flow/views.tcl) \
+	    > $(VIEWS)/$$corner.log 2>&1 || { tail -20 $(VIEWS)/$$corner.log; exit 1; }; \
+	done
+	cp $(FINAL_GDS) $(FINAL_NETLIST) $(FINAL)/$(TOP).spef $(VIEWS)/
 
 clean:
 	rm -rf $(FLOW)

@@ -142,3 +142,27 @@ Signals stay on M1 to M7. The M6 to M7 and M8 to M9 vias use cut pitches of
 0.078 and 0.114 um, since the default via arrays break the cut spacing rules.
 The M5 pitch over the macros is fine enough that each 8.36 um register file
 gets at least three strap pairs.
+
+Power feed points
+-----------------
+
+The supplies enter the block through the chip's bumps, which sit over it on
+the M9 mesh. The static drop analysis feeds each supply at the points below
+and not over every M9 strap, so that the drop across the mesh between bumps is
+counted.
+
+============== ==========================================================
+Bump array     43.2 um square pitch, VDD and VSS alternating
+Sites          8 columns by 5 rows, 20 VDD and 20 VSS
+Place          each bump on a crossing of an M8 and an M9 strap of its net
+VDD sites      x = 15.56 + 43.2 i, y = 15.56 + 43.2 j, with i + j even
+VSS sites      x = 12.96 + 43.2 i, y = 12.96 + 43.2 j, with i + j odd
+============== ==========================================================
+
+The pitch is that of the M8 and M9 straps, so every bump lands on a strap
+pair of its own net without a redistribution layer. A fine-pitch bump array
+of 40 to 50 um is usual over the core of a large chip in this node, while a
+package bump pitch of 130 um or more would leave only two or three bumps a
+supply over this block, and the drop would then be set by the chip's top
+metal rather than by the block. Each supply's nearest bumps stand 61 um apart
+on the diagonal and 86.4 um apart along the axes.

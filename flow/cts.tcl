@@ -78,7 +78,7 @@ foreach {name x y} $branches {
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect $trunk
-  set net [odb::dbNet_create $block clock_branch_$name]
+  set net [odb::dbNet_create $block clock_$name]
   $net setSigType CLOCK
   [$buffer findITerm Y] connect $net
   dict set branch_nets $name $net
@@ -153,7 +153,7 @@ foreach iterm $macro_pins {
   set parent [[[lindex $best 1] findITerm A] getNet]
   set box [[$iterm getInst] getBBox]
   set side [expr {$x > ([$box xMin] + [$box xMax]) / 2 ? 1 : -1}]
-  set buffer [odb::dbInst_create $block $macro_buffer clock_macro_$count]
+  set buffer [odb::dbInst_create $block $macro_buffer clock_macro_buffer_$count]
   $buffer setLocation [expr {$x + $side * [ord::microns_to_dbu 2.5]}] $y
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect $parent

@@ -1125,6 +1125,7 @@ package hme_bench_pkg;
   localparam int POLICY_MASK_PAYLOAD = 6;
   localparam int POLICY_SLICE_64 = 7;
   localparam int POLICY_UPPER = 256;
+  localparam int STATE_OVERLAP = 10;
 
   localparam int PROFILE_ADDRESSES = 1;
   localparam int PROFILE_INNER = 2;

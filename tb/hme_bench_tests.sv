@@ -104,12 +104,10 @@ package hme_bench_tests_pkg;
 
     virtual task test_tables();
       bit [31:0] value;
-      bit [31:0] expected;
       bit [255:0] state_entries[64];
       bit [63:0] policy_entries[512];
       bit [255:0] profile_entries[64];
       bit error;
-      command_record command;
       bit [11:0] address;
 
       phase = "local registers";
@@ -970,6 +968,67 @@ package hme_bench_tests_pkg;
       offset_frame('{H_ETH, H_IPV6, H_IPV6, H_IPV4}, '{0, 0, 0, 9}, 200, 4, "ipv4 at 94 to 130");
       offset_frame('{H_ETH, H_IPV6, H_IPV6, H_IPV4}, '{0, 0, 0, 15}, 200, 4, "ipv4 at 94 to 154");
       offset_frame('{H_ETH, H_VLAN, H_IPV6, H_IPV6, H_IPV4}, '{0, 0, 0, 0, 8}, 200, 5, "ipv4 at 98 to 130");
+      wait_drain();
+      table_write(TABLE_STATE, graph.state(H_IPV4), graph.entry[graph.state(H_IPV4)]);
+      graph_model.state_table[graph.state(H_IPV4)] = graph.entry[graph.state(H_IPV4)];
+
+      // udp as a leaf puts the nearest ip header deep in the stack
+      phase = "udp leaf behind a deep stack";
+      entry = state_entry_t'(graph.entry[graph.state(H_UDP)]);
+      entry.leaf = 1;
+      table_write(TABLE_STATE, graph.state(H_UDP), entry);
+      graph_model.state_table[graph.state(H_UDP)] = entry;
+      wait_cycles(10);
+      pace_restart();
+      for (int tags = 3; tags <= 5; tags++) begin
+        header_e headers[$];
+        headers.push_back(H_ETH);
+        for (int i = 0; i < tags; i++) headers.push_back(H_VLAN);
+        offset_frame({headers, H_IPV4, H_UDP}, '{}, 200, tags + 3, "udp leaf behind ipv4");
+        offset_frame({headers, H_IPV6, H_UDP}, '{}, 200, tags + 3, "udp leaf behind ipv6");
+        offset_frame({headers[0:tags - 1], H_IPV4, H_IPV6, H_UDP}, '{}, 200, tags + 3, "udp leaf behind ipv6 behind ipv4");
+        offset_frame({headers[0:tags - 1], H_IPV6, H_IPV4, H_UDP}, '{}, 200, tags + 3, "udp leaf behind ipv4 behind ipv6");
+      end
+      wait_drain();
+      table_write(TABLE_STATE, graph.state(H_UDP), graph.entry[graph.state(H_UDP)]);
+      graph_model.state_table[graph.state(H_UDP)] = graph.entry[graph.state(H_UDP)];
+
+      // a two-byte udp kind that loops, so that patch slots overlap and the later one must win
+      phase = "overlapping slots";
+      entry = '0;
+      entry.kind = KIND_UDP;
+      entry.length_base = 2;
+      entry.loop_enable = 1;
+      entry.loop_value = 16'hAAAA;
+      entry.loop_mask = 16'hFFFF;
+      entry.default_next = 6'(graph.state(H_PAYLOAD));
+      table_write(TABLE_STATE, STATE_OVERLAP, entry);
+      graph_model.state_table[STATE_OVERLAP] = entry;
+      entry = state_entry_t'(graph.entry[graph.state(H_IPV4)]);
+      for (int i = 0; i < 4; i++) if (entry.candidate[i].next == 6'(graph.state(H_UDP))) entry.candidate[i].next = STATE_OVERLAP;
+      table_write(TABLE_STATE, graph.state(H_IPV4), entry);
+      graph_model.state_table[graph.state(H_IPV4)] = entry;
+      wait_cycles(10);
+      pace_restart();
+      for (int loops = 0; loops <= 4; loops++) begin
+        foreach (policy_pool[p]) begin
+          byte unsigned data[];
+          parse_result parsed;
+          int used;
+          builder = stack('{H_ETH, H_IPV4, H_UDP, H_PAYLOAD}, 120 + 8 * loops);
+          builder.build(source, data);
+          for (int k = 0; k < loops; k++) begin
+            data[34 + 2 * k] = 8'hAA;
+            data[35 + 2 * k] = 8'hAA;
+          end
+          data[34 + 2 * loops] = 8'h00;
+          graph_model.window_start = NEVER - 8;
+          graph_model.window_end = NEVER - 8;
+          parsed = graph_model.parse(data, builder.length, 0, used);
+          if (!(parsed.complete && parsed.count == loops + 4)) fail($sformatf("bench: overlapping frame parses to %0d records", parsed.count));
+          send_bytes(data, builder.length, policy_pool[p]);
+        end
+      end
       wait_drain();
       table_write(TABLE_STATE, graph.state(H_IPV4), graph.entry[graph.state(H_IPV4)]);
       graph_model.state_table[graph.state(H_IPV4)] = graph.entry[graph.state(H_IPV4)];

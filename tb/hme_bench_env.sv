@@ -47,6 +47,7 @@ package hme_bench_env_pkg;
     longint cut_limit;
     bit cut_pending;
     int core_asserts;
+    longint core_release_cycle;
     int core_releases;
 
     // scoreboard
@@ -67,6 +68,8 @@ package hme_bench_env_pkg;
     int latency_count;
     longint frames_in;
     longint frames_out;
+    longint frames_empty;
+    longint taken[$];
 
     // counter model
     longint expect_rx;
@@ -189,6 +192,7 @@ package hme_bench_env_pkg;
 
     function void finish_frame();
       bit carried = 0;
+      bit empty = 0;
       int parse_low = 1;
       int parse_high = 0;
       int context_low = 1;
@@ -204,7 +208,8 @@ package hme_bench_env_pkg;
         int parse_here_high = (live[i].drop == DROP_PARSE || live[i].drop == DROP_EITHER) ? 1 : 0;
         int context_here_low = live[i].drop == DROP_CONTEXT ? 1 : 0;
         int context_here_high = (live[i].drop == DROP_CONTEXT || live[i].drop == DROP_EITHER) ? 1 : 0;
-        if (live[i].drop == DROP_NONE) carried = 1;
+        if (live[i].drop == DROP_NONE && live[i].length > 0) carried = 1;
+        if (live[i].drop == DROP_NONE && live[i].length == 0) empty = 1;
         parse_low = min2(parse_low, parse_here_low);
         parse_high = max2(parse_high, parse_here_high);
         context_low = min2(context_low, context_here_low);
@@ -215,6 +220,9 @@ package hme_bench_env_pkg;
       if (carried) begin
         frames_out++;
       end
+      else if (empty) begin
+        frames_empty++;
+      end
       else begin
         dropped_total++;
         parse_min += parse_low;
@@ -222,7 +230,7 @@ package hme_bench_env_pkg;
         context_min += context_low;
         context_max += context_high;
       end
-      if (carried) begin
+      if (carried || empty) begin
         strip_min += strip_low;
         strip_max += strip_high;
       end
@@ -263,8 +271,9 @@ package hme_bench_env_pkg;
         if (policy.mask_enable) $display("  profile %064h", expected.profile);
       end
       $display("  result: drop %0d, strip error %0b, %0d bytes", expected.drop, expected.strip_error, expected.length);
+      for (int row = 0; row < 5 && 32 * row < frame.length; row++)
+        $display("  input    %0d: %s", 32 * row, bytes_text(frame.data, 32 * row, 32));
       for (int row = 0; row < 2; row++) begin
-        $display("  input    %0d: %s", index * 64 + 32 * row, bytes_text(frame.data, index * 64 + 32 * row, 32));
         if (expected.drop == DROP_NONE) $display("  expected %0d: %s", index * 64 + 32 * row, bytes_text(expected.data, index * 64 + 32 * row, 32));
         begin
           byte unsigned seen[];
@@ -490,6 +499,11 @@ package hme_bench_env_pkg;
         open_frame.at_risk = risk;
         open_frame.note = phase;
         open_frame.closed = 0;
+
+        // a frame meeting 20 frames taken in the 32 cycles before it is dropped, and is not counted as taken
+        while (taken.size() > 0 && taken[0] < cycle - 32) void'(taken.pop_front());
+        open_frame.rule_drop = taken.size() >= 20;
+        if (!open_frame.rule_drop) taken.push_back(cycle);
         pending.push_back(open_frame);
         frame_open = 1;
         frame_skip = 0;
@@ -549,6 +563,7 @@ package hme_bench_env_pkg;
         cut_limit = cycle + 1;
         cut_pending = 1;
         accept_from = NEVER;
+        taken = '{};
         frame_open = 0;
         frame_skip = 0;
         open_beats = '{};
@@ -557,6 +572,7 @@ package hme_bench_env_pkg;
       if (action == ACTION_RELEASE || core_release_now) begin
         core_release_now = 0;
         pin_rst_n = 1;
+        core_release_cycle = cycle;
         accept_from = cycle + 2;
         core_releases++;
       end
@@ -1040,6 +1056,7 @@ package hme_bench_env_pkg;
       latency_count = 0;
       frames_in = 0;
       frames_out = 0;
+      frames_empty = 0;
       expect_rx = 0;
       expect_interface = 0;
       observed_tx = 0;
@@ -1128,8 +1145,8 @@ package hme_bench_env_pkg;
         $display("FIGURE latency_spread_cycles %0d", latency_max - latency_min);
       end
       if (test_name == "workload") begin
-        longint permille = frames_in == 0 ? 0 : frames_out * 100000 / frames_in;
-        if (frames_out == frames_in) $display("FIGURE carried_pct 100");
+        longint permille = frames_in == 0 ? 0 : (frames_out + frames_empty) * 100000 / frames_in;
+        if (frames_out + frames_empty == frames_in) $display("FIGURE carried_pct 100");
         else $display("FIGURE carried_pct %0d.%03d", permille / 1000, permille % 1000);
       end
       $display("frames in %0d, out %0d, cycles %0d, errors %0d", frames_in, frames_out, cycle, errors);

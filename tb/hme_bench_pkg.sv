@@ -54,7 +54,8 @@ package hme_bench_pkg;
   } candidate_t;
 
   typedef struct packed {
-    bit [21:0]           reserved;
+    bit [15:0]           reserved;
+    bit [5:0]            loop_next;
     bit [1:0]            kind;
     bit                  leaf;
     bit [5:0]            default_next;
@@ -264,7 +265,7 @@ package hme_bench_pkg;
           order[i] = order[j];
           order[j] = swap;
         end
-        result.reserved = 22'(source.next());
+        result.reserved = 16'(source.next());
       end
       for (int i = 0; i < 4; i++) begin
         if (i < options.size()) result.candidate[order[i]] = options[i];
@@ -294,12 +295,17 @@ package hme_bench_pkg;
       int payload = state_of[H_PAYLOAD];
       clear();
 
-      // ethernet
+      // ethernet, with 802.1ad on the loop field as a fifth successor
       value = '0;
       value.key_offset = 12;
       fixed_length(source, value, 14, 12);
+      value.loop_enable = 1;
+      value.loop_offset = 12;
+      value.loop_value = 16'h88A8;
+      value.loop_mask = 16'hFFFF;
+      value.loop_next = 6'(state_of[H_VLAN]);
       options = '{};
-      options.push_back(candidate(16'h8100, 16'hF657, state_of[H_VLAN]));
+      options.push_back(candidate(16'h8100, 16'hFFFF, state_of[H_VLAN]));
       options.push_back(candidate(16'h8847, 16'hFFFF, state_of[H_MPLS]));
       options.push_back(candidate(16'h0800, 16'hFFFF, state_of[H_IPV4]));
       options.push_back(candidate(16'h86DD, 16'hFFFF, state_of[H_IPV6]));
@@ -313,6 +319,7 @@ package hme_bench_pkg;
       value.loop_offset = 2;
       value.loop_value = 16'h8100;
       value.loop_mask = 16'hFFFF;
+      if (source != null && source.chance(50)) value.loop_next = 6'(state_of[H_VLAN]);
       options = '{};
       options.push_back(candidate(16'h8847, 16'hFFFF, state_of[H_MPLS]));
       options.push_back(candidate(16'h0800, 16'hFFFF, state_of[H_IPV4]));
@@ -345,8 +352,16 @@ package hme_bench_pkg;
       if (!value.leaf) begin
         options.push_back(candidate(16'h1100, 16'hFF00, state_of[H_UDP]));
         options.push_back(candidate(16'h0600, 16'hFF00, state_of[H_TCP]));
-        options.push_back(candidate(16'h0400, 16'hFF00, state_of[H_IPV4]));
         options.push_back(candidate(16'h2900, 16'hFF00, state_of[H_IPV6]));
+        if (source != null && source.chance(50)) begin
+          value.loop_enable = 1;
+          value.loop_offset = 9;
+          value.loop_value = 16'h0400;
+          value.loop_mask = 16'hFF00;
+        end
+        else begin
+          options.push_back(candidate(16'h0400, 16'hFF00, state_of[H_IPV4]));
+        end
       end
       place(H_IPV4, shape(source, value, options, payload));
 
@@ -360,8 +375,17 @@ package hme_bench_pkg;
       if (!value.leaf) begin
         options.push_back(candidate(16'h1100, 16'hFF00, state_of[H_UDP]));
         options.push_back(candidate(16'h0600, 16'hFF00, state_of[H_TCP]));
-        options.push_back(candidate(16'h0400, 16'hFF00, state_of[H_IPV4]));
         options.push_back(candidate(16'h2900, 16'hFF00, state_of[H_IPV6]));
+        if (source != null && source.chance(50)) begin
+          value.loop_enable = 1;
+          value.loop_offset = 6;
+          value.loop_value = 16'h0400;
+          value.loop_mask = 16'hFF00;
+          value.loop_next = 6'(state_of[H_IPV4]);
+        end
+        else begin
+          options.push_back(candidate(16'h0400, 16'hFF00, state_of[H_IPV4]));
+        end
       end
       place(H_IPV6, shape(source, value, options, payload));
 
@@ -604,17 +628,16 @@ package hme_bench_pkg;
     bit [255:0] profile;
     int length;
     byte unsigned data[];
-    bit care[];
 
     function bit same(outcome other);
       if (drop != other.drop || strip_error != other.strip_error || length != other.length) return 0;
       for (int i = 0; i < length; i++) begin
-        if (care[i] != other.care[i]) return 0;
-        if (care[i] && data[i] != other.data[i]) return 0;
+        if (data[i] != other.data[i]) return 0;
       end
       return 1;
     endfunction
 
+    // a frame left with no byte leaves no beat
     function int beats();
       if (drop != DROP_NONE) return 0;
       return (length + BEAT_BYTES - 1) / BEAT_BYTES;
@@ -624,12 +647,11 @@ package hme_bench_pkg;
       int count = beats();
       value = '0;
       mask = '0;
+      // unused bytes at the top of the last beat are zero
       for (int i = 0; i < BEAT_BYTES; i++) begin
         int position = index * BEAT_BYTES + i;
-        if (position < length && care[position]) begin
-          value[8*i +: 8] = data[position];
-          mask[8*i +: 8] = 8'hFF;
-        end
+        value[8*i +: 8] = position < length ? data[position] : 8'h00;
+        mask[8*i +: 8] = 8'hFF;
       end
       eop = index == count - 1;
       empty = eop ? 6'(count * BEAT_BYTES - length) : 6'd0;
@@ -647,6 +669,7 @@ package hme_bench_pkg;
     int length;
     byte unsigned data[];
     bit at_risk;
+    bit rule_drop;
     bit discarded;
     string note;
     outcome alternatives[$];
@@ -765,11 +788,12 @@ package hme_bench_pkg;
           entry = state_entry_t'(values[0]);
         end
 
-        // fields
+        // fields; a fixed length reads no byte, but no header starts at 128 or later
         length_position = offset + entry.length_offset;
         key_position = offset + entry.key_offset;
         loop_position = offset + entry.loop_offset;
-        if (length_position >= limit) return result;
+        if (offset >= PARSE_BYTES) return result;
+        if (entry.length_mask != 0 && length_position >= limit) return result;
         if (!entry.leaf && key_position + 1 >= limit) return result;
         if (!entry.leaf && entry.loop_enable && loop_position + 1 >= limit) return result;
 
@@ -781,7 +805,7 @@ package hme_bench_pkg;
         result.count++;
 
         // length
-        length_byte = data[length_position];
+        length_byte = entry.length_mask != 0 ? data[length_position] : 8'h00;
         header_length = entry.length_base + (((length_byte >> entry.length_shift) & entry.length_mask) << entry.length_scale);
 
         // leaf
@@ -799,7 +823,7 @@ package hme_bench_pkg;
           loop_field = {data[loop_position], data[loop_position + 1]};
           if ((loop_field & entry.loop_mask) == (entry.loop_value & entry.loop_mask)) begin
             hit = 1;
-            next = state;
+            next = entry.loop_next != 0 ? int'(entry.loop_next) : state;
           end
         end
         for (int i = 0; i < 4 && !hit; i++) begin
@@ -813,6 +837,14 @@ package hme_bench_pkg;
       end
     endfunction
 
+    static function bit [7:0] byte_at(ref byte unsigned data[], input int position);
+      return position >= 0 && position < data.size() ? data[position] : 8'h00;
+    endfunction
+
+    static function void put(ref byte unsigned data[], input int position, input bit [7:0] value);
+      if (position >= 0 && position < data.size()) data[position] = value;
+    endfunction
+
     function outcome apply(ref byte unsigned data[], input int length, input parse_result parsed, input policy_entry_t policy, input profile_t profile);
       outcome result = new();
       int strip_start = 0;
@@ -823,6 +855,7 @@ package hme_bench_pkg;
       bit truncated;
       bit masked[];
       byte unsigned original[];
+      byte unsigned masked_copy[];
       int source;
       int slots;
       int ipv4_seen;
@@ -888,15 +921,14 @@ package hme_bench_pkg;
       // stripped and masked bytes, before truncation
       original = new[stripped_length];
       result.data = new[stripped_length];
-      result.care = new[stripped_length];
       for (int j = 0; j < stripped_length; j++) begin
         source = j < strip_start ? j : j + strip_length;
         original[j] = data[source];
         result.data[j] = masked[source] ? 8'h00 : data[source];
-        result.care[j] = 1;
       end
 
       // length and checksum patches
+      masked_copy = result.data;
       slots = 0;
       ipv4_seen = 0;
       nearest_ip = KIND_OTHER;
@@ -904,6 +936,7 @@ package hme_bench_pkg;
         int kind = parsed.kind[i];
         int position;
         int extent;
+        int field;
         int old_length;
         int datagram_end;
         int written;
@@ -918,7 +951,7 @@ package hme_bench_pkg;
         end
         slots++;
         position = parsed.offset[i] - strip_length;
-        if (kind == KIND_IPV4) extent = 4 * (original[position] & 8'h0F);
+        if (kind == KIND_IPV4) extent = 4 * (byte_at(original, position) & 8'h0F);
         else if (kind == KIND_IPV6) extent = 40;
         else extent = 8;
         if (position + extent > PARSE_BYTES || (kind == KIND_IPV4 && extent < 20)) begin
@@ -926,63 +959,43 @@ package hme_bench_pkg;
           continue;
         end
 
-        // old length, from before the mask
-        write_length = 0;
-        written = 0;
-        if (kind == KIND_IPV4) begin
-          if (position + 3 >= stripped_length) write_length = 0;
-          else begin
-            old_length = {original[position + 2], original[position + 3]};
-            datagram_end = position + old_length;
-            written = truncation - FCS_BYTES - position;
-            write_length = truncated && datagram_end > truncation - FCS_BYTES && written >= extent;
-          end
+        // old length from before the mask; bytes past the stripped frame read as zero
+        field = kind == KIND_IPV4 ? position + 2 : position + 4;
+        old_length = {byte_at(original, field), byte_at(original, field + 1)};
+        if (kind == KIND_IPV6) begin
+          datagram_end = position + 40 + old_length;
+          written = truncation - FCS_BYTES - position - 40;
+          write_length = truncated && datagram_end > truncation - FCS_BYTES && written >= 0;
         end
         else begin
-          if (position + 5 >= stripped_length) begin
-            // the length field lies past the frame end, so its value is unknown
-            for (int k = position + 4; k < position + 8 && k < stripped_length; k++) result.care[k] = 0;
-            if (kind != KIND_UDP) nearest_ip = kind;
-            continue;
-          end
-          old_length = {original[position + 4], original[position + 5]};
-          if (kind == KIND_IPV6) begin
-            datagram_end = position + 40 + old_length;
-            written = truncation - FCS_BYTES - position - 40;
-            write_length = truncated && datagram_end > truncation - FCS_BYTES && written >= 0;
-          end
-          else begin
-            datagram_end = position + old_length;
-            written = truncation - FCS_BYTES - position;
-            write_length = truncated && datagram_end > truncation - FCS_BYTES && written >= extent;
-          end
+          datagram_end = position + old_length;
+          written = truncation - FCS_BYTES - position;
+          write_length = truncated && datagram_end > truncation - FCS_BYTES && written >= extent;
         end
 
         if (write_length) begin
-          int field = kind == KIND_IPV4 ? position + 2 : position + 4;
-          if (field < stripped_length) result.data[field] = 8'(written >> 8);
-          if (field + 1 < stripped_length) result.data[field + 1] = 8'(written);
+          put(result.data, field, 8'(written >> 8));
+          put(result.data, field + 1, 8'(written));
           if (kind == KIND_UDP && nearest_ip == KIND_IPV4) begin
-            if (position + 6 < stripped_length) result.data[position + 6] = 0;
-            if (position + 7 < stripped_length) result.data[position + 7] = 0;
+            put(result.data, position + 6, 8'h00);
+            put(result.data, position + 7, 8'h00);
           end
         end
 
+        // the checksum sees the header as output: masked, with its own new total length only, and zero from the
+        // end of the output frame, which is the truncation point when the frame is cut inside the header
         if (kind == KIND_IPV4) begin
           bit [31:0] sum = 0;
-          bit known = position + extent <= min2(stripped_length, truncation);
           for (int k = 0; k < extent; k += 2) begin
+            bit [7:0] high = position + k < truncation ? byte_at(masked_copy, position + k) : 8'h00;
+            bit [7:0] low = position + k + 1 < truncation ? byte_at(masked_copy, position + k + 1) : 8'h00;
             if (k == 10) continue;
-            if (position + k + 1 < stripped_length) sum += {result.data[position + k], result.data[position + k + 1]};
+            if (k == 2 && write_length) {high, low} = 16'(written);
+            sum += {high, low};
           end
           while (sum[31:16] != 0) sum = sum[15:0] + sum[31:16];
-          if (position + 10 < stripped_length) result.data[position + 10] = 8'(~sum[15:8]);
-          if (position + 11 < stripped_length) result.data[position + 11] = 8'(~sum[7:0]);
-          // a header cut by the frame end or the truncation point has no defined checksum
-          if (!known) begin
-            if (position + 10 < stripped_length) result.care[position + 10] = 0;
-            if (position + 11 < stripped_length) result.care[position + 11] = 0;
-          end
+          put(result.data, position + 10, 8'(~sum[15:8]));
+          put(result.data, position + 11, 8'(~sum[7:0]));
         end
 
         if (kind != KIND_UDP) nearest_ip = kind;
@@ -992,7 +1005,6 @@ package hme_bench_pkg;
       result.length = truncation;
       if (truncation < stripped_length) begin
         result.data = new[truncation](result.data);
-        result.care = new[truncation](result.care);
       end
       return result;
     endfunction
@@ -1006,6 +1018,14 @@ package hme_bench_pkg;
       window_start = frame.sop_cycle;
       window_end = frame.sop_cycle + LATENCY_CYCLES;
       frame.alternatives = '{};
+      if (frame.rule_drop) begin
+        outcome dropped = new();
+        dropped.drop = DROP_CONTEXT;
+        dropped.strip_error = 0;
+        dropped.length = 0;
+        frame.alternatives.push_back(dropped);
+        return;
+      end
 
       for (int choices = 0; choices < 4096 && (choices == 0 || choices < (1 << widest)); choices++) begin
         parse_result parsed = parse(frame.data, frame.length, choices, used);

@@ -325,15 +325,26 @@ package hme_bench_tests_pkg;
 
     // core reset alone, in mid-traffic and during a state-table write
 
+    // STATUS.CORE_READY rises within four pclk cycles after the core leaves reset at edge B + 2
     task core_access_after_release(int releases);
       bit [31:0] value;
       bit error;
       int waits;
+      longint deadline;
       wait (core_releases > releases);
+      deadline = core_release_cycle + 3 + longint'($ceil(4 * 5.0 / period_ns)) + 1;
       apb_transfer(0, REG_STATUS, 0, 0, value, error, waits);
       if (error || waits != 0 || value > 1) fail($sformatf("STATUS right after the core release: %08h, pslverr %0b, %0d wait states", value, error, waits));
       read_counter(COUNTER_RX, value, error);
       if (!error && value > 32'(expect_rx)) fail($sformatf("RX_FRAMES right after the core release reads %0d, only %0d frames accepted", value, expect_rx));
+      for (int i = 0; i < 20; i++) begin
+        apb_transfer(0, REG_STATUS, 0, 0, value, error, waits);
+        if (value == 1) break;
+        if (apb_start_cycle > deadline) begin
+          fail($sformatf("STATUS.CORE_READY still low %0d cycles after the core release", apb_start_cycle - core_release_cycle));
+          break;
+        end
+      end
     endtask
 
     virtual task test_core_reset();
@@ -644,6 +655,20 @@ package hme_bench_tests_pkg;
       read_counter(COUNTER_NO_CONTEXT, later, error);
       if (later == earlier) fail("48 frames in 48 cycles dropped none for lack of a context");
 
+      // twenty frames taken in 32 cycles: short parses, one a cycle, meet the rule before the contexts run out
+      phase = "twenty frames in 32 cycles";
+      read_counter(COUNTER_NO_CONTEXT, earlier, error);
+      while (ingress.size() > 0) @(posedge bus.clk);
+      traffic_risk = 1;
+      for (int i = 0; i < 48; i++) begin
+        builder_beats(stack('{H_ETH, H_PAYLOAD}, 64), POLICY_PASS, beats);
+        push_beats(beats);
+      end
+      traffic_risk = 0;
+      check_counters("twenty frames in 32 cycles");
+      read_counter(COUNTER_NO_CONTEXT, later, error);
+      if (later - earlier < 10) fail($sformatf("48 frames in 48 cycles dropped %0d for lack of a context", later - earlier));
+
       // a ninth header, and eight as the control
       phase = "ninth header";
       pace_restart();
@@ -689,24 +714,41 @@ package hme_bench_tests_pkg;
       send_checked(builder, POLICY_PASS, 0, "payload leaf at 130");
       builder = stack('{H_ETH, H_IPV6, H_IPV6, H_IPV6, H_PAYLOAD}, 200);
       send_checked(builder, POLICY_PASS, 0, "ipv6 chain past byte 128");
+      builder = new();
+      builder.length = 256;
+      builder.add(H_ETH);
+      builder.add(H_IPV4, 15);
+      builder.add(H_UDP);
+      builder.add(H_VXLAN);
+      builder.add(H_ETH);
+      builder.add(H_IPV4, 5);
+      builder.add(H_PAYLOAD);
+      send_checked(builder, POLICY_PASS, 7, "fixed-length leaf at byte 124");
+      builder.headers[5].words = 6;
+      send_checked(builder, POLICY_PASS, 0, "fixed-length leaf at byte 128");
       check_counters("field past byte 128");
 
-      // fields at and past the frame end
+      // fields at and past the frame end; a fixed-length leaf reads nothing and may start there
       phase = "field past the frame end";
       builder = stack('{H_ETH, H_VLAN, H_IPV6, H_UDP, H_PAYLOAD}, 64);
-      send_checked(builder, POLICY_PASS, 0, "payload leaf at 66 in 64 bytes");
+      send_checked(builder, POLICY_PASS, 5, "fixed-length leaf at byte 66 of 64");
+      builder = stack('{H_ETH, H_IPV4, H_UDP, H_PAYLOAD}, 42);
+      builder.datagram_end = 42;
+      send_checked(builder, POLICY_MASK_ADDRESSES, 4, "fixed-length leaf at the frame end");
       builder = stack('{H_ETH, H_VLAN, H_IPV4, H_TCP}, 51);
       builder.datagram_end = 51;
       send_checked(builder, POLICY_PASS, 4, "tcp length byte on the last byte");
       builder = stack('{H_ETH, H_VLAN, H_IPV4, H_TCP}, 50);
       builder.datagram_end = 50;
       send_checked(builder, POLICY_PASS, 0, "tcp length byte one past the end");
-      builder = stack('{H_ETH, H_IPV4, H_UDP, H_PAYLOAD}, 42);
-      builder.datagram_end = 42;
-      send_checked(builder, POLICY_PASS, 0, "payload leaf at the frame end");
-      builder = stack('{H_ETH, H_IPV4, H_UDP, H_PAYLOAD}, 43);
-      builder.datagram_end = 43;
-      send_checked(builder, POLICY_MASK_ADDRESSES, 4, "payload leaf on the last byte");
+      builder = stack('{H_ETH, H_IPV4, H_PAYLOAD}, 25);
+      builder.datagram_end = 25;
+      send_checked(builder, POLICY_PASS, 3, "ipv4 key on the last two bytes");
+      builder = stack('{H_ETH, H_IPV4, H_PAYLOAD}, 24);
+      builder.datagram_end = 24;
+      send_checked(builder, POLICY_PASS, 0, "ipv4 key one past the end");
+      builder = stack('{H_ETH, H_VLAN, H_VLAN, H_PAYLOAD}, 21);
+      send_checked(builder, POLICY_PASS, 0, "loop field one past the end");
       check_counters("field past the frame end");
 
       // a gap inside a frame cuts it at the beat before
@@ -1130,6 +1172,15 @@ package hme_bench_tests_pkg;
         truncation_frame('{H_ETH, H_VLAN, H_VLAN, H_VLAN, H_VLAN, H_VLAN, H_VLAN, H_PAYLOAD}, 200 + 30 * i, 120 + i, -1, 8, "six tags and a strip");
         truncation_frame('{H_ETH, H_MPLS, H_MPLS, H_MPLS, H_MPLS, H_PAYLOAD}, 64 + 20 * i, 120 + i, -1, 6, "four labels and a strip");
         truncation_frame('{H_ETH, H_VLAN, H_VLAN, H_PAYLOAD}, 110 + i, 120 + i, -1, 4, "two tags and a strip near the end");
+      end
+
+      // a strip that removes the whole frame leaves no beat, and counts neither as sent nor as dropped
+      phase = "empty frames";
+      for (int i = 0; i < 4; i++) program_policy(130 + i, with_strip(policy_pass(0), 0, 0, 0, 18 + 15 * i));
+      pace_restart();
+      for (int i = 0; i < 4; i++) begin
+        truncation_frame('{H_ETH, H_VLAN, H_PAYLOAD}, 18 + 15 * i, 130 + i, -1, 3, "frame stripped whole");
+        truncation_frame('{H_ETH, H_VLAN, H_PAYLOAD}, 19 + 15 * i, 130 + i, -1, 3, "one byte left after the strip");
       end
 
       // jumbo frames, cut at fixed points and after the leaf

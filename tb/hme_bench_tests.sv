@@ -1054,28 +1054,75 @@ package hme_bench_tests_pkg;
       pace_restart();
       for (int loops = 0; loops <= 4; loops++) begin
         foreach (policy_pool[p]) begin
-          byte unsigned data[];
-          parse_result parsed;
-          int used;
           builder = stack('{H_ETH, H_IPV4, H_UDP, H_PAYLOAD}, 120 + 8 * loops);
-          builder.build(source, data);
-          for (int k = 0; k < loops; k++) begin
-            data[34 + 2 * k] = 8'hAA;
-            data[35 + 2 * k] = 8'hAA;
-          end
-          data[34 + 2 * loops] = 8'h00;
-          graph_model.window_start = NEVER - 8;
-          graph_model.window_end = NEVER - 8;
-          parsed = graph_model.parse(data, builder.length, 0, used);
-          if (!(parsed.complete && parsed.count == loops + 4)) fail($sformatf("bench: overlapping frame parses to %0d records", parsed.count));
-          send_bytes(data, builder.length, policy_pool[p]);
+          overlap_send(builder, 34, loops, -1, policy_pool[p], loops + 4);
         end
       end
+      // the looping udp kind now leads to ipv4, which becomes the third or fourth slot
+      wait_drain();
+      entry = state_entry_t'(graph_model.state_table[STATE_OVERLAP]);
+      entry.default_next = 6'(graph.state(H_IPV4));
+      table_write(TABLE_STATE, STATE_OVERLAP, entry);
+      graph_model.state_table[STATE_OVERLAP] = entry;
+      wait_cycles(10);
+      pace_restart();
+      for (int loops = 0; loops <= 1; loops++) begin
+        foreach (policy_pool[p]) begin
+          int inner = 36 + 2 * loops;
+          builder = stack('{H_ETH, H_IPV4, H_UDP, H_PAYLOAD}, 140);
+          overlap_send(builder, 34, loops, inner, policy_pool[p], loops + 5);
+        end
+      end
+
+      // udp kinds inside an ipv4 header of fixed length 4, so later slots overwrite its checksum
+      wait_drain();
+      entry = state_entry_t'(graph_model.state_table[STATE_OVERLAP]);
+      entry.default_next = 6'(graph.state(H_PAYLOAD));
+      table_write(TABLE_STATE, STATE_OVERLAP, entry);
+      graph_model.state_table[STATE_OVERLAP] = entry;
+      entry = state_entry_t'(graph_model.state_table[graph.state(H_IPV4)]);
+      entry.length_base = 4;
+      entry.length_mask = 0;
+      table_write(TABLE_STATE, graph.state(H_IPV4), entry);
+      graph_model.state_table[graph.state(H_IPV4)] = entry;
+      wait_cycles(10);
+      pace_restart();
+      for (int loops = 0; loops <= 2; loops++) begin
+        foreach (policy_pool[p]) begin
+          builder = stack('{H_ETH, H_IPV4, H_UDP, H_PAYLOAD}, 100 + 10 * loops);
+          overlap_send(builder, 18, loops, -1, policy_pool[p], loops + 4);
+        end
+      end
+
       wait_drain();
       table_write(TABLE_STATE, graph.state(H_IPV4), graph.entry[graph.state(H_IPV4)]);
       graph_model.state_table[graph.state(H_IPV4)] = graph.entry[graph.state(H_IPV4)];
       check_counters("checksum");
     endtask
+
+    // a frame with looping two-byte udp kinds from byte start, and an ipv4 header at inner when it is not negative
+    function void overlap_send(frame_builder builder, int start, int loops, int inner, int policy, int records);
+      byte unsigned data[];
+      parse_result parsed;
+      int used;
+      builder.build(source, data);
+      for (int k = 0; k < loops; k++) begin
+        data[start + 2 * k] = 8'hAA;
+        data[start + 2 * k + 1] = 8'hAA;
+      end
+      data[start + 2 * loops] = 8'h00;
+      if (inner >= 0) begin
+        data[inner] = 8'h45;
+        data[inner + 2] = 8'(16'(builder.length - 4 - inner) >> 8);
+        data[inner + 3] = 8'(builder.length - 4 - inner);
+        data[inner + 9] = 8'd59;
+      end
+      graph_model.window_start = NEVER - 8;
+      graph_model.window_end = NEVER - 8;
+      parsed = graph_model.parse(data, builder.length, 0, used);
+      if (!(parsed.complete && parsed.count == records)) fail($sformatf("bench: overlapping frame parses to %0d records, meant %0d", parsed.count, records));
+      send_bytes(data, builder.length, policy);
+    endfunction
 
     // truncation points around the datagram ends
 

@@ -1207,6 +1207,20 @@ package hme_bench_tests_pkg;
           truncation_frame('{H_ETH, H_VLAN, H_IPV6, H_UDP, H_PAYLOAD}, 130, policy_number, -1, 5, "strip before ipv6");
         end
       end
+
+      // strip ends around an ip header that is the fourth to sixth record
+      for (int tags = 3; tags <= 5; tags++) begin
+        header_e headers[$];
+        headers.push_back(H_ETH);
+        for (int i = 0; i < tags; i++) headers.push_back(H_VLAN);
+        for (int start = -2; start <= 2; start += 2) begin
+          for (int length = 4; length <= 8; length += 2) begin
+            policy_number = 90 + (start + 4) * 4 + length / 2;
+            truncation_frame({headers, H_IPV4, H_TCP}, 160, policy_number, -1, tags + 3, "strip ending near a deep ipv4");
+            truncation_frame({headers, H_IPV6, H_TCP}, 160, policy_number, -1, tags + 3, "strip ending near a deep ipv6");
+          end
+        end
+      end
       // strips past the first beat, in frames without an ip header
       phase = "strip past byte 64";
       for (int i = 0; i < 8; i++) begin

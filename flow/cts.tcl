@@ -122,18 +122,40 @@ clock_tree_synthesis \
   -apply_ndr half \
   {*}$::tree_options
 
+# a clock net that reaches the core clock port through buffers alone, with no clock gate on the way
+proc ungated {net} {
+  set port [[ord::get_db_block] findBTerm clk]
+  while {$net ne "NULL"} {
+    if {$net eq [$port getNet]} {
+      return 1
+    }
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return 0
+}
+
 # macro clock pins
-# Each macro clock pin gets a buffer of its own, driven from the net that feeds the nearest leaf buffer, so that the
-# pin sees about the leaf's arrival. A 25 fF macro pin hung on a leaf directly came 70 ps later than its registers.
-set leaves {}
+# Each macro clock pin gets a buffer of its own, driven from a net one level above the leaves of the ungated tree,
+# so that the pin sees about the leaves' arrival. Of those nets the one whose driver is nearest to the pin is taken,
+# to keep the added branch short. A 25 fF macro pin hung on a leaf directly came 70 ps later than its registers.
+set parents {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
   set driver [net_driver $net]
   if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+  if {![ungated $net]} continue
   foreach iterm [$net getITerms] {
     if {[string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
-      lassign [$driver getAvgXY] found x y
-      lappend leaves [list $x $y [$driver getInst]]
+      set parent [[[$driver getInst] findITerm A] getNet]
+      set parent_driver [net_driver $parent]
+      if {$parent_driver ne "NULL"} {
+        lassign [$parent_driver getAvgXY] found x y
+        dict set parents [$parent getName] [list $x $y $parent]
+      }
       break
     }
   }
@@ -143,14 +165,14 @@ set count 0
 foreach iterm $macro_pins {
   lassign [$iterm getAvgXY] found x y
   set best {}
-  foreach leaf $leaves {
-    lassign $leaf leaf_x leaf_y leaf_inst
-    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+  dict for {name entry} $parents {
+    lassign $entry parent_x parent_y parent
+    set distance [expr {abs($parent_x - $x) + abs($parent_y - $y)}]
     if {$best eq "" || $distance < [lindex $best 0]} {
-      set best [list $distance $leaf_inst]
+      set best [list $distance $parent]
     }
   }
-  set parent [[[lindex $best 1] findITerm A] getNet]
+  set parent [lindex $best 1]
   set box [[$iterm getInst] getBBox]
   set side [expr {$x > ([$box xMin] + [$box xMax]) / 2 ? 1 : -1}]
   set buffer [odb::dbInst_create $block $macro_buffer clock_macro_buffer_$count]
@@ -163,7 +185,7 @@ foreach iterm $macro_pins {
   $iterm connect $net
   incr count
 }
-puts "cts: $count macro clock pins buffered from [llength $leaves] leaves"
+puts "cts: $count macro clock pins buffered from [dict size $parents] nets above the leaves"
 detailed_placement
 
 # timing with the tree
@@ -171,6 +193,27 @@ set ::clock_tree_built 1
 load_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# pclk latency
+# In mode shift both clocks come from the tester in phase, and the library's D hold check has no scan enable
+# condition, so the handshake paths between the two trees keep a hold check there. A delay chain at the root of the
+# pclk tree brings its registers to within a buffer of the core clock's mean arrival.
+set core_mean [mean_clock_arrival clk slow]
+set apb_port [$block findBTerm pclk]
+set pin_box [$apb_port getBBox]
+set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+set pin_y [$pin_box yMax]
+set delays 0
+while {[set gap [expr {$core_mean - [mean_clock_arrival pclk slow]}]] > 20.0} {
+  if {$delays == 16} { error "cts: pclk is still $gap ps ahead of clk after $delays delay buffers" }
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [[$apb_port getNet] getName] \
+    -location [list [ord::dbu_to_microns $pin_x] [expr {[ord::dbu_to_microns $pin_y] + 3.0}]] \
+    -buffer_name pclk_delay -net_name pclk_delay
+  estimate_parasitics -placement
+  incr delays
+}
+puts [format "cts: %d delay buffers put pclk %.1f ps ahead of the core clock's mean of %.1f ps" $delays $gap $core_mean]
+detailed_placement
 report_clock_skew > $report_dir/7_cts_skew_before_repair.rpt
 report_clock_latency >> $report_dir/7_cts_skew_before_repair.rpt
 

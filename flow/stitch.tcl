@@ -142,19 +142,40 @@ proc link_to {net inst} {
   $iterm connect $net
 }
 
+# A lockup latch, open while the clock of the flop before it is low, holds that flop's bit for half a cycle, so that
+# the next flop still sees it when the two clocks shift in phase.
+proc lockup {name flop net} {
+  global block db lockup_master
+  set latch [odb::dbInst_create $block [$db findMaster $lockup_master] $name]
+  lassign [center $flop] x y
+  $latch setLocation $x $y
+  $latch setPlacementStatus PLACED
+  [$latch findITerm CLK] connect [[$flop findITerm CLK] getNet]
+  [$latch findITerm D] connect $net
+  set out [odb::dbNet_create $block ${name}_q]
+  [$latch findITerm Q] connect $out
+  return $out
+}
+
+# Chain 0 takes the pclk flops after its first clk flop, between two lockup latches, so that its scan ports meet clk
+# flops alone, as the other chains' do.
 set report [open $stage_dir/6_stitch.chains w]
 set lockups 0
 set stitched 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set flops {}
-  if {$chain == 0} {
-    foreach unit [chain_order $apb_units $band] {
-      lappend flops {*}[lindex $unit 2]
-    }
-    set apb_last [llength $flops]
-  }
   foreach unit [lindex $chains $chain] {
     lappend flops {*}[lindex $unit 2]
+  }
+  set apb_first -1
+  if {$chain == 0} {
+    set apb_flops {}
+    foreach unit [chain_order $apb_units $band] {
+      lappend apb_flops {*}[lindex $unit 2]
+    }
+    set apb_first [llength [lindex $chains 0 0 2]]
+    set apb_last [expr {$apb_first + [llength $apb_flops]}]
+    set flops [concat [lrange $flops 0 [expr {$apb_first - 1}]] $apb_flops [lrange $flops $apb_first end]]
   }
 
   set port [$block findBTerm "scan_in\[$chain\]"]
@@ -165,22 +186,16 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   }
   set index 0
   foreach inst $flops {
+    if {$index == $apb_first} {
+      set net [lockup scan_lockup_core [lindex $flops [expr {$index - 1}]] $net]
+      incr lockups
+    } elseif {$apb_first >= 0 && $index == $apb_last} {
+      set net [lockup scan_lockup_apb [lindex $flops [expr {$index - 1}]] $net]
+      incr lockups
+    }
     link_to $net $inst
     set net [output_net $inst QN]
     incr index
-    # A lockup latch, open while pclk is low, holds the last pclk bit for half a cycle, so that the first clk flop
-    # still sees it when the two clocks shift in phase.
-    if {$chain == 0 && $index == $apb_last} {
-      set latch [odb::dbInst_create $block [$db findMaster $lockup_master] scan_lockup_apb]
-      lassign [center $inst] x y
-      $latch setLocation $x $y
-      $latch setPlacementStatus PLACED
-      [$latch findITerm CLK] connect [[$inst findITerm CLK] getNet]
-      [$latch findITerm D] connect $net
-      set net [odb::dbNet_create $block scan_lockup_apb_q]
-      [$latch findITerm Q] connect $net
-      incr lockups
-    }
   }
 
   # the scan output buffer, which read a tie cell until now
@@ -214,7 +229,11 @@ puts "stitch: $lockups lockup latches"
 
 if {$stitched != $flop_count} { error "stitch: $stitched of $flop_count flops are in chains" }
 
-# legal places for the latch and buffers for the long scan input and output nets
+# port buffers
+# Every port gets a buffer of its own, which sign-off asks for at each switching port.
+buffer_ports
+
+# legal places for the latches and buffers for the long scan input and output nets
 estimate_parasitics -placement
 repair_design
 detailed_placement

@@ -28,17 +28,22 @@ name = "fakeregfile_64x64"
 model = ["macros/fakeregfile_64x64.sv"]
 
 # Scan ports are declared in the RTL with scan_out tied low. The flow swaps every flop for its scan twin, stitches
-# eight chains by placement and puts one lockup latch where chain 0 passes from pclk to clk.
+# eight chains by placement and puts a lockup latch at each of the two places where chain 0 changes clock.
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops, chain wiring, the scan_en buffer tree and the lockup latch are added after placement"
+reason = "scan flops, chain wiring, the scan_en buffer tree and the lockup latches are added after placement"
 
 [[allow]]
 what = "latch"
-names = ["scan_lockup_apb"]
-reason = "lockup latch between the pclk and clk parts of scan chain 0, open while pclk is low"
+names = ["scan_lockup_core", "scan_lockup_apb"]
+reason = "lockup latches where scan chain 0 passes from clk to pclk and back, each open while the clock of the flop before it is low"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_penable", "apb_paddr[0]", "apb_paddr[1]", "apb_pprot"]
+reason = "the APB slave takes a transfer from apb_psel and answers in the access phase, decodes apb_paddr[11:2] and ignores apb_pprot, as the interface specification's APB registers section states"
 
 # crossings of the micro-architecture's table
 [[crossing]]
@@ -78,13 +83,13 @@ scheme = "qualified"
 from = ["u_core_registers.response_error", "u_core_registers.entry_data"]
 reason = "response fields, written with the acknowledge and held until the next request"
 
-# In mode shift both clocks come from the tester in phase, and chain 0 passes from pclk to clk through the lockup
-# latch, which holds the bit for half a cycle.
+# In mode shift both clocks come from the tester in phase, and chain 0 passes from clk to pclk and back through
+# lockup latches, each of which holds its bit for half a cycle.
 [[crossing]]
 scheme = "other"
-from = ["scan_lockup_apb"]
+from = ["scan_lockup_core", "scan_lockup_apb"]
 modes = ["shift"]
-reason = "scan chain 0 from pclk to clk through its lockup latch, with both clocks in phase while shifting"
+reason = "scan chain 0 between clk and pclk through its lockup latches, with both clocks in phase while shifting"
 
 # Feed points stand for a 43.2 um bump array over the block, VDD and VSS alternating, each on an M8 and M9 crossing
 # of its own net.

@@ -494,9 +494,10 @@ IPv6 is left unchanged.
 Each IPv4 slot has its header checksum at ``p + 10`` rewritten: it is the ones'
 complement of the ones' complement sum of the header's 16-bit words as they are output
 (masked, and with the new total length), with the checksum field taken as zero. The
-sum covers the whole header even where the frame is cut inside it, and bytes past the
-end of the stripped frame count as zero. The same zero stands for an old length field
-that lies past the frame end. So a
+sum covers the whole header even where the frame is cut inside it, and every header
+byte that is not output (past the truncation point, or past the end of the stripped
+frame) counts as zero, as the unused bytes of a last beat are output as zero. An old
+length field that lies past the end of the stripped frame reads as zero. So a
 masked address, a patched length or a wrong input checksum all give a correct output
 checksum.
 

@@ -108,8 +108,9 @@ early: $(PLACED_DEF)
 bench:
 	signoff run $(CONFIG) --only lock,design,bench
 
+# coverage joins from RTL freeze on
 mutants:
-	signoff run $(CONFIG) --only lock,design,bench,mutants
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants
 
 MACRO_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,fakeram7_64x256.lef fakeram_256x64.lef fakeregfile_64x64.lef)
 

@@ -306,8 +306,12 @@ def apply_patches(output, before_mask, records, stripped, point, truncated):
         if record.kind == KIND_UDP and written and behind_ipv4:
             write_field(output, position + 6, 0)
 
+        # a header byte that is not output counts as zero, past the truncation
+        # point as well as past the end of the stripped frame
         if record.kind == KIND_IPV4:
+            end = point if truncated else len(output)
             header = bytearray(read_byte(output, position + offset)
+                               if position + offset < end else 0
                                for offset in range(extent))
             header[10] = 0
             header[11] = 0

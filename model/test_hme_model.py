@@ -81,6 +81,15 @@ DEEP_HEADERS = (ethernet(0x0800) + ipv4(186, 17, 0) + udp(166, destination_port=
                 + vxlan(7) + ethernet(0x0800))
 
 
+# ipv4 that also matches ip in ip
+IP_IN_IP = tables.state_entry(
+    key_offset=8, length_offset=0, length_mask=0x0F, length_scale=2,
+    candidates=[tables.candidate(0x0011, tables.UDP, mask=0x00FF),
+                tables.candidate(0x0006, tables.TCP, mask=0x00FF),
+                tables.candidate(0x0004, tables.IPV4, mask=0x00FF)],
+    default_next=tables.PAYLOAD, kind=tables.KIND_IPV4)
+
+
 def deep_inner_ipv4(protocol):
     return ipv4(136, protocol, 0, words=14)
 
@@ -388,9 +397,33 @@ class EditTest(unittest.TestCase):
         policy = tables.policy_entry(truncate_mode=tables.TRUNCATE_FIXED, truncate_length=80)
         outcome = hme_model.process(frame, 3, make_tables({3: policy}))
         self.assertEqual(len(outcome.frame), 80)
-        inner = frame[64:84]
+        inner = frame[64:80] + bytes(4)
         self.assertEqual(outcome.frame[74:76],
                          hme_model.ipv4_checksum(inner).to_bytes(2, "big"))
+
+    def test_cut_ipv4_header_counts_bytes_past_truncation_as_zero(self):
+        options = bytes(range(0x81, 0x91))
+        inner = ipv4(86, 17, 0, words=9)[:20] + options
+        headers = (ethernet(0x0800) + ipv4(110, 4, 0, words=6) + inner + udp(50))
+        frame = padded(headers, 128)
+        policy = tables.policy_entry(truncate_mode=tables.TRUNCATE_FIXED, truncate_length=64)
+        outcome = hme_model.process(frame, 6, make_tables({6: policy},
+                                                          states={tables.IPV4: IP_IN_IP}))
+        self.assertEqual(record_list(outcome),
+                         [(tables.ETHERNET, 0), (tables.IPV4, 14), (tables.IPV4, 38),
+                          (tables.UDP, 74), (tables.PAYLOAD, 82)])
+        self.assertEqual(len(outcome.frame), 64)
+
+        # the inner length is not written, because 64 - 4 - 38 is below its extent
+        self.assertEqual(outcome.frame[40:42], (86).to_bytes(2, "big"))
+        output_part = frame[38:48] + bytes(2) + frame[50:64]
+        self.assertEqual(outcome.frame[48:50],
+                         hme_model.ipv4_checksum(output_part + bytes(10)).to_bytes(2, "big"))
+        self.assertNotEqual(hme_model.ipv4_checksum(output_part + bytes(10)),
+                            hme_model.ipv4_checksum(output_part + frame[64:74]))
+
+        self.assertEqual(outcome.frame[16:18], (46).to_bytes(2, "big"))
+        self.assertEqual(hme_model.ipv4_checksum(outcome.frame[14:38]), 0)
 
     def test_ipv4_header_past_frame_end_counts_zero(self):
         ipv4_leaf = tables.state_entry(length_mask=0x0F, length_scale=2, leaf=True,

@@ -261,6 +261,13 @@ def directed(builder):
                 padded(eth + field(0x0800) + ipv4_header(186, 4) + ipv4_header(166, 4)
                        + ipv4_header(146, 17) + udp_header(126), 200),
                 policy(truncate_mode=fixed, truncate_length=90))
+    cut_inner = bytearray(ipv4_header(86, 17, words=9, checksum=0))
+    cut_inner[20:36] = bytes(range(0x81, 0x91))
+    cut_inner[10:12] = field(hme_model.ipv4_checksum(bytes(cut_inner)))
+    builder.add("ipv4_cut_at_truncation_point",
+                padded(eth + field(0x0800) + ipv4_header(110, 4, words=6) + bytes(cut_inner)
+                       + udp_header(50), 128),
+                policy(truncate_mode=fixed, truncate_length=64))
 
     ipv4_leaf = tables.state_entry(length_mask=0x0F, length_scale=2, leaf=True,
                                    kind=tables.KIND_IPV4)
@@ -444,7 +451,7 @@ def main():
     parser = argparse.ArgumentParser(description=FORMAT,
                                      formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("--seed", type=int, default=1)
-    parser.add_argument("--count", type=int, default=56, help="frames in all, directed first")
+    parser.add_argument("--count", type=int, default=57, help="frames in all, directed first")
     parser.add_argument("--output", default=os.path.join(
         os.path.dirname(os.path.dirname(os.path.abspath(__file__))),
         "tests", "cases", "model_vectors.txt"))

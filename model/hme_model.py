@@ -425,8 +425,16 @@ def selftest():
     return 0
 
 
+USAGE = """usage: hme_model.py --selftest
+
+Runs the model's own checks. The unit tests are in model/test_hme_model.py and the
+vectors in tests/cases/model_vectors.txt come from model/vectors.py.
+python3 model/cross_check.py runs those vectors through the RTL in simulation and
+compares the output frames and the counters with the model's."""
+
+
 if __name__ == "__main__":
     if sys.argv[1:] == ["--selftest"]:
         sys.exit(selftest())
-    print("usage: hme_model.py --selftest")
-    sys.exit(2)
+    print(USAGE)
+    sys.exit(0 if sys.argv[1:] in (["--help"], ["-h"]) else 2)

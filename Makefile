@@ -57,7 +57,8 @@ $(eval $(call stage_rules,4_place,place,$(FLOW)/3_grid.key,$(FLOW)/3_grid.odb))
 $(eval $(call stage_rules,5_repair,repair,$(FLOW)/4_place.key,$(FLOW)/4_place.odb))
 $(eval $(call stage_rules,6_stitch,stitch,$(FLOW)/5_repair.key,$(FLOW)/5_repair.odb))
 $(eval $(call stage_rules,7_cts,cts,$(FLOW)/6_stitch.key,$(FLOW)/6_stitch.odb))
-$(eval $(call stage_rules,8_route,route,$(FLOW)/7_cts.key,$(FLOW)/7_cts.odb))
+$(eval $(call stage_rules,7_shift,shift_hold,$(FLOW)/7_cts.key,$(FLOW)/7_cts.odb))
+$(eval $(call stage_rules,8_route,route,$(FLOW)/7_shift.key,$(FLOW)/7_shift.odb))
 
 $(PLACED_DEF) $(PLACED_NETLIST): $(FLOW)/5_repair.odb
 $(CHAINS): $(FLOW)/6_stitch.odb

@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 
 set ::clock_tree_built 1
-open_stage $stage_dir/7_cts.odb
+open_stage $stage_dir/7_shift.odb
 set_propagated_clock [all_clocks]
 set report_dir $stage_dir/reports
 file mkdir $report_dir

@@ -13,6 +13,8 @@ RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 SDC_FILES := $(wildcard constraints/*.sdc)
 HOOKS := $(wildcard tools/hooks/*.tcl)
 PLACED_DEF := $(FLOW)/5_repair.def
+STITCHED_DEF := $(FLOW)/6_stitch.def
+STITCHED_NETLIST := $(FLOW)/6_stitch.v
 PLACED_NETLIST := $(FLOW)/5_repair.v
 FINAL := $(FLOW)/final
 FINAL_DEF := $(FINAL)/$(TOP).def
@@ -61,7 +63,7 @@ $(eval $(call stage_rules,7_shift,shift_hold,$(FLOW)/7_cts.key,$(FLOW)/7_cts.odb
 $(eval $(call stage_rules,8_route,route,$(FLOW)/7_shift.key,$(FLOW)/7_shift.odb))
 
 $(PLACED_DEF) $(PLACED_NETLIST): $(FLOW)/5_repair.odb
-$(CHAINS): $(FLOW)/6_stitch.odb
+$(CHAINS) $(STITCHED_DEF) $(STITCHED_NETLIST): $(FLOW)/6_stitch.odb
 
 # hand-off database, DEF, netlist and the flow's own extraction
 $(FLOW)/9_final.key: $(FLOW)/8_route.key FORCE
@@ -90,21 +92,21 @@ final: $(FINAL_DEF)
 gds: $(FINAL_GDS)
 
 # own checks of the floorplan, pins, macros, chains and layers
-check-floorplan: $(FLOW)/5_repair.odb
+check-floorplan: $(STITCHED_DEF)
 	CHECK_PHASE=start FLOORPLAN_DEF=$(FLOW)/1_floorplan.def $(call layout_script,scripts/check_floorplan.tcl)
-	PLACED_DEF=$(PLACED_DEF) $(call layout_script,scripts/check_floorplan.tcl)
+	PLACED_DEF=$(STITCHED_DEF) $(call layout_script,scripts/check_floorplan.tcl)
 
 # the same check on a floorplan with known faults, which must fail
 check-floorplan-faults: $(FLOW)/5_repair.odb
 	! PLACED_DEF=$(PLACED_DEF) FLOORPLAN_FAULTS=tests/cases/floorplan_faults.tcl $(call layout_script,scripts/check_floorplan.tcl)
 
 # the flow's last netlist against the RTL
-eqcheck: $(PLACED_NETLIST)
-	$(call prove_equal,$(FLOW)/eqcheck,$(PLACED_NETLIST),$(RTL_FILES))
+eqcheck: $(STITCHED_NETLIST)
+	$(call prove_equal,$(FLOW)/eqcheck,$(STITCHED_NETLIST),$(RTL_FILES))
 
 # constraints and taps on the placed layout
-early: $(PLACED_DEF)
-	signoff run $(CONFIG) --early $(PLACED_DEF)
+early: $(STITCHED_DEF)
+	signoff run $(CONFIG) --early $(STITCHED_DEF)
 
 bench:
 	signoff run $(CONFIG) --only lock,design,bench
@@ -124,7 +126,7 @@ pictures: $(FLOW)/5_repair.odb
 
 # everything CI runs, one tool run at a time
 ci:
-	$(MAKE) -j1 -k mutants place check-floorplan eqcheck early
+	$(MAKE) -j1 -k mutants stitch check-floorplan eqcheck early
 
 # shift through every chain of the final netlist, and once through a chain broken on purpose
 scan-shift: $(FINAL_NETLIST) $(CHAINS)

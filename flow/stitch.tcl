@@ -229,6 +229,9 @@ puts "stitch: $lockups lockup latches"
 
 if {$stitched != $flop_count} { error "stitch: $stitched of $flop_count flops are in chains" }
 
+# supplies of the new latches
+global_connect
+
 # port buffers
 # Every port gets a buffer of its own, which sign-off asks for at each switching port.
 buffer_ports

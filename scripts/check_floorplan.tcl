@@ -301,6 +301,8 @@ set stitched 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} continue
+  # lockup latches sit between chain segments and are no scan cells
+  if {[string match DLL* [$master getName]]} continue
   incr flops
   if {![string match SDFH* [$master getName]]} {
     lappend plain [$inst getName]

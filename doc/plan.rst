@@ -549,6 +549,22 @@ every chain. Chain lengths are in runs/.
 RTL freeze
 ----------
 
-The RTL is not frozen yet. At freeze the outline is computed from the first synthesis
-with the formula in Outline, and it then joins the sign-off limits. Coverage joins the
-CI sign-off run from freeze on.
+The RTL is frozen at commit 53ddf95. The twelve bench runs, coverage (99.3% of lines,
+98.2% of branches) and the mutant bars pass on it, the Python reference model agrees
+with it on all 57 cross-check vectors, and its synthesized netlist passes every
+gate-level run. From here on an RTL change needs a reason from a report, a review or a
+failing test, stated in its commit message.
+
+The outline follows from the frozen RTL's synthesis by the formula in Outline, with
+11,225.9 um2 of standard cells and 23,740.5 um2 of macros at 52%. It is written into
+the flow's settings as fixed numbers and joins the sign-off limits.
+
+============ ===================== ============
+Outline      Width x height (um)   Area (um2)
+============ ===================== ============
+Core         328.320 x 205.200     67,371.3
+Die          332.640 x 209.520     69,694.7
+============ ===================== ============
+
+The die adds a margin of 2.16 um on each side. The starting utilization is 51.9%.
+Coverage has joined the CI sign-off run.

@@ -22,6 +22,9 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFLQN* DFFASRHQN
 # floorplan
 set utilization 0.52
 set aspect 1.6
+# outline frozen with the RTL at 53ddf95, from its first synthesis at 52% (doc/plan.rst, RTL freeze)
+set core_width 328.320
+set core_height 205.200
 set die_margin 2.16
 # x steps of 0.432 um and y steps of 2.16 um fall on both the site grid and the M4 and M5 tracks
 set x_step 0.432

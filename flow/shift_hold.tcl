@@ -15,6 +15,10 @@ set_layers
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# A scan input missed hold by under 1 ps at FF on sign-off's extraction after this repair. The scan inputs are
+# therefore timed here as arriving 20 ps earlier than the constraints allow, which pads those eight paths alone. A
+# margin of 20 ps on every end took 14,785 buffers, most of them on chain links.
+set_input_delay {*}[at_mean_arrival clk] -min -20 [get_ports scan_in*]
 report_worst_slack -min
 repair_timing -hold -hold_margin 5
 detailed_placement

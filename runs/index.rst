@@ -5,6 +5,9 @@ Each row is one run of the flow. Slacks are at SS with 5% OCV and 25 ps setup
 uncertainty; before the clock tree they use ideal clocks and estimated wires.
 Hold before the clock tree is timed with ideal clocks. Overflow is the global
 router's, where it ran. Area is standard cells and taps, without macros.
+Routed rows give sign-off's figures on its own extraction: setup in mode
+``func``, and the worst hold over both modes and all corners. DRC counts the
+router checker's markers, since the KLayout deck found none.
 
 =============================== ============= ======== ======== ========= ========= ======= ============
 Run                             Stage reached WNS (ps) TNS (ps) Hold (ps) Overflow  DRC     Area (um2)
@@ -14,11 +17,14 @@ Run                             Stage reached WNS (ps) TNS (ps) Hold (ps) Overfl
 `channel_trials`_, pair 23.76   placement     +62.5    0        -14.9     0         not run 13,462
 `channel_trials`_, density 0.5  placement     +38.8    0        -14.9     0         not run 13,414
 RTL at f2bd653, 75,640 cells    placement     +44.1    0        -14.9     0         not run 13,402
+`first_signoff`_, first run     GDS           +34.6    0        -148.0    0         16      15,066
+`first_signoff`_, after fixes   GDS           +48.3    0        -0.7      0         16      15,135
 =============================== ============= ======== ======== ========= ========= ======= ============
 
 The check of the floorplan itself was run once on a layout with planted
 faults, in `floorplan_check`_.
 
 .. _first_netlist: first_netlist.rst
+.. _first_signoff: first_signoff.rst
 .. _floorplan_check: floorplan_check.rst
 .. _channel_trials: channel_trials.rst

@@ -92,8 +92,8 @@ Plan review
        with valid and sop set and no mask ranges, so unmasked data left the block.
        After power-on its sideband is unknown and ``out_valid`` was unknown with it.
      - serious
-     - The FIFO read side is held invalid until 31 writes have completed after the
-       release.
+     - The FIFO read side is held invalid after the release until the FIFO has been
+       written as far as its read distance, so no word from before the reset is read.
      - ``+test=core_reset`` (core reset alone in mid-traffic, no output until the
        first new frame). scripts/xcheck (no control output unknown after reset).
    * - 8
@@ -112,15 +112,16 @@ Plan review
      - minor
      - The FIFO moved to the west region beside the ingress registers, and the profile
        and policy macros to the east half of the south band.
-     - Open. The floorplan record with its layout picture and the placement check of
-       macro sides and keep-outs come with the first full layout.
+     - scripts/check_floorplan.tcl (macro sides, orientation and keep-outs, run in
+       CI on every landing), runs/floorplan_check.rst, and the layout picture in
+       runs/first_signoff.rst.
    * - 10
      - Each 64x64 two-port macro has a read and a write clock pin, so the tree has 33
        macro clock sinks, 18 of them in the FIFO, not 24.
      - minor
      - The plan counts 33 macro clock pins.
-     - Open. The insertion-delay and skew script, which lists all 33 pins, comes with
-       the first full layout.
+     - scripts/clock_targets.tcl lists all 33 macro clock pins with their arrival
+       (runs/first_signoff.rst: insertion 325 ps, skew 50 ps at SS).
    * - 11
      - A gap in ``in_valid`` inside a frame broke the fixed timing of the two-beat
        window and let a step read stale rows.
@@ -130,7 +131,8 @@ Plan review
      - ``+test=errors`` (a gap inside a stripped frame).
 
 Static IR drop was not worked in the review, because the technology LEF gives M8 and
-M9 no resistance. The first full layout's sign-off run reports it, which is open.
+M9 no resistance. The first full layout's sign-off run reports it at 18.3% (VDD) and
+20.7% (VSS) against 3%, which is open (runs/first_signoff.rst).
 
 Second review
 -------------

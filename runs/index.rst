@@ -17,8 +17,8 @@ Run                             Stage reached WNS (ps) TNS (ps) Hold (ps) Overfl
 `channel_trials`_, pair 23.76   placement     +62.5    0        -14.9     0         not run 13,462
 `channel_trials`_, density 0.5  placement     +38.8    0        -14.9     0         not run 13,414
 RTL at f2bd653, 75,640 cells    placement     +44.1    0        -14.9     0         not run 13,402
-`first_signoff`_, first run     GDS           +34.6    0        -148.0    0         16      15,066
-`first_signoff`_, after fixes   GDS           +48.3    0        -0.7      0         16      15,135
+`first_signoff`_, first run     GDS           +34.6    0        -148.0    0         16      15,068
+`first_signoff`_, second run    GDS           +36.9    0        +4.6      0         16      15,390
 =============================== ============= ======== ======== ========= ========= ======= ============
 
 The check of the floorplan itself was run once on a layout with planted

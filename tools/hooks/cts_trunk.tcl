@@ -1,0 +1,2 @@
+# the trunk nets, from the root to the branch buffers, stay on M6 and M7
+set_net_routing -layers M6-M7 {*}$::trunk_nets

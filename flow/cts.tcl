@@ -12,10 +12,6 @@ proc macro_column {unit part} {
   return [$inst getBBox]
 }
 
-proc um {value} {
-  ord::dbu_to_microns $value
-}
-
 proc net_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -137,6 +133,29 @@ proc ungated {net} {
   }
   return 0
 }
+
+# trunk nets
+# The builder buffers the trunk between the root and the branch buffers, so the rule and the layers go on every net
+# from the root down to the branches once the tree stands.
+set trunk_nets {}
+set frontier [list [[$root findITerm Y] getNet]]
+while {[llength $frontier]} {
+  set net [lindex $frontier 0]
+  set frontier [lrange $frontier 1 end]
+  lappend trunk_nets [$net getName]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || [string match clock_branch_* [$inst getName]]} continue
+    if {![string match BUF* [[$inst getMaster] getName]]} { error "cts: [$inst getName] stands on the trunk" }
+    lappend frontier [[$inst findITerm Y] getNet]
+  }
+}
+foreach name $trunk_nets {
+  assign_ndr -ndr clock_trunk -net $name
+}
+set ::trunk_nets $trunk_nets
+run_hook cts_trunk
+puts "cts: [llength $trunk_nets] trunk nets from the root to the branches"
 
 # macro clock pins
 # Each macro clock pin gets a buffer of its own, driven from a net one level above the leaves of the ungated tree,

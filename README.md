@@ -98,7 +98,7 @@ Open items and known weaknesses
   missing recorded figures stand in signoff/pending with their causes.
 - The late ECO, with its own sign-off configuration, has not been started.
 - The design has 75,501 cells against the plan's estimate of about 50,000.
-- Bench items not checked exactly (tb/hme_bench_env.sv lists them): which frames are
+- Bench items not checked exactly: which frames are
   dropped when all sixteen contexts are busy outside the envelope (only the counter
   totals are checked), a missed parse deadline (never provoked), the beat-1 holding
   register (not visible at the ports; traffic is aimed at it), counter reads under

@@ -159,6 +159,35 @@ buffer (x 26.1 um, y 163.9 um). Most of the drop therefore lies below the
 mesh, in the straps over that channel, and a finer bump pitch would recover
 about 3 points of it. The drop is open.
 
+Clock trunk layers
+------------------
+
+The second run's trunk buffers stood where they were planned, but the tree
+builder had buffered the trunk between the root and the branch buffers, and
+the non-default rule and the M6 and M7 layers were on the root's own net
+alone. The long trunk wires ran on M4 and M5. The clock tree stage now gives
+the rule and the layers to every net from the root down to the branch
+buffers once the tree stands. On that layout the trunk's 378 um of wire lie on
+M6 and M7 but for pin stubs, and a partial run (``slack``, ``electrical``)
+passed both. The figures moved as follows.
+
+================================ ============ ============
+Figure                           Second run   Trunk on M6
+                                              and M7
+================================ ============ ============
+Setup WNS, func, SS (ps)         +36.9        +31.2
+Hold WNS, all modes (ps)         +4.6         +0.9
+Insertion delay, SS (ps)         324.7        343.0
+Clock skew, SS (ps)              48.6         64.4
+Router markers (own count)       18           18
+================================ ============ ============
+
+The insertion delay rose by 18 ps and the skew by 16 ps. The window bank 1
+macros of the unit columns, at the north edge, are now the latest sinks, 7 ps
+inside the limit, and why the upper-layer trunk is later was not analysed. The
+worst hold, 0.9 ps at FF in mode ``shift``, is on a chain link in the hand-off
+buffer. This layout had no whole run.
+
 Open and not checked
 --------------------
 

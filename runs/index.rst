@@ -19,6 +19,7 @@ Run                             Stage reached WNS (ps) TNS (ps) Hold (ps) Overfl
 RTL at f2bd653, 75,640 cells    placement     +44.1    0        -14.9     0         not run 13,402
 `first_signoff`_, first run     GDS           +34.6    0        -148.0    0         16      15,068
 `first_signoff`_, second run    GDS           +36.9    0        +4.6      0         16      15,390
+`first_signoff`_, trunk M6, M7  GDS           +31.2    0        +0.9      0         18      15,538
 =============================== ============= ======== ======== ========= ========= ======= ============
 
 The check of the floorplan itself was run once on a layout with planted

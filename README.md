@@ -96,6 +96,13 @@ Open items and known weaknesses
 
 - Not signed off: the router markers at the macro seams, static IR drop and the
   missing recorded figures stand in signoff/pending with their causes.
+- The flow at the head of main differs from the layout of the table above: it puts
+  every clock trunk net on M6 and M7 (commit 9a83778). Only the slack and electrical
+  checks were run on that layout, and both pass (setup +31.2 ps, hold +0.9 ps), with
+  insertion 343.0 ps and skew 64.4 ps by the own script, so the insertion margin is
+  7 ps (runs/first_signoff.rst). No whole run has been made on it.
+- `make signoff` has been run from the working build folder, not yet from a fresh
+  clone end to end.
 - The late ECO, with its own sign-off configuration, has not been started.
 - The design has 75,501 cells against the plan's estimate of about 50,000.
 - Bench items not checked exactly: which frames are

@@ -27,7 +27,7 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 export FLOW_NETLIST := $(NETLIST)
 export FLOW_DIR := $(FLOW)
 
-.PHONY: all synth floorplan place check-floorplan check-floorplan-faults eqcheck early bench mutants ci signoff pictures clean FORCE \
+.PHONY: all synth floorplan place check-floorplan check-floorplan-faults equivalence early bench mutants ci signoff pictures clean FORCE \
   stitch cts route final gds views scan-shift scan-shift-faults check-clock check-clock-faults check-cells check-cells-faults \
   check-targets
 
@@ -101,8 +101,8 @@ check-floorplan-faults: $(FLOW)/5_repair.odb
 	! PLACED_DEF=$(PLACED_DEF) FLOORPLAN_FAULTS=tests/cases/floorplan_faults.tcl $(call layout_script,scripts/check_floorplan.tcl)
 
 # the flow's last netlist against the RTL
-eqcheck: $(STITCHED_NETLIST)
-	$(call prove_equal,$(FLOW)/eqcheck,$(STITCHED_NETLIST),$(RTL_FILES))
+equivalence: $(STITCHED_NETLIST)
+	$(call prove_equal,$(FLOW)/equivalence,$(STITCHED_NETLIST),$(RTL_FILES))
 
 # constraints and taps on the placed layout
 early: $(STITCHED_DEF)
@@ -126,7 +126,7 @@ pictures: $(FLOW)/5_repair.odb
 
 # everything CI runs, one tool run at a time
 ci:
-	$(MAKE) -j1 -k mutants stitch check-floorplan eqcheck early
+	$(MAKE) -j1 -k mutants stitch check-floorplan equivalence early
 
 # shift through every chain of the final netlist, and once through a chain broken on purpose
 scan-shift: $(FINAL_NETLIST) $(CHAINS)

@@ -87,3 +87,16 @@ max = 40
 [[goal]]
 figure = "bench_max_latency_spread_cycles"
 max = 0
+
+# outline, fixed at RTL freeze: the die is 1.6 wide to 1 tall, and its area follows from 52% utilization of the
+# frozen design's cells and macros with a core margin on each side
+[[goal]]
+figure = "die_area_um2"
+min = 68500
+max = 70500
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.595
+max = 1.605

@@ -239,6 +239,7 @@ report_clock_latency >> $report_dir/7_cts_skew_before_repair.rpt
 # repair with both corners loaded
 repair_design
 repair_timing -setup
+allow_delay_cells
 repair_timing -hold -hold_margin 5
 detailed_placement
 check_placement -verbose

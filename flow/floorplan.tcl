@@ -53,12 +53,12 @@ if {![info exists core_width]} {
 puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, utilization %.1f%%" \
   $cell_area $macro_area $core_width $core_height [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
-set core_left $die_margin
-set core_bottom $die_margin
-set core_right [expr {$die_margin + $core_width}]
-set core_top [expr {$die_margin + $core_height}]
+set core_left $die_margin_x
+set core_bottom $die_margin_y
+set core_right [expr {$die_margin_x + $core_width}]
+set core_top [expr {$die_margin_y + $core_height}]
 initialize_floorplan -site asap7sc7p5t \
-  -die_area [list 0 0 [expr {$core_right + $die_margin}] [expr {$core_top + $die_margin}]] \
+  -die_area [list 0 0 [expr {$core_right + $die_margin_x}] [expr {$core_top + $die_margin_y}]] \
   -core_area [list $core_left $core_bottom $core_right $core_top]
 source $platform/openRoad/make_tracks.tcl
 set_layers
@@ -94,6 +94,9 @@ foreach unit {0 1 2 3} {
   set orientation [expr {$unit % 2 == 0 ? "MY" : "R0"}]
   set y $core_top
   foreach inst $column {
+    if {$y < $core_top} {
+      set y [expr {$y - $stack_gap}]
+    }
     set y [expr {$y - [macro_height $inst]}]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
   }
@@ -137,8 +140,8 @@ tapcell -tapcell_master $tap_master -endcap_master $tap_master -distance $tap_di
 
 # stream pins
 # Ingress and egress bits share one order and one height, from bit 0 of the data at the top of the unit columns.
-set die_right [expr {$core_right + $die_margin}]
-set die_top [expr {$core_top + $die_margin}]
+set die_right [expr {$core_right + $die_margin_x}]
+set die_top [expr {$core_top + $die_margin_y}]
 set pitch [expr {$stream_pin_tracks * 0.064}]
 # the first M6 track (offset 0.016 um, pitch 0.064 um) at least 1 um below the core top
 set y [expr {floor(($core_top - 1.0 - 0.016) / 0.064) * 0.064 + 0.016}]

@@ -16,6 +16,7 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 repair_timing -setup
+allow_delay_cells
 repair_timing -hold -hold_margin 5
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/8_route_congestion_repair.rpt

@@ -25,7 +25,9 @@ set aspect 1.6
 # outline frozen with the RTL at 53ddf95, from its first synthesis at 52% (doc/plan.rst, RTL freeze)
 set core_width 328.320
 set core_height 205.200
-set die_margin 2.16
+# The core keeps its frozen size, and the die reaches 1.6 to 1 through wider east and west margins.
+set die_margin_x 3.456
+set die_margin_y 2.16
 # x steps of 0.432 um and y steps of 2.16 um fall on both the site grid and the M4 and M5 tracks
 set x_step 0.432
 set y_step 2.16
@@ -34,8 +36,11 @@ set pair_channel 19.008
 set clock_channel 16.416
 set policy_channel 16.416
 set egress_channel 17.28
-# The delay FIFO macros are 28 um tall. A pitch of 28.08 um keeps each one on the row and M4 track grid.
-set fifo_pitch 28.08
+# Stacked macros stand one y step apart, so that a wire to the lowest pin of the upper macro keeps the wide-metal
+# spacing to the blockage of the macro below. The delay FIFO macros are 28 um tall, and a pitch of 30.24 um keeps
+# each one on the row and M4 track grid with a gap of 2.24 um.
+set stack_gap 2.16
+set fifo_pitch 30.24
 set macro_halo_x 1.08
 set macro_halo_y 1.08
 # The macro grids end at the macros' top and bottom edges, short of where the rows end, so that the last rail under
@@ -102,6 +107,11 @@ proc check_constraints {} {
   if {[string trim $report] ne ""} {
     error "constraints: check_setup is not clean"
   }
+}
+
+# The delay cells give hold repair most delay for their area. Setup repair and synthesis never see them.
+proc allow_delay_cells {} {
+  unset_dont_use {HB1xp67_ASAP7* HB2xp67_ASAP7* HB3xp67_ASAP7* HB4xp67_ASAP7*}
 }
 
 proc set_layers {} {

@@ -20,6 +20,7 @@ estimate_parasitics -placement
 # margin of 20 ps on every end took 14,785 buffers, most of them on chain links.
 set_input_delay {*}[at_mean_arrival clk] -min -20 [get_ports scan_in*]
 report_worst_slack -min
+allow_delay_cells
 repair_timing -hold -hold_margin 5
 detailed_placement
 check_placement -verbose

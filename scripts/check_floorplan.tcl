@@ -56,6 +56,17 @@ set core [$block getCoreArea]
 set die_width [um [$die dx]]
 set die_height [um [$die dy]]
 
+# outline, as the specification fixes it at RTL freeze
+set aspect [expr {$die_width / $die_height}]
+set area [expr {$die_width * $die_height}]
+if {$aspect < 1.595 || $aspect > 1.605} {
+  fail [format "die %.3f x %.3f um is %.4f to 1, not 1.6" $die_width $die_height $aspect]
+} elseif {$area < 68500 || $area > 70500} {
+  fail [format "die area %.0f um2 lies outside 68,500 to 70,500" $area]
+} else {
+  pass [format "die %.3f x %.3f um, %.4f to 1, %.0f um2" $die_width $die_height $aspect $area]
+}
+
 # macros
 set macros {}
 foreach inst [$block getInsts] {
@@ -115,6 +126,40 @@ foreach inst $macros {
 }
 if {$failures == 0} {
   pass "macros on track, R0 or MY, fixed, inside the core, pin edges facing open channels"
+}
+
+# stacked macros
+# Macros that share a column keep a gap of at least stack_gap between them, which no row enters.
+set before $failures
+set gap [ord::microns_to_dbu $stack_gap]
+foreach inst $macros {
+  set box [$inst getBBox]
+  foreach other $macros {
+    set other_box [$other getBBox]
+    if {$other eq $inst || [$other_box xMin] >= [$box xMax] || [$other_box xMax] <= [$box xMin]} continue
+    if {[$other_box yMin] < [$box yMax] || [$other_box yMin] >= [$box yMax] + $gap} continue
+    fail [format "%s stands %.3f um above %s, less than %.2f um" [$other getName] \
+      [um [expr {[$other_box yMin] - [$box yMax]}]] [$inst getName] $stack_gap]
+  }
+}
+foreach row [$block getRows] {
+  set row_box [$row getBBox]
+  foreach inst $macros {
+    set box [$inst getBBox]
+    foreach other $macros {
+      set other_box [$other getBBox]
+      if {$other eq $inst || [$other_box xMin] >= [$box xMax] || [$other_box xMax] <= [$box xMin]} continue
+      if {[$other_box yMin] < [$box yMax] || [$other_box yMin] >= [$box yMax] + 2 * $gap} continue
+      set left [expr {max([$box xMin], [$other_box xMin])}]
+      set right [expr {min([$box xMax], [$other_box xMax])}]
+      if {[$row_box xMin] < $right && [$row_box xMax] > $left && [$row_box yMin] < [$other_box yMin] && [$row_box yMax] > [$box yMax]} {
+        fail "row [$row getName] enters the gap between [$inst getName] and [$other getName]"
+      }
+    }
+  }
+}
+if {$failures == $before} {
+  pass [format "stacked macros at least %.2f um apart, with no row between them" $stack_gap]
 }
 
 # halos

@@ -40,3 +40,13 @@ foreach inst [$block getInsts] {
     break
   }
 }
+
+# the middle macro of unit 1 moved down onto the macro below it
+foreach inst [$block getInsts] {
+  if {[string match {gen_unit?1?.u_parse_unit.u_state_table.u_macro} [string map {\\ {}} [$inst getName]]]} {
+    set box [$inst getBBox]
+    $inst setPlacementStatus PLACED
+    $inst setLocation [$box xMin] [expr {[$box yMin] - [ord::microns_to_dbu 1.08]}]
+    $inst setPlacementStatus FIRM
+  }
+}

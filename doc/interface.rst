@@ -392,8 +392,8 @@ Policy entry
      - reserved
      - stored and read back, no function
    * - 63:56
-     - reserved
-     - stored and read back, no function
+     - ``FILL``
+     - byte that every masked byte of the frame is output as
 
 Mask profile
 ~~~~~~~~~~~~
@@ -464,8 +464,15 @@ Mask
 
 With ``MASK_ENABLE`` set, each enabled rule of the profile whose header is recorded at
 offset ``h`` masks input bytes ``[h + START, h + START + LENGTH)``. Masked bytes are
-output as zero. A masked byte inside the strip range is removed with it. Masks apply
-to every byte of the frame, not only to the first 128.
+output as the ``FILL`` byte of the frame's policy entry, so a ``FILL`` of zero
+clears them. A masked byte inside the strip range is removed with it. Masks apply
+to every byte of the frame, not only to the first 128. Bytes that are not output,
+past the truncation point or past the end of the frame in its last beat, are zero
+whatever ``FILL`` holds.
+
+``FILL`` is part of the ECO level of the design. The frozen level stores and reads
+back bits 63:56 like the reserved bits and outputs masked bytes as zero. Everything
+else in this specification holds for both levels.
 
 Length and checksum patches
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -493,7 +500,8 @@ IPv6 is left unchanged.
 
 Each IPv4 slot has its header checksum at ``p + 10`` rewritten: it is the ones'
 complement of the ones' complement sum of the header's 16-bit words as they are output
-(masked, and with the new total length), with the checksum field taken as zero. The
+(masked bytes as ``FILL``, and with the new total length), with the checksum field
+taken as zero. The
 sum covers the whole header even where the frame is cut inside it, and every header
 byte that is not output (past the truncation point, or past the end of the stripped
 frame) counts as zero, as the unused bytes of a last beat are output as zero. An old
@@ -502,7 +510,10 @@ masked address, a patched length or a wrong input checksum all give a correct ou
 checksum.
 
 Patched fields are written after the mask, so a patch wins over a mask, and their old
-values are taken from before the mask. If two slots write the same byte, the later slot
+values are taken from before the mask. A written length or a cleared UDP checksum
+inside a mask range is therefore output as its patched value, not as ``FILL``, and
+an IPv4 checksum that is rewritten is never filled. A length field that is left
+unchanged keeps the mask, and is output as ``FILL`` where it is masked. If two slots write the same byte, the later slot
 wins, and an IPv4 checksum counts only its own header's new total length, not what
 other slots write inside its header. A well-formed parse graph never causes either.
 

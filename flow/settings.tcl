@@ -3,7 +3,7 @@ set design_root [file normalize [file join [file dirname [info script]] ..]]
 set stage_dir [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "$design_root/build/flow"}]
 set netlist [expr {[info exists ::env(FLOW_NETLIST)] ? $::env(FLOW_NETLIST) : "$stage_dir/synth/tucuman_hme.v"}]
 set macro_masters {fakeram7_64x256 fakeram_256x64 fakeregfile_64x64}
-set thread_count 8
+set thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
 
 # libraries
 set lef_files [list \

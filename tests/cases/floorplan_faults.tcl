@@ -50,3 +50,7 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus FIRM
   }
 }
+
+# the die drawn 10 um wider than the outline
+set die [$block getDieArea]
+$block setDieArea [odb::Rect [$die xMin] [$die yMin] [expr {[$die xMax] + [ord::microns_to_dbu 10.0]}] [$die yMax]]

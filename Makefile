@@ -28,7 +28,7 @@ export FLOW_NETLIST := $(NETLIST)
 export FLOW_DIR := $(FLOW)
 
 .PHONY: all synth floorplan place check-floorplan check-floorplan-faults equivalence early bench mutants ci signoff pictures clean FORCE \
-  stitch cts route final gds views scan-shift scan-shift-faults check-clock check-clock-faults check-cells check-cells-faults \
+  stitch cts route fix final gds views scan-shift scan-shift-faults check-clock check-clock-faults check-cells check-cells-faults \
   check-targets
 
 all: place
@@ -65,11 +65,13 @@ $(eval $(call stage_rules,8_route,route,$(FLOW)/7_shift.key,$(FLOW)/7_shift.odb)
 $(PLACED_DEF) $(PLACED_NETLIST): $(FLOW)/5_repair.odb
 $(CHAINS) $(STITCHED_DEF) $(STITCHED_NETLIST): $(FLOW)/6_stitch.odb
 
+$(eval $(call stage_rules,8_fix,fix,$(FLOW)/8_route.key,$(FLOW)/8_route.odb))
+
 # hand-off database, DEF, netlist and the flow's own extraction
-$(FLOW)/9_final.key: $(FLOW)/8_route.key FORCE
+$(FLOW)/9_final.key: $(FLOW)/8_fix.key FORCE
 	@scripts/content_key $@ flow/settings.tcl flow/final.tcl tools/tools.mk $(SDC_FILES) $(HOOKS) $<
 
-$(FINAL_DEF): $(FLOW)/9_final.key | $(FLOW)/8_route.odb
+$(FINAL_DEF): $(FLOW)/9_final.key | $(FLOW)/8_fix.odb
 	$(call layout_stage,flow/final.tcl,$(FLOW)/9_final.log)
 
 $(FINAL_NETLIST): $(FINAL_DEF)
@@ -88,6 +90,7 @@ place: $(FLOW)/5_repair.odb
 stitch: $(FLOW)/6_stitch.odb
 cts: $(FLOW)/7_cts.odb
 route: $(FLOW)/8_route.odb
+fix: $(FLOW)/8_fix.odb
 final: $(FINAL_DEF)
 gds: $(FINAL_GDS)
 

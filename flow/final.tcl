@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 
 set ::clock_tree_built 1
-open_stage $stage_dir/8_route.odb
+open_stage $stage_dir/8_fix.odb
 set_propagated_clock [all_clocks]
 set final_dir $stage_dir/final
 set report_dir $stage_dir/reports

@@ -1,0 +1,37 @@
+source [file join [file dirname [info script]] settings.tcl]
+
+set ::clock_tree_built 1
+open_stage $stage_dir/8_route.odb
+set_propagated_clock [all_clocks]
+set report_dir $stage_dir/reports
+file mkdir $report_dir
+
+# violations on the flow's own extraction, before and after the fix
+proc report_violations {file} {
+  global platform stage_dir
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $stage_dir/8_fix.spef
+  read_spef $stage_dir/8_fix.spef
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $file
+}
+
+report_violations $report_dir/8_fix_before.rpt
+report_checks -path_delay min -group_path_count 20 -format end > $report_dir/8_fix_hold_before.rpt
+report_checks -path_delay max -group_path_count 20 -format end > $report_dir/8_fix_setup_before.rpt
+
+# The last setup, hold, slew and capacitance violations are repaired on the routed design, with new and resized
+# cells placed and routed incrementally around the standing wires.
+set ::fix_setup_margin 10
+set ::fix_hold_margin 5
+allow_delay_cells
+run_hook fix
+
+global_connect
+check_placement -verbose
+report_violations $report_dir/8_fix_after.rpt
+report_design_area
+
+close_stage 8_fix

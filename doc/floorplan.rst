@@ -32,23 +32,26 @@ which is both a whole number of 0.27 um rows and of 0.048 um M4 tracks, so that
 a macro flush with the north edge has its pins on track. The width is rounded
 to 0.432 um, a whole number of sites and M5 tracks.
 
-============= ===================
+============= ==========================================
 Core          328.320 x 205.200 um
 Core area     67,371 um2
-Utilization   51.6% at the start
-Die margin    2.16 um on each side
-Die           332.640 x 209.520 um
-============= ===================
+Utilization   51.9% at the start (frozen RTL)
+Die margins   3.456 um east and west, 2.16 um north and south
+Die           335.232 x 209.520 um, 1.6000 to 1, 70,239 um2
+============= ==========================================
 
 The flow computes these figures from the netlist until the RTL freezes. The
-outline is then written into ``flow/settings.tcl`` as fixed numbers.
+outline is then written into ``flow/settings.tcl`` as fixed numbers. The die is
+1.6 to 1, as the requirements fix the outline. The east and west margins are
+wider than the north and south ones because the core itself keeps the frozen
+size, which is 1.6 to 1 on its own, and three sites are added on each side.
 
 Columns and bands
 -----------------
 
-A parse unit's three 64x256 macros stand in one column of 3 x 46.8 = 140.4 um,
-flush with the north edge, so no row is cut short above them. This leaves a
-south band of 205.2 - 140.4 = 64.8 um across the whole width, which carries
+A parse unit's three 64x256 macros stand in one column of 3 x 46.8 + 2 x 2.16
+= 144.72 um, flush with the north edge, so no row is cut short above them. This
+leaves a south band of 205.2 - 144.72 = 60.48 um across the whole width, which carries
 the delay FIFO's read data east through the two-beat window, shifter, mask and
 patch stages. Within a column the state table stands between the two window
 banks, because every header step reads all three and the step logic then sees
@@ -80,8 +83,7 @@ East region                     107.15     resolver and egress registers
 
 The delay FIFO cannot share a column with a unit in a 205 um core, so its nine
 register files stand in the west region in two columns of five and four, at a
-pitch of 28.08 um (a whole number of rows and M4 tracks), flush with the north
-edge. Slices pair up in the order of the data bits, slice 2r and 2r + 1 side by
+pitch of 30.24 um, flush with the north edge. Slices pair up in the order of the data bits, slice 2r and 2r + 1 side by
 side, so each pair lines up with its 128 ingress bits.
 
 The profile and policy macros stand in the east half of the south band, flush
@@ -89,6 +91,23 @@ with the south edge and east of unit 3, beside the mask and patch stages that
 they feed. The profile (R0) and policy 0 (MY) stand back to back, and the two
 policy macros face a 16.416 um channel where their read data meet. An egress
 channel of 17.28 um separates policy 1 from the east edge.
+
+Stacked macros
+--------------
+
+The lowest pins of a fakeram, such as ``rd_out[0]`` of a 64x256 macro, lie
+0.048 um above its bottom edge. Where two macros of a column abutted, the wire
+that reached such a pin on M4 ran closer to the M4 blockage of the macro below
+than the wide-metal spacing allows, and the router's check reported 16 markers
+at the four seams of the first layout (runs/first_signoff.rst). Stacked macros
+therefore stand 2.16 um apart, one row of M4 tracks and rows (8 rows of 0.27 um
+and 45 tracks of 0.048 um), far beyond the widest spacing of the M4 table. Each
+macro's origin stays on the M4 track grid. The delay FIFO's register files are
+28.0 um tall, which is not a whole number of tracks, so their pitch of 30.24 um
+keeps each origin on the grid and leaves a gap of 2.24 um. Rows stop 1.08 um
+from each macro, so no row enters the gap. ``scripts/check_floorplan.tcl``
+fails any two macros of a column that stand closer than 2.16 um or a row
+between them.
 
 Channels and halos
 ------------------

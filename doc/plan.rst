@@ -352,13 +352,13 @@ an aspect ratio of 1.6 to 1, the outline follows from
 ::
 
    core area  A = (cell area + macro area) / 0.52
-   die        W = 1.6 x H, with (W - 2m) x (H - 2m) = A
+   die        W = 1.6 x H, with (W - 2mx) x (H - 2my) = A
 
-where ``W`` and ``H`` are the die width and height and ``m`` is the core margin on
-each side. The estimate takes 52,500 cells at about 0.16 um2 each, or 8,500 um2. About
+where ``W`` and ``H`` are the die width and height and ``mx`` and ``my`` are the
+core margins at the east and west and at the north and south edges. The estimate takes 52,500 cells at about 0.16 um2 each, or 8,500 um2. About
 a quarter of them are scan flops of 0.36 um2 (``SDFHx1`` is 1.35 x 0.27 um) and the
 rest average about 0.09 um2. The core is then (8,500 + 23,740) / 0.52 = 62,000 um2,
-about 315 x 197 um, and the die is larger by ``2m`` each way. These numbers are fixed
+about 315 x 197 um, and the die is larger by the margins. These numbers are fixed
 from the first synthesis at RTL freeze.
 
 Arrangement
@@ -559,12 +559,21 @@ The outline follows from the frozen RTL's synthesis by the formula in Outline, w
 11,225.9 um2 of standard cells and 23,740.5 um2 of macros at 52%. It is written into
 the flow's settings as fixed numbers and joins the sign-off limits.
 
-============ ===================== ============
-Outline      Width x height (um)   Area (um2)
-============ ===================== ============
-Core         328.320 x 205.200     67,371.3
-Die          332.640 x 209.520     69,694.7
-============ ===================== ============
+============ ===================== ============ ==========
+Outline      Width x height (um)   Area (um2)   Aspect
+============ ===================== ============ ==========
+Core         328.320 x 205.200     67,371.3     1.6000
+Die          335.232 x 209.520     70,238.8     1.6000
+============ ===================== ============ ==========
 
-The die adds a margin of 2.16 um on each side. The starting utilization is 51.9%.
+The die adds a margin of 2.16 um at the north and south edges and 3.456 um at the
+east and west edges. The starting utilization is 51.9%.
+
+The outline was first frozen with a margin of 2.16 um on every side, which made the
+core 1.6 to 1 but the die 332.640 x 209.520 um, or 1.588 to 1. The requirements fix
+the outline, which is the die, at 1.6 to 1. The core and the placement inside it were
+kept, and the east and west margins grew by 1.296 um (three sites) each, so the die
+reaches 1.6 to 1 exactly while the utilization stays at 51.9%. The sign-off limits
+hold the die's area (68,500 to 70,500 um2) and aspect (1.595 to 1.605) as goals, and
+the floorplan check holds both.
 Coverage has joined the CI sign-off run.

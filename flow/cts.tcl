@@ -118,6 +118,27 @@ clock_tree_synthesis \
   -apply_ndr half \
   {*}$::tree_options
 
+# The builder puts a root buffer of its own at the clock port, beside the trunk's root, which only adds a stage.
+# It counts as the port's buffer, which the resizer keeps, so it is taken out by hand and the trunk root becomes
+# the port's buffer.
+set port_net [[$block findBTerm clk] getNet]
+foreach iterm [$port_net getITerms] {
+  set inst [$iterm getInst]
+  if {$inst eq $root || ![string match BUF* [[$inst getMaster] getName]]} continue
+  set root_net [[$inst findITerm Y] getNet]
+  if {[llength [$root_net getITerms]] != 2 || [[$root findITerm A] getNet] ne $root_net} {
+    error "cts: [$inst getName] at the clock port drives more than the trunk root"
+  }
+  set name [$inst getName]
+  $root setDoNotTouch 0
+  [$root findITerm A] disconnect
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $root_net
+  [$root findITerm A] connect $port_net
+  $root setDoNotTouch 1
+  puts "cts: $name taken out between the clock port and the trunk root"
+}
+
 # a clock net that reaches the core clock port through buffers alone, with no clock gate on the way
 proc ungated {net} {
   set port [[ord::get_db_block] findBTerm clk]

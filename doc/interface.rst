@@ -512,8 +512,10 @@ checksum.
 Patched fields are written after the mask, so a patch wins over a mask, and their old
 values are taken from before the mask. A written length or a cleared UDP checksum
 inside a mask range is therefore output as its patched value, not as ``FILL``, and
-an IPv4 checksum that is rewritten is never filled. A length field that is left
-unchanged keeps the mask, and is output as ``FILL`` where it is masked. If two slots write the same byte, the later slot
+an IPv4 checksum that is rewritten is never filled. A field that no slot writes keeps
+the mask and is output as ``FILL`` where it is masked. This holds for a length left
+unchanged, for a UDP checksum that is not cleared, and for the length and checksum
+fields of a slot that is left unchanged. If two slots write the same byte, the later slot
 wins, and an IPv4 checksum counts only its own header's new total length, not what
 other slots write inside its header. A well-formed parse graph never causes either.
 

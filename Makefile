@@ -29,7 +29,7 @@ export FLOW_DIR := $(FLOW)
 
 .PHONY: all synth floorplan place check-floorplan check-floorplan-faults equivalence early bench mutants ci signoff pictures clean FORCE \
   stitch cts route fix final gds views scan-shift scan-shift-faults check-clock check-clock-faults check-cells check-cells-faults \
-  check-targets
+  check-targets layout-picture
 
 all: place
 
@@ -126,6 +126,10 @@ pictures: $(FLOW)/5_repair.odb
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PLACED_DEF) PICTURE_PNG=$(FLOW)/5_repair.png \
 	  openroad -no_init -exit scripts/picture.tcl >> $(FLOW)/pictures.log 2>&1
 	python3 scripts/congestion_map.py $(PLACED_DEF) $(FLOW)/5_repair_congestion.png $(MACRO_LEFS)
+
+# README picture of the routed layout: cells by region, macros and the M8/M9 grid
+layout-picture: $(FINAL_DEF)
+	python3 scripts/layout_picture.py $(FINAL_DEF) runs/layout.png $(ALL_LEFS)
 
 # everything CI runs, one tool run at a time
 ci:

@@ -1,0 +1,121 @@
+{
+  "top": "tucuman_hme",
+  "files": [
+    "build/eco/src/rtl/hme_apb_bridge.sv",
+    "build/eco/src/rtl/hme_checksum_lanes.sv",
+    "build/eco/src/rtl/hme_checksum_sum.sv",
+    "build/eco/src/rtl/hme_checksum_words.sv",
+    "build/eco/src/rtl/hme_clock_gate.sv",
+    "build/eco/src/rtl/hme_core_registers.sv",
+    "build/eco/src/rtl/hme_datapath.sv",
+    "build/eco/src/rtl/hme_delay_fifo.sv",
+    "build/eco/src/rtl/hme_dispatch.sv",
+    "build/eco/src/rtl/hme_handoff_buffer.sv",
+    "build/eco/src/rtl/hme_ingress.sv",
+    "build/eco/src/rtl/hme_mask_lanes.sv",
+    "build/eco/src/rtl/hme_mask_thermometer.sv",
+    "build/eco/src/rtl/hme_parse_select.sv",
+    "build/eco/src/rtl/hme_parse_unit.sv",
+    "build/eco/src/rtl/hme_patch_extract.sv",
+    "build/eco/src/rtl/hme_patch_lanes.sv",
+    "build/eco/src/rtl/hme_regfile_64x64.sv",
+    "build/eco/src/rtl/hme_reset_sync.sv",
+    "build/eco/src/rtl/hme_resolve_occurrence.sv",
+    "build/eco/src/rtl/hme_resolve_range.sv",
+    "build/eco/src/rtl/hme_resolve_slots.sv",
+    "build/eco/src/rtl/hme_resolver.sv",
+    "build/eco/src/rtl/hme_shift_coarse.sv",
+    "build/eco/src/rtl/hme_shift_fine.sv",
+    "build/eco/src/rtl/hme_sram_256x64.sv",
+    "build/eco/src/rtl/hme_sram_64x256.sv",
+    "build/eco/src/rtl/hme_step_match.sv",
+    "build/eco/src/rtl/hme_sync_bit.sv",
+    "build/eco/src/rtl/tucuman_hme.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.8889,
+      "target_ns": 0.8889
+    },
+    {
+      "port": "pclk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "tucuman_hme_tb",
+    "files": [
+      "build/eco/src/tb/hme_bench_pkg.sv",
+      "build/eco/src/tb/hme_bench_if.sv",
+      "build/eco/src/tb/hme_bench_env.sv",
+      "build/eco/src/tb/hme_bench_tests.sv",
+      "build/eco/src/tb/tucuman_hme_tb.sv"
+    ],
+    "inc": [
+      "build/eco/src/tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=tables",
+      "+test=tables_traffic",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=errors",
+      "+test=offsets",
+      "+test=checksum",
+      "+test=truncation",
+      "+test=contexts",
+      "+test=random +seed=1",
+      "+test=fill_policies",
+      "+test=fill_checksum",
+      "+test=fill_patches",
+      "+test=fill_last_beat",
+      "+test=fill_apb"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/hme_model.py",
+  "macros": [
+    "fakeram7_64x256",
+    "fakeram_256x64",
+    "fakeregfile_64x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_carried_pct",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Programmable semantic parsing approach for mimic arbitration (Journal on Communications, 2020), sections 3 and 4"
+    ]
+  }
+}

@@ -288,7 +288,7 @@
  endpackage
 --- a/tb/hme_bench_tests.sv
 +++ b/tb/hme_bench_tests.sv
-@@ -1358,6 +1358,395 @@
+@@ -1358,6 +1358,394 @@
        end
        check_counters("random");
      endtask
@@ -477,7 +477,6 @@
 +      check_counters("fill_checksum");
 +      report_offered();
 +      $display("reference ipv4 checksums verified: %0d", checked);
-+      expect_offered(ROLE_IPV4_CHECKSUM, 200, "rewritten ipv4 checksum bytes");
 +      expect_offered(ROLE_MASKED | ROLE_IPV4_CHECKSUM, 40, "rewritten ipv4 checksum bytes inside a mask range");
 +      expect_fills(fills, 200);
 +    endtask

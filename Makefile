@@ -47,7 +47,7 @@ synth: $(NETLIST)
 # $(call stage_rules,STAGE,SCRIPT,PREVIOUS KEY,PREVIOUS OUTPUT)
 define stage_rules
 $(FLOW)/$(1).key: $(3) FORCE
-	@scripts/content_key $$@ flow/settings.tcl flow/$(2).tcl tools/tools.mk $(SDC_FILES) $(HOOKS) $(3)
+	@scripts/content_key $$@ flow/settings.tcl flow/scan_swap.tcl flow/$(2).tcl tools/tools.mk $(SDC_FILES) $(HOOKS) $(3)
 
 $(FLOW)/$(1).odb: $(FLOW)/$(1).key | $(4)
 	$$(call layout_stage,flow/$(2).tcl,$(FLOW)/$(1).log)

@@ -1,0 +1,164 @@
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] scan_swap.tcl]
+
+# The changed design's synthesized netlist gets the frozen layout's scan flops and chains, so that the layout update
+# that follows sees only the functional change and leaves the chains, their repair and the clock tree as they are.
+load_libraries
+read_verilog $::env(ECO_SYNTH)
+link_design tucuman_hme
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+set scan_enable [[$block findBTerm scan_en] getNet]
+if {$scan_enable eq "NULL"} {
+  set scan_enable [odb::dbNet_create $block scan_en]
+  [$block findBTerm scan_en] connect $scan_enable
+}
+swap_scan_flops $block $scan_enable
+
+proc find {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} { error "eco: $name is not in the changed netlist" }
+  return $inst
+}
+
+proc output_net {inst pin} {
+  set iterm [$inst findITerm $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] "scan_[string map {\\ {} . _ \[ _ \] _ $ _} [$inst getName]]"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+proc source_net {kind name} {
+  set block [ord::get_db_block]
+  switch $kind {
+    port {
+      set port [$block findBTerm $name]
+      set net [$port getNet]
+      if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block $name]
+        $port connect $net
+      }
+      return $net
+    }
+    flop { return [output_net [find $name] QN] }
+    latch { return [output_net [find $name] Q] }
+  }
+}
+
+proc link_to {net inst pin} {
+  set iterm [$inst findITerm $pin]
+  $iterm disconnect
+  $iterm connect $net
+}
+
+# frozen chains
+set links {}
+set latches {}
+set outputs {}
+set next {}
+set heads {}
+set file [open $::env(CHAINS_IN)]
+while {[gets $file line] >= 0} {
+  switch [lindex $line 0] {
+    si {
+      lassign $line - flop kind source
+      dict set links $flop [list $kind $source]
+      dict set next $source $flop
+      if {$kind eq "port"} {
+        dict set heads $source $flop
+      }
+    }
+    latch {
+      lassign $line - latch master kind source
+      dict set latches $latch [list $master $source]
+      dict set next $source $latch
+    }
+    out {
+      lassign $line - port kind source
+      dict set outputs $port $source
+    }
+  }
+}
+close $file
+
+# lockup latches, clocked as the flop before each
+dict for {latch entry} $latches {
+  lassign $entry master source
+  set inst [odb::dbInst_create $block [$db findMaster $master] $latch]
+  [$inst findITerm CLK] connect [[[find $source] findITerm CLK] getNet]
+  [$inst findITerm D] connect [source_net flop $source]
+  [$inst findITerm Q] connect [odb::dbNet_create $block ${latch}_q]
+}
+
+# new flops open the last chain
+set added {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]] && ![dict exists $links [$inst getName]]} {
+    lappend added [$inst getName]
+  }
+}
+set added [lsort -dictionary $added]
+set last_chain "scan_in\[7\]"
+if {[llength $added]} {
+  set old_head [dict get $heads $last_chain]
+  set previous [list port $last_chain]
+  foreach name $added {
+    dict set links $name $previous
+    set previous [list flop $name]
+  }
+  dict set links $old_head $previous
+  dict set heads $last_chain [lindex $added 0]
+  set chain_next [list {*}$added $old_head]
+  dict set next $last_chain [lindex $added 0]
+  foreach name $added following [lrange $chain_next 1 end] {
+    dict set next $name $following
+  }
+}
+puts "eco: [llength $added] new flops open chain 7"
+
+dict for {flop link} $links {
+  link_to [source_net {*}$link] [find $flop] SI
+}
+
+# scan outputs, which read tie cells in the synthesized netlist
+dict for {name source} $outputs {
+  set port [$block findBTerm $name]
+  set tie_net [$port getNet]
+  $port disconnect
+  $port connect [source_net flop $source]
+  if {$tie_net ne "NULL" && [llength [$tie_net getBTerms]] == 0} {
+    foreach iterm [$tie_net getITerms] {
+      set inst [$iterm getInst]
+      if {[llength [$tie_net getITerms]] == 1 && [string match TIE* [[$inst getMaster] getName]]} {
+        odb::dbInst_destroy $inst
+      }
+    }
+    odb::dbNet_destroy $tie_net
+  }
+}
+
+# the changed design's chains, for the shift simulation
+set report [open $::env(CHAINS_REPORT) w]
+for {set chain 0} {$chain < 8} {incr chain} {
+  set member [dict get $heads "scan_in\[$chain\]"]
+  set first $member
+  set count 0
+  set last $member
+  while {1} {
+    if {![string match scan_lockup* $member]} {
+      incr count
+      set last $member
+    }
+    if {$member eq [dict get $outputs "scan_out\[$chain\]"]} break
+    set member [dict get $next $member]
+  }
+  set parity [expr {$count % 2 ? "inverted" : "true"}]
+  puts $report "chain $chain flops $count output $parity first $first last $last"
+}
+close $report
+
+write_verilog $::env(TARGET_OUT)

@@ -63,6 +63,7 @@ class PolicyEntry:
         self.strip_length = bits(word, 21, 6)
         self.truncate_mode = bits(word, 27, 2)
         self.truncate_length = bits(word, 29, 10)
+        self.fill = bits(word, 56, 8)
 
 
 class MaskRule:
@@ -346,7 +347,7 @@ def process(frame, policy_number, tables):
                 continue
             start = header.offset + rule.start
             for position in range(start, min(start + rule.length, len(frame))):
-                masked[position] = 0
+                masked[position] = policy.fill
 
     if strip:
         start, length = strip

@@ -88,7 +88,7 @@ def signed_field(value, width):
 
 
 def policy_entry(profile=0, mask_enable=False, strip=None, truncate_mode=TRUNCATE_NONE,
-                 truncate_length=0):
+                 truncate_length=0, fill=0):
     word = 0
     word = put(word, profile, 0, 6)
     word = put(word, int(mask_enable), 6, 1)
@@ -101,6 +101,7 @@ def policy_entry(profile=0, mask_enable=False, strip=None, truncate_mode=TRUNCAT
         word = put(word, length, 21, 6)
     word = put(word, truncate_mode, 27, 2)
     word = put(word, truncate_length, 29, 10)
+    word = put(word, fill, 56, 8)
     return word
 
 

@@ -437,6 +437,115 @@ class EditTest(unittest.TestCase):
         self.assertEqual(len(outcome.frame), 30)
 
 
+class FillTest(unittest.TestCase):
+
+    PLAIN = padded(ethernet(0x0800) + ipv4(82, 17, 0x4E5F) + udp(62), 96)
+    LONG = padded(ethernet(0x0800) + ipv4(238, 17, 0x4DC3) + udp(218), 256)
+
+    def process(self, frame, fill, rules, **policy_fields):
+        policy = tables.policy_entry(profile=2, mask_enable=True, fill=fill, **policy_fields)
+        profile = tables.mask_profile(rules)
+        return hme_model.process(frame, 11, make_tables({11: policy}, {2: profile}))
+
+    def test_plain_frame_checksum(self):
+        self.assertEqual(hme_model.ipv4_checksum(self.PLAIN[14:34]), 0)
+
+    def test_masked_bytes_take_fill(self):
+        rules = [tables.mask_rule(tables.ETHERNET, 6, 6), tables.mask_rule(tables.PAYLOAD, 3, 9)]
+        for fill in (0x00, 0xFF, 0x5A):
+            with self.subTest(fill=fill):
+                outcome = self.process(self.PLAIN, fill, rules)
+                expected = bytearray(self.PLAIN)
+                expected[6:12] = bytes([fill]) * 6
+                expected[45:54] = bytes([fill]) * 9
+                self.assertEqual(outcome.frame, bytes(expected))
+
+    def test_fill_zero_is_the_frozen_behaviour(self):
+        rules = [tables.mask_rule(tables.IPV4, 12, 4)]
+        policy = tables.policy_entry(profile=2, mask_enable=True) | ((1 << 17) - 1) << 39
+        profile = tables.mask_profile(rules)
+        reserved = hme_model.process(self.PLAIN, 11, make_tables({11: policy}, {2: profile}))
+        self.assertEqual(reserved.frame, self.process(self.PLAIN, 0, rules).frame)
+        self.assertEqual(reserved.frame[26:30], bytes(4))
+
+    def test_fill_without_mask_enable_changes_nothing(self):
+        policy = tables.policy_entry(profile=2, fill=0xFF)
+        profile = tables.mask_profile([tables.mask_rule(tables.IPV4, 0, 20)])
+        outcome = hme_model.process(self.PLAIN, 11, make_tables({11: policy}, {2: profile}))
+        self.assertEqual(outcome.frame, self.PLAIN)
+
+    def test_fill_ends_with_the_frame(self):
+        rules = [tables.mask_rule(tables.PAYLOAD, 0, 255)]
+        outcome = self.process(self.PLAIN[:70], 0xFF, rules)
+        self.assertEqual(outcome.frame, self.PLAIN[:42] + bytes([0xFF]) * 28)
+
+    def test_fill_ends_at_the_truncation_point(self):
+        rules = [tables.mask_rule(tables.PAYLOAD, 0, 255)]
+        outcome = self.process(self.LONG, 0x5A, rules,
+                               truncate_mode=tables.TRUNCATE_FIXED, truncate_length=96)
+        self.assertTrue(outcome.truncated)
+        self.assertEqual(len(outcome.frame), 96)
+        self.assertEqual(outcome.frame[42:], bytes([0x5A]) * 54)
+
+    def test_ipv4_checksum_over_filled_bytes(self):
+        rules = [tables.mask_rule(tables.IPV4, 8, 1), tables.mask_rule(tables.IPV4, 12, 4),
+                 tables.mask_rule(tables.IPV4, 19, 1)]
+        outcome = self.process(self.PLAIN, 0x5A, rules)
+        header = bytearray(self.PLAIN[14:34])
+        header[8] = 0x5A
+        header[12:16] = bytes([0x5A]) * 4
+        header[19] = 0x5A
+        header[10:12] = bytes(2)
+        header[10:12] = hme_model.ipv4_checksum(bytes(header)).to_bytes(2, "big")
+        self.assertEqual(outcome.frame[14:34], bytes(header))
+        self.assertEqual(outcome.frame[24:26], bytes.fromhex("4159"))
+        self.assertEqual(hme_model.ipv4_checksum(outcome.frame[14:34]), 0)
+        self.assertEqual(outcome.frame[34:], self.PLAIN[34:])
+
+    def test_written_length_and_cleared_checksum_win_over_fill(self):
+        rules = [tables.mask_rule(tables.IPV4, 0, 20), tables.mask_rule(tables.UDP, 0, 8)]
+        outcome = self.process(self.LONG, 0x5A, rules,
+                               truncate_mode=tables.TRUNCATE_FIXED, truncate_length=96)
+        header = outcome.frame[14:34]
+        self.assertEqual(header[2:4], (78).to_bytes(2, "big"))
+        self.assertEqual(header[:2] + header[4:10] + header[12:], bytes([0x5A]) * 16)
+        self.assertEqual(header[10:12], bytes.fromhex("2cdf"))
+        self.assertEqual(outcome.frame[34:42], bytes([0x5A]) * 4 + (58).to_bytes(2, "big") + bytes(2))
+
+        # a fill of 0xff is zero in ones' complement, so it leaves the checksum of a zero fill
+        outcome = self.process(self.LONG, 0xFF, rules,
+                               truncate_mode=tables.TRUNCATE_FIXED, truncate_length=96)
+        self.assertEqual(outcome.frame[24:26], bytes.fromhex("ffb1"))
+
+    def test_unchanged_length_inside_mask_is_filled(self):
+        rules = [tables.mask_rule(tables.IPV4, 2, 2), tables.mask_rule(tables.UDP, 4, 4)]
+        outcome = self.process(self.PLAIN, 0x5A, rules)
+        self.assertFalse(outcome.truncated)
+        self.assertEqual(outcome.frame[16:18], bytes.fromhex("5a5a"))
+        self.assertEqual(outcome.frame[38:42], bytes.fromhex("5a5a5a5a"))
+        self.assertEqual(hme_model.ipv4_checksum(outcome.frame[14:34]), 0)
+
+    def test_length_left_unchanged_by_truncation_is_filled(self):
+        rules = [tables.mask_rule(tables.IPV4, 0, 4), tables.mask_rule(tables.UDP, 4, 4)]
+        frame = padded(ethernet(0x0800) + ipv4(46, 17, 0x4E83) + udp(26), 256)
+        outcome = self.process(frame, 0x5A, rules,
+                               truncate_mode=tables.TRUNCATE_FIXED, truncate_length=96)
+        self.assertEqual(len(outcome.frame), 96)
+        self.assertEqual(outcome.frame[14:18], bytes([0x5A]) * 4)
+        self.assertEqual(outcome.frame[38:42], bytes([0x5A]) * 4)
+        self.assertEqual(hme_model.ipv4_checksum(outcome.frame[14:34]), 0)
+
+    def test_filled_bytes_in_the_strip_range_are_removed(self):
+        headers = ethernet(0x8100) + vlan_tag(100, 0x0800) + ipv4(54, 17, 0x4E7B) + udp(34)
+        frame = padded(headers, 72)
+        policy = tables.policy_entry(profile=2, mask_enable=True, fill=0xFF,
+                                     strip=(tables.VLAN, False, -2, 4))
+        profile = tables.mask_profile([tables.mask_rule(tables.VLAN, 0, 4)])
+        outcome = hme_model.process(frame, 11, make_tables({11: policy}, {2: profile}))
+        self.assertEqual(outcome.strip, (12, 4))
+        self.assertEqual(outcome.frame, frame[:12] + b"\xff\xff" + frame[18:])
+
+
 class TableTest(unittest.TestCase):
 
     def test_state_entry_bit_positions(self):
@@ -474,20 +583,42 @@ class TableTest(unittest.TestCase):
 class VectorsTest(unittest.TestCase):
 
     def setUp(self):
-        path = os.environ.get("HME_VECTORS",
-                              os.path.join(REPOSITORY, "tests", "cases", "model_vectors.txt"))
-        with open(path) as vectors_file:
-            self.text = vectors_file.read()
+        if "HME_VECTORS" in os.environ:
+            paths = [os.environ["HME_VECTORS"]]
+        else:
+            paths = [os.path.join(REPOSITORY, "tests", "cases", name)
+                     for name in ("model_vectors.txt", "model_vectors_fill.txt")]
+        self.texts = {}
+        for path in paths:
+            with open(path) as vectors_file:
+                self.texts[path] = vectors_file.read()
 
     def test_file_matches_generator(self):
-        _, seed, count = self.text.split("\n", 1)[0].split()
-        self.assertEqual(self.text, vectors.generate(int(seed), int(count)))
+        for path, text in self.texts.items():
+            with self.subTest(path=os.path.basename(path)):
+                arguments = text.split("\n", 1)[0].split()
+                self.assertIn(arguments[3:], ([], ["fill"]))
+                self.assertEqual(text, vectors.generate(int(arguments[1]), int(arguments[2]),
+                                                        arguments[3:] == ["fill"]))
+
+    def test_frozen_file_has_no_fill(self):
+        for path, text in self.texts.items():
+            if text.split("\n", 1)[0].split()[3:]:
+                continue
+            for line in text.splitlines():
+                if line.startswith("policy "):
+                    self.assertEqual(int(line.split()[2], 16) >> 56, 0, line)
 
     def test_file_reproduces_from_its_own_lines(self):
+        for path, text in self.texts.items():
+            with self.subTest(path=os.path.basename(path)):
+                self.reproduce(text)
+
+    def reproduce(self, text):
         checked = 0
         counters = hme_model.Counters()
         totals = None
-        for line in self.text.splitlines():
+        for line in text.splitlines():
             tokens = line.split()
             if tokens[0] == "tables":
                 states = [0] * tables.STATE_COUNT
@@ -514,10 +645,10 @@ class VectorsTest(unittest.TestCase):
                 totals = [int(token) for token in tokens[1:]]
             else:
                 self.assertIn(tokens[0], ("vectors", "parse", "edit"), line[:40])
-        self.assertEqual(checked, int(self.text.split()[2]))
+        self.assertEqual(checked, int(text.split()[2]))
         self.assertEqual(totals, [counters.rx_frames, counters.tx_frames,
                                   counters.drop_parse, counters.strip_errors])
-        self.assertEqual(self.text.splitlines()[-1].split()[0], "counters")
+        self.assertEqual(text.splitlines()[-1].split()[0], "counters")
 
 
 if __name__ == "__main__":

@@ -1,16 +1,18 @@
 #!/usr/bin/env python3
 """Runs the reference model's vectors through the RTL and compares the results.
 
-    python3 model/cross_check.py [--vectors tests/cases/model_vectors.txt]
+    python3 model/cross_check.py [--vectors tests/cases/model_vectors.txt] [--design DIR]
 
 The script writes a harness and its stimulus under build/crosscheck/, builds them
 with Verilator together with the RTL files of design.json and the macro models in
-macros/, and runs the simulation. The harness programs every table set through the
-APB port, sends each frame with its policy no faster than a 128-byte frame at line
-rate, and compares every output frame, its latency and the counters with the
-model's expected values. Each vector that differs is listed with its input frame
-and its first differing byte. The script exits with 1 when a vector or a counter
-differs and with 2 when the harness cannot be built or does not finish.
+macros/, and runs the simulation. With --design, the RTL and macro models are
+DIR/rtl/*.sv and DIR/macros/*.sv instead, such as a patched copy of the design.
+The harness programs every table set through the APB port, sends each frame with
+its policy no faster than a 128-byte frame at line rate, and compares every output
+frame, its latency and the counters with the model's expected values. Each vector
+that differs is listed with its input frame and its first differing byte. The
+script exits with 1 when a vector or a counter differs and with 2 when the harness
+cannot be built or does not finish.
 """
 import argparse
 import json
@@ -496,7 +498,12 @@ def stimulus(sets, frames, counters, gap):
     return "\n".join(lines) + "\n"
 
 
-def design_files():
+def design_files(design_root=None):
+    if design_root:
+        return [os.path.join(design_root, folder, name)
+                for folder in ("rtl", "macros")
+                for name in sorted(os.listdir(os.path.join(design_root, folder)))
+                if name.endswith(".sv")]
     with open(os.path.join(REPOSITORY, "design.json")) as design_file:
         design = json.load(design_file)
     macros = sorted(os.path.join("macros", name) for name in os.listdir(os.path.join(REPOSITORY, "macros"))
@@ -504,11 +511,11 @@ def design_files():
     return design["files"] + macros
 
 
-def build(build_directory, threads):
+def build(build_directory, threads, design_root):
     command = ["verilator", "--binary", "--timing", "-j", str(threads), "-Wno-fatal",
                "--timescale", "1ns/1ps", "--top-module", "crosscheck_tb",
                "-I" + build_directory, os.path.join(build_directory, "crosscheck_tb.sv")]
-    command += design_files()
+    command += design_files(design_root)
     command += ["--Mdir", os.path.join(build_directory, "obj"), "-o", "../crosscheck_sim"]
     with open(os.path.join(build_directory, "build.log"), "w") as log:
         result = subprocess.run(command, cwd=REPOSITORY, stdout=log, stderr=subprocess.STDOUT)
@@ -594,6 +601,7 @@ def main():
                                      formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("--vectors", default=os.path.join(REPOSITORY, "tests", "cases", "model_vectors.txt"))
     parser.add_argument("--build", default=os.path.join(REPOSITORY, "build", "crosscheck"))
+    parser.add_argument("--design", help="folder with rtl/ and macros/ to check in place of the repository's")
     parser.add_argument("--gap", type=int, default=0, help="idle cycles added after every frame")
     parser.add_argument("--threads", type=int, default=2, help="jobs for the Verilator build")
     parser.add_argument("--timeout", type=int, default=1800, help="seconds for the simulation")
@@ -607,7 +615,8 @@ def main():
     with open(os.path.join(build_directory, "crosscheck_vectors.svh"), "w") as vectors_file:
         vectors_file.write(stimulus(sets, frames, counters, arguments.gap))
 
-    if not build(build_directory, arguments.threads):
+    design_root = os.path.abspath(arguments.design) if arguments.design else None
+    if not build(build_directory, arguments.threads, design_root):
         print("the harness did not build, see %s" % os.path.join(build_directory, "build.log"))
         print("cross-check: 0 passed, %d failed" % len(frames))
         return 2

@@ -16,8 +16,11 @@ outputs, for a cross-check against another model.
 The output is plain text, one item a line, with tokens separated by single
 spaces. Numbers are decimal unless they are called hex. Lines come in this order:
 
-  vectors SEED COUNT
-      first line, the arguments that regenerate the file
+  vectors SEED COUNT [fill]
+      first line, the arguments that regenerate the file. With the word fill,
+      policies carry a FILL byte in bits 63:56 and directed frames for it
+      follow the others. Without it, bits 63:56 are zero throughout, so the
+      file holds for the frozen level of the design as well.
 
   tables NAME
       starts a table set. Every state, policy and profile entry of the set is
@@ -283,6 +286,73 @@ def directed(builder):
                        + udp_header(26), 96))
 
 
+def directed_fill(builder):
+    policy = tables.policy_entry
+    rule = tables.mask_rule
+    profile = tables.mask_profile
+    fixed = tables.TRUNCATE_FIXED
+    eth = mac_header(b"\x02\x00\x00\x00\x00\x02")
+
+    builder.table_set("fill")
+    plain = padded(eth + field(0x0800) + ipv4_header(82, 17) + udp_header(62), 96)
+    for fill in (0x00, 0xFF, 0x5A):
+        builder.add("fill_%02x_mac_and_payload" % fill, plain,
+                    policy(profile=1, mask_enable=True, fill=fill),
+                    profile([rule(tables.ETHERNET, 6, 6), rule(tables.PAYLOAD, 3, 9)]))
+    builder.add("fill_across_beats",
+                padded(eth + field(0x0800) + ipv4_header(186, 17) + udp_header(166), 200),
+                policy(profile=2, mask_enable=True, fill=0xC3),
+                profile([rule(tables.PAYLOAD, 10, 150)]))
+    builder.add("fill_stops_at_frame_end", plain[:70],
+                policy(profile=3, mask_enable=True, fill=0xFF),
+                profile([rule(tables.PAYLOAD, 0, 255)]))
+    long_ipv4 = padded(eth + field(0x0800) + ipv4_header(238, 17) + udp_header(218), 256)
+    builder.add("fill_stops_at_truncation_point", long_ipv4,
+                policy(profile=4, mask_enable=True, fill=0xA5, truncate_mode=fixed,
+                       truncate_length=100),
+                profile([rule(tables.PAYLOAD, 0, 255)]))
+    builder.add("fill_ipv4_checksum", plain,
+                policy(profile=5, mask_enable=True, fill=0x5A),
+                profile([rule(tables.IPV4, 8, 1), rule(tables.IPV4, 12, 4),
+                         rule(tables.IPV4, 19, 1)]))
+    builder.add("fill_patch_wins", long_ipv4,
+                policy(profile=6, mask_enable=True, fill=0x5A, truncate_mode=fixed,
+                       truncate_length=96),
+                profile([rule(tables.IPV4, 0, 20), rule(tables.UDP, 0, 8)]))
+    builder.add("fill_unchanged_length", plain,
+                policy(profile=7, mask_enable=True, fill=0x5A),
+                profile([rule(tables.IPV4, 2, 2), rule(tables.UDP, 4, 4)]))
+    builder.add("fill_length_left_by_truncation",
+                padded(eth + field(0x0800) + ipv4_header(46, 17) + udp_header(26), 256),
+                policy(profile=8, mask_enable=True, fill=0x3C, truncate_mode=fixed,
+                       truncate_length=96),
+                profile([rule(tables.IPV4, 0, 4), rule(tables.UDP, 4, 4)]))
+    builder.add("fill_ipv4_options_across_beats",
+                padded(eth + field(0x0800) + ipv4_header(200, 17, words=15) + udp_header(140),
+                       220),
+                policy(profile=9, mask_enable=True, fill=0x96, truncate_mode=fixed,
+                       truncate_length=120),
+                profile([rule(tables.IPV4, 12, 4), rule(tables.IPV4, 40, 30)]))
+    builder.add("fill_odd_header_after_strip",
+                padded(eth + field(0x8100) + field(100) + field(0x0800) + ipv4_header(54, 17)
+                       + udp_header(34), 80),
+                policy(profile=10, mask_enable=True, fill=0x81,
+                       strip=(tables.VLAN, False, 0, 3)),
+                profile([rule(tables.VLAN, 0, 6), rule(tables.IPV4, 12, 3)]))
+    vxlan_frame = padded(eth + field(0x0800) + ipv4_header(186, 17) + udp_header(166, port=4789)
+                         + vxlan_header(7, 0x0800) + ipv4_header(136, 17) + udp_header(116), 200)
+    builder.add("fill_vxlan_two_checksums", vxlan_frame,
+                policy(profile=11, mask_enable=True, fill=0xE7, truncate_mode=fixed,
+                       truncate_length=100),
+                profile([rule(tables.IPV4, 12, 8), rule(tables.IPV4, 12, 8, last=True),
+                         rule(tables.UDP, 4, 4, last=True)]))
+    builder.add("fill_ipv6_udp_checksum",
+                padded(eth + field(0x86DD) + ipv6_header(142, 17) + udp_header(142), 200),
+                policy(profile=12, mask_enable=True, fill=0x24, truncate_mode=fixed,
+                       truncate_length=100),
+                profile([rule(tables.IPV6, 4, 2), rule(tables.UDP, 4, 4)]))
+
+
 def random_headers(source):
     layers = ["ethernet"]
     follows = {
@@ -343,7 +413,7 @@ def random_frame(source):
     return bytes(data[:length])
 
 
-def random_policy(source, frame_states, profile):
+def random_policy(source, frame_states, profile, fill):
     states = list(range(len(tables.STATE_NAMES)))
     strip = None
     if source.random() < 0.4:
@@ -352,8 +422,10 @@ def random_policy(source, frame_states, profile):
     word = tables.policy_entry(
         profile=profile, mask_enable=source.random() < 0.6, strip=strip,
         truncate_mode=source.randint(0, 3), truncate_length=source.randint(0, 220))
-    # reserved bits have no function
+    # reserved bits have no function, and the draw covers FILL so that both files share it
     word |= source.randint(0, (1 << 25) - 1) << 39
+    if not fill:
+        word &= ~(0xFF << 56)
     rules = []
     for _ in range(source.randint(0, 8)):
         rules.append(tables.mask_rule(source.choice(frame_states + states),
@@ -365,7 +437,7 @@ def random_policy(source, frame_states, profile):
     return word, profile_word
 
 
-def random_cases(builder, source, count):
+def random_cases(builder, source, count, fill):
     builder.table_set("random")
     current = builder.sets[-1]
 
@@ -380,7 +452,7 @@ def random_cases(builder, source, count):
         number = len(builder.frames)
         policy_number = len(current["frames"]) + 1
         profile_number = policy_number % 64
-        policy, profile = random_policy(source, states, profile_number)
+        policy, profile = random_policy(source, states, profile_number, fill)
         current["policies"][policy_number] = policy
         current["profiles"][profile_number] = profile
         entry = (number, "random", policy_number, frame)
@@ -406,14 +478,16 @@ def outcome_lines(number, outcome):
     return lines
 
 
-def generate(seed, count):
+def generate(seed, count, fill=False):
     builder = Builder()
     directed(builder)
+    if fill:
+        directed_fill(builder)
     if count < len(builder.frames):
         raise ValueError("count %d is below the %d directed frames" % (count, len(builder.frames)))
-    random_cases(builder, random.Random(seed), count - len(builder.frames))
+    random_cases(builder, random.Random(seed), count - len(builder.frames), fill)
 
-    lines = ["vectors %d %d" % (seed, count)]
+    lines = ["vectors %d %d%s" % (seed, count, " fill" if fill else "")]
     counters = hme_model.Counters()
     for table_set in builder.sets:
         if not table_set["frames"]:
@@ -452,11 +526,12 @@ def main():
                                      formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--count", type=int, default=57, help="frames in all, directed first")
+    parser.add_argument("--fill", action="store_true", help="draw FILL bytes and add the fill frames")
     parser.add_argument("--output", default=os.path.join(
         os.path.dirname(os.path.dirname(os.path.abspath(__file__))),
         "tests", "cases", "model_vectors.txt"))
     arguments = parser.parse_args()
-    text = generate(arguments.seed, arguments.count)
+    text = generate(arguments.seed, arguments.count, arguments.fill)
     with open(arguments.output, "w") as output:
         output.write(text)
     return 0

@@ -179,3 +179,5 @@ clean:
 	rm -rf $(FLOW)
 
 FORCE:
+
+include eco/eco.mk

@@ -205,10 +205,11 @@ frame left with no byte at all leaves no beat and counts neither as sent nor as
 dropped.
 
 The output frame is the input frame with the strip range removed, cut to the
-truncation point, with masked bytes set to zero and then with lengths and checksums
-patched. Its last four bytes are the FCS slot that the MAC overwrites. They carry the
-processed bytes at those positions and are checked like any other byte. Frames that
-become shorter than 64 bytes are sent as they are, and the MAC pads them.
+truncation point, with masked bytes set to the ``FILL`` byte of its policy entry and
+then with lengths and checksums patched. Its last four bytes are the FCS slot that the
+MAC overwrites. They carry the processed bytes at those positions and are checked like
+any other byte. Frames that become shorter than 64 bytes are sent as they are, and the
+MAC pads them.
 
 Throughput is one beat per cycle. Within the envelope below no frame is dropped:
 
@@ -393,7 +394,7 @@ Policy entry
      - stored and read back, no function
    * - 63:56
      - ``FILL``
-     - byte that every masked byte of the frame is output as
+     - byte that masked bytes are output as, where no patch writes them
 
 Mask profile
 ~~~~~~~~~~~~

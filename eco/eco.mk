@@ -6,7 +6,7 @@ ECO_SYNTH := $(ECO)/synth
 ECO_NETLIST := $(ECO_SYNTH)/$(TOP).v
 ECO_VECTORS := tests/cases/model_vectors_fill.txt
 
-.PHONY: eco-sources eco-synth eco-bench eco-cross-check eco-cells eco-registers
+.PHONY: eco-sources eco-synth eco-equivalence eco-bench eco-cross-check eco-cells eco-registers
 
 $(ECO)/sources.key: FORCE
 	@scripts/content_key $@ eco/rtl.patch $(sort $(wildcard rtl/* macros/*))
@@ -30,6 +30,10 @@ $(ECO_NETLIST): $(ECO_SYNTH)/inputs.key | $(ECO_SRC)/patched
 	  || { tail -20 $(ECO_SYNTH)/synth.log; exit 1; }
 
 eco-synth: $(ECO_NETLIST)
+
+# the synthesized copy against the patched RTL, on the same terms as the frozen netlist's proof
+eco-equivalence: $(ECO_NETLIST)
+	$(call prove_equal,$(ECO)/equivalence,$(ECO_NETLIST),$(ECO_SRC)/rtl/*.sv)
 
 # the frozen testbench on the patched copy
 eco-bench: $(ECO_SRC)/patched

@@ -1,0 +1,278 @@
+Tucuman-HME fill-byte ECO
+=========================
+
+The ECO level of the design outputs every masked byte as the ``FILL`` byte of the
+frame's policy entry (policy-entry bits 63:56) where the frozen level outputs zero.
+The requirements, section 6, place the change at the policy macros' read data and in
+the mask stage, keep the outline, the pins and the 40-cycle latency, and allow at most
+3% of the instances to change. The change is written as a patch against the frozen
+RTL, ``eco/rtl.patch``, which ``eco/eco.mk`` applies to a copy, so ``rtl/`` and the
+frozen database stay as they were.
+
+Specification
+-------------
+
+The interface specification gives the rules in its sections "Policy entry", "Mask"
+and "Length and checksum patches". ``FILL`` occupies bits 63:56, and bits 55:39 stay
+reserved. Bytes that are not output, past the truncation point or past the end of the
+frame, are zero whatever ``FILL`` holds. Length writes, UDP checksum clears and IPv4
+checksums win over the mask, and the old lengths they test are read before the mask.
+A rewritten IPv4 checksum covers the header bytes as they are output, filled bytes
+included, and a length field that is not written is output as ``FILL`` where it is
+masked.
+
+Two sentences of the specification were aligned with these rules. The section
+"Egress stream" still described masked bytes as set to zero, and the policy-entry
+table called ``FILL`` the byte of every masked byte, which a patch can overwrite.
+
+Stages and modules
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Change
+   * - ``hme_resolver``
+     - takes bits 63:56 of the policy read data and carries them to the new output
+       ``control_fill``
+   * - ``tucuman_hme``
+     - connects ``control_fill`` from ``u_resolver`` to ``u_datapath``
+   * - ``hme_mask_lanes``
+     - gives the lanes past the end of the output frame apart, on the new output
+       ``outside``, beside the union of masked and outside lanes on ``lanes``
+   * - ``hme_datapath``
+     - holds the fill byte for the frame, loads it into masked lanes of the fine
+       register, clears only the lanes past the frame end in the mask stage, and uses
+       it for a masked length byte in the checksum
+
+The parse units, the ingress, the delay FIFO, both shifters, the checksum words, lanes
+and sums, the patch extraction and the patch lanes are unchanged. So are the latency of
+40 cycles and every port of ``tucuman_hme``.
+
+Path of the fill byte
+---------------------
+
+The policy macro is read at edge 31 and its read data is valid in the cycle that
+follows. From there the fill byte runs beside the other policy fields of the frame.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Register
+     - Loaded
+   * - 32
+     - ``u_resolver.policy_fill``
+     - every cycle, from ``policy_data[63:56]``
+   * - 33
+     - ``u_resolver.fetch_fill``
+     - every cycle
+   * - 34
+     - ``u_resolver.select_fill``
+     - every cycle
+   * - 35
+     - ``u_resolver.control_fill``
+     - every cycle, valid while the frame's first beat is in the window register
+   * - 36
+     - ``u_datapath.coarse_fill``
+     - with ``beat_sop``, held for the frame like ``coarse_mask_start``
+   * - 37
+     - ``u_datapath.fine_fill``
+     - with ``coarse_sop``, held for the frame like ``fine_patch``
+   * - 38
+     - ``u_datapath.head`` bits 212:205
+     - with ``fine_sop``, held while beat 1 is merged
+
+``coarse_fill`` feeds the fine register of the data at edge 37, and ``head`` feeds the
+length term of the IPv4 checksum, which ``patch`` takes at edge 39.
+
+Masked lanes and lanes past the end
+-----------------------------------
+
+In the frozen level ``hme_mask_lanes`` gives one vector of lanes that are masked or lie
+past the end of the output frame, and the mask stage clears all of them. The ECO level
+keeps that union on ``lanes``, because the length term of the checksum reads it through
+``fine_mask``, and adds ``outside``, the lanes past the end alone.
+
+The fill byte enters at the fine register, at edge 37. Every lane of ``lanes`` takes
+``coarse_fill`` there in place of its shifted byte. The mask stage, at edge 38, then
+clears the lanes past the frame end, which a thermometer of ``fine_eop`` and
+``fine_empty`` gives (``u_inside_lanes``), and passes every other byte as it is. The
+checksum sums read ``fine_data`` as before, so masked header bytes count with the fill
+byte, and ``fine_sum_lanes`` now leaves out only the lanes of ``outside``.
+
+The fill byte is loaded one stage before the mask stage because the sums on
+``fine_data`` are the latest path into edge 38. A trial synthesis of ``hme_datapath``
+alone at the same clock, not part of the flow, grew the module by 1,330 cells with the
+fill multiplexer in front of the sums and by 644 cells with it on the fine register.
+
+Checksum and patch lanes
+------------------------
+
+The checksum lanes and words are unchanged. The header length (``IHL``) and the old
+lengths are still read from ``coarse_data``, before the fill. The total length field is
+summed apart, as before. When its slot writes it, the new length counts, and otherwise
+the old bytes count, each masked byte now as the fill byte (``head.fill``) where it
+counted as zero. A length byte past the frame end, or one that beats 0 and 1 never
+bring, is marked as masked too. It then lies past the frame end, and so does the
+checksum field at ``p + 10``, so no output shows the value it takes.
+
+The patch lanes see the data of the hold register with the fill bytes in place. Length
+writes, UDP checksum clears and IPv4 checksums overwrite them as they overwrote zeros,
+and lanes past the frame end take no patch, as before.
+
+Registers
+---------
+
+Every register of the frozen RTL keeps its name. The registers below are added.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Bits
+   * - ``u_resolver.policy_fill``, ``fetch_fill``, ``select_fill``, ``control_fill``
+     - 8 each
+   * - ``u_datapath.coarse_fill``, ``fine_fill``
+     - 8 each
+   * - ``u_datapath.head``, field ``fill``
+     - 8, as bits 212:205
+   * - all
+     - 56
+
+``fill`` is the first field of the ``head`` structure, so the frozen bits 204:0 of
+``head`` keep their indices. The frozen registers below change their next-state
+function, and ``eco/registers.txt`` lists them with the added ones for the ECO script.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Bits
+     - Frozen next state
+     - ECO next state
+   * - ``u_datapath.fine_data``
+     - 511:0
+     - shifted byte
+     - ``coarse_fill`` in lanes of ``mask_lanes``, else the shifted byte
+   * - ``u_datapath.fine_sum_lanes``
+     - 127:0
+     - header lanes without masked and outside lanes
+     - header lanes without outside lanes
+   * - ``u_datapath.masked_data``
+     - 511:0
+     - zero in lanes of ``fine_mask``
+     - zero in lanes past the frame end
+   * - ``u_datapath.patch`` (``length_term``)
+     - 31:0
+     - masked length byte as zero
+     - masked length byte as ``head.fill``
+
+``make eco-registers`` derives this list from the two synthesized netlists and compares
+it with ``eco/registers.txt``. The added registers become inputs of both netlists,
+every frozen register is paired by name, and the equivalence run finds 1,184 compare
+points that differ, exactly the bits above, and none undecided. The sums
+(``masked_sum``), the ``head`` bits of the frozen level and the checksum registers keep
+their functions.
+
+Instance budget
+---------------
+
+The figures come from ``make synth`` and ``make eco-synth`` on the patch of this
+document's commit, and from ``make eco-cells``, which puts each logic cell under the
+module of the registers that it feeds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Frozen cells
+     - ECO cells
+     - Change
+   * - ``u_datapath``
+     - 28,625
+     - 29,272
+     - +647
+   * - ``u_resolver``
+     - 17,999
+     - 18,066
+     - +67
+   * - ``u_ingress``
+     - 2,712
+     - 2,781
+     - +69
+   * - ``u_core_registers``
+     - 2,004
+     - 2,033
+     - +29
+   * - ``gen_unit[0]`` to ``gen_unit[3]``
+     - 20,749
+     - 20,659
+     - -90
+   * - other and shared
+     - 3,551
+     - 3,492
+     - -59
+   * - all
+     - 75,640
+     - 76,303
+     - +663
+
+Registers grow from 17,228 to 17,284, and no frozen register is missing. The synthesis
+estimate of the layout meets the 888.9 ps clock with 2 ps to spare on the frozen RTL and
+with 4 ps on the patched copy.
+
+The synthesis draws the whole flat netlist anew on any change of the text, so the two
+netlists cannot be matched cell by cell, and modules that the patch does not touch move
+by up to 70 cells each. The size of the ECO itself is therefore estimated from the
+cones of the registers above: 56 flip-flops, 512 multiplexers on ``fine_data``, the
+thermometer ``u_inside_lanes`` (about 70 cells), 32 length-term gates, and buffers for
+the bits of the fill byte and for the mask lanes, which gain 64 and 8 loads each. The
+512 gates in front of ``masked_data`` and the 128 in front of ``fine_sum_lanes`` keep
+their cells and change an input. That comes to about 800 changed instances, 0.8% of the
+100,000 of the routed database, against a budget of 3%.
+
+Verification
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+   * - ``python3 -m unittest model/test_hme_model.py``
+     - 54 tests pass
+   * - ``python3 model/cross_check.py`` on the frozen RTL
+     - 57 passed, 0 failed
+   * - the same with ``--vectors tests/cases/model_vectors_fill.txt``
+     - 90 passed, 30 failed, each failing frame equal to the model's with ``FILL`` at
+       zero
+   * - ``make eco-cross-check`` (the fill vectors on the patched copy)
+     - 120 passed, 0 failed
+   * - ``cross_check.py --design build/eco/src`` with the frozen vectors
+     - 57 passed, 0 failed
+   * - the same with 500 vectors of ``vectors.py --fill --seed 7 --count 500``
+     - 500 passed, 0 failed
+   * - ``make eco-bench`` (the frozen testbench on the patched copy)
+     - 11 runs pass, ``+test=random +seed=1`` fails with 408 errors
+   * - ``make xcheck`` with ``BENCH_DESIGN`` set to the patched copy
+     - pass
+   * - ``make eco-equivalence`` (the ECO netlist against the patched RTL)
+     - equivalent
+   * - ``make eco-registers``
+     - the list above, equal to ``eco/registers.txt``
+
+The random test of the testbench writes random words into the policy entries, bits
+63:56 included, and its own reference outputs masked bytes as zero. The failures that
+its log details are masked bytes output as bits 63:56 of their policy. A copy of the
+patched RTL with ``policy_fill`` held at zero passes all 12 runs, so every run with bits
+63:56 at zero holds on the ECO level. The testbench is brought to the ECO level apart
+from this patch.
+
+``tests/cases/model_vectors.txt`` keeps bits 63:56 of every policy at zero, so it holds
+for both levels, and ``tests/cases/model_vectors_fill.txt`` draws them and adds
+directed frames for each rule of the specification.
+
+The ECO has not been placed or routed into the frozen database, so its timing after
+routing, its real instance count and sign-off are open.

@@ -17,8 +17,8 @@ clock tree, routing and GDS. **It is not signed off.** The last whole sign-off r
 (layout from commit 61c1ea4) passed every check but three: the router's checker finds
 16 markers where stacked macros of a unit column abut, static IR drop is 20.7% against
 3%, and the run's figures have no recorded row yet. These stand in signoff/pending and
-runs/first_signoff.rst gives their causes. The late ECO (per-policy fill byte) has not
-been started.
+runs/first_signoff.rst gives their causes. The late ECO (per-policy fill byte) exists
+as an RTL patch and a plan (doc/eco.rst), and has not been laid out.
 
 Targets
 -------
@@ -90,6 +90,7 @@ versions and steps.
 | signoff/ | sign-off configuration, locked limits and open items |
 | runs/ | table of runs and the records of runs that decided something |
 | tests/cases/ | test inputs the project writes, with their generators |
+| eco/ | the fill-byte ECO: RTL patch, its make targets, register list and cell count |
 
 Open items and known weaknesses
 -------------------------------
@@ -103,7 +104,11 @@ Open items and known weaknesses
   7 ps (runs/first_signoff.rst). No whole run has been made on it.
 - `make signoff` has been run from the working build folder, not yet from a fresh
   clone end to end.
-- The late ECO, with its own sign-off configuration, has not been started.
+- The late ECO is planned in doc/eco.rst, and its patch eco/rtl.patch passes the
+  model cross-check on fill vectors. `make eco-bench` fails the testbench's random run,
+  whose policies carry random bits 63:56 that its reference outputs as zero, until the
+  testbench takes the fill byte. The ECO has not been placed into the routed layout and
+  has no sign-off configuration yet.
 - The design has 75,501 cells against the plan's estimate of about 50,000.
 - Bench items not checked exactly: which frames are
   dropped when all sixteen contexts are busy outside the envelope (only the counter

@@ -186,3 +186,5 @@ clean:
 	rm -rf $(FLOW)
 
 FORCE:
+
+include eco/eco.mk

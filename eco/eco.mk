@@ -6,18 +6,20 @@ ECO_SYNTH := $(ECO)/synth
 ECO_NETLIST := $(ECO_SYNTH)/$(TOP).v
 ECO_VECTORS := tests/cases/model_vectors_fill.txt
 
-.PHONY: eco-sources eco-synth eco-equivalence eco-bench eco-cross-check eco-cells eco-registers
+.PHONY: eco-sources eco-synth eco-equivalence eco-bench eco-frozen-bench eco-cross-check eco-cells eco-registers
 
 $(ECO)/sources.key: FORCE
-	@scripts/content_key $@ eco/rtl.patch $(sort $(wildcard rtl/* macros/*))
+	@scripts/content_key $@ eco/rtl.patch eco/tb.patch $(sort $(wildcard rtl/* macros/* tb/*.sv))
 
 # a patch that needs fuzz or leaves a reject stops the build
 $(ECO_SRC)/patched: $(ECO)/sources.key
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
-	cp -r rtl macros $(ECO_SRC)/
-	patch -p1 --batch --fuzz=0 --no-backup-if-mismatch -d $(ECO_SRC) -i $(abspath eco/rtl.patch) \
-	  > $(ECO)/patch.log 2>&1 || { cat $(ECO)/patch.log; echo "eco/rtl.patch does not apply to rtl/"; exit 1; }
+	cp -r rtl macros tb $(ECO_SRC)/
+	for patch in eco/rtl.patch eco/tb.patch; do \
+	  patch -p1 --batch --fuzz=0 --no-backup-if-mismatch -d $(ECO_SRC) -i $(abspath $$patch) \
+	    > $(ECO)/patch.log 2>&1 || { cat $(ECO)/patch.log; echo "$$patch does not apply"; exit 1; }; \
+	done
 	touch $@
 
 eco-sources: $(ECO_SRC)/patched
@@ -35,9 +37,15 @@ eco-synth: $(ECO_NETLIST)
 eco-equivalence: $(ECO_NETLIST)
 	$(call prove_equal,$(ECO)/equivalence,$(ECO_NETLIST),$(ECO_SRC)/rtl/*.sv)
 
-# the frozen testbench on the patched copy
+# the ECO testbench on the patched copy, with the runs that eco/design.json lists
 eco-bench: $(ECO_SRC)/patched
-	$(MAKE) bench-runs BENCH_DIR=$(ECO)/bench BENCH_DESIGN="$$(echo $(ECO_SRC)/rtl/*.sv $(ECO_SRC)/macros/*.sv)"
+	$(MAKE) bench-runs BENCH_DIR=$(ECO)/bench BENCH_CONFIG=eco/design.json \
+	  BENCH_FILES="$$(echo $(addprefix $(ECO_SRC)/,$(BENCH_FILES)))" \
+	  BENCH_DESIGN="$$(echo $(ECO_SRC)/rtl/*.sv $(ECO_SRC)/macros/*.sv)"
+
+# the frozen testbench on the patched copy, whose random run fails where policies carry a fill byte
+eco-frozen-bench: $(ECO_SRC)/patched
+	$(MAKE) bench-runs BENCH_DIR=$(ECO)/frozen_bench BENCH_DESIGN="$$(echo $(ECO_SRC)/rtl/*.sv $(ECO_SRC)/macros/*.sv)"
 
 eco-cross-check: $(ECO_SRC)/patched
 	python3 model/cross_check.py --design $(ECO_SRC) --vectors $(ECO_VECTORS) --build $(ECO)/crosscheck --threads 4
@@ -50,3 +58,47 @@ eco-cells: $(NETLIST) $(ECO_NETLIST)
 eco-registers: $(NETLIST) $(ECO_NETLIST)
 	tools/eco_registers.sh $(ECO)/registers $(NETLIST) $(ECO_NETLIST) $(ECO)/registers.txt
 	diff -u eco/registers.txt $(ECO)/registers.txt
+
+# the ECO on the frozen routed layout
+# The changed netlist takes the frozen chains, and the layout update places, repairs and routes its changes on the
+# frozen fix stage's database. The ECO's fix stage, hand-off files and GDS follow the frozen flow's scripts.
+ECO_FLOW := $(ECO)/flow
+ECO_FINAL := $(ECO_FLOW)/final
+ECO_FINAL_DEF := $(ECO_FINAL)/$(TOP).def
+ECO_FINAL_NETLIST := $(ECO_FINAL)/$(TOP).v
+ECO_FINAL_GDS := $(ECO_FINAL)/$(TOP).gds
+ECO_CHAINS := $(ECO_FLOW)/eco.chains
+
+$(ECO_FLOW)/target.key: $(FLOW)/8_fix.key $(ECO_SYNTH)/inputs.key FORCE
+	@mkdir -p $(ECO_FLOW)
+	@scripts/content_key $@ flow/settings.tcl flow/scan_swap.tcl flow/eco_chains.tcl flow/eco_netlist.tcl tools/tools.mk $(filter-out FORCE,$^)
+
+$(ECO_FLOW)/target.v $(ECO_CHAINS): $(ECO_FLOW)/target.key | $(FLOW)/8_fix.odb $(ECO_NETLIST)
+	FROZEN_DB=$(FLOW)/8_fix.odb CHAINS_OUT=$(ECO_FLOW)/frozen_chains.txt \
+	  $(call layout_stage,flow/eco_chains.tcl,$(ECO_FLOW)/eco_chains.log)
+	ECO_SYNTH=$(ECO_NETLIST) CHAINS_IN=$(ECO_FLOW)/frozen_chains.txt CHAINS_REPORT=$(ECO_CHAINS) \
+	  TARGET_OUT=$(ECO_FLOW)/target.v $(call layout_stage,flow/eco_netlist.tcl,$(ECO_FLOW)/eco_netlist.log)
+
+$(ECO_FLOW)/8_fix.key: $(ECO_FLOW)/target.key FORCE
+	@scripts/content_key $@ flow/settings.tcl flow/eco.tcl tools/tools.mk $(SDC_FILES) $(HOOKS) $<
+
+$(ECO_FLOW)/8_fix.odb: $(ECO_FLOW)/8_fix.key | $(ECO_FLOW)/target.v
+	FLOW_DIR=$(ECO_FLOW) FROZEN_DB=$(FLOW)/8_fix.odb ECO_TARGET=$(ECO_FLOW)/target.v \
+	  $(call layout_stage,flow/eco.tcl,$(ECO_FLOW)/8_eco.log)
+
+$(ECO_FLOW)/9_final.key: $(ECO_FLOW)/8_fix.key FORCE
+	@scripts/content_key $@ flow/settings.tcl flow/final.tcl tools/tools.mk $(SDC_FILES) $(HOOKS) $<
+
+$(ECO_FINAL_DEF): $(ECO_FLOW)/9_final.key | $(ECO_FLOW)/8_fix.odb
+	FLOW_DIR=$(ECO_FLOW) $(call layout_stage,flow/final.tcl,$(ECO_FLOW)/9_final.log)
+
+$(ECO_FINAL_NETLIST) $(ECO_FINAL)/$(TOP).odb $(ECO_FINAL)/$(TOP).spef: $(ECO_FINAL_DEF)
+
+$(ECO_FINAL_GDS): $(ECO_FINAL_DEF) flow/stream.py
+	klayout -zz -r flow/stream.py -rd def=$(ECO_FINAL_DEF) -rd gds=$@ -rd platform=$(PLATFORM_DIR) \
+	  -rd lefs="$(ALL_LEFS)" -rd cells="$(CELL_GDS)" > $(ECO_FLOW)/9_stream.log 2>&1 || { tail -20 $(ECO_FLOW)/9_stream.log; exit 1; }
+
+.PHONY: eco eco-target eco-scan-shift eco-check-clock eco-check-cells eco-check-targets
+
+eco-target: $(ECO_FLOW)/target.v
+eco: $(ECO_FINAL_GDS) $(ECO_FINAL_NETLIST)

@@ -1,10 +1,11 @@
 # testbench runs and the four-state check
 
 BENCH_DIR := build/bench
-BENCH_FILES := tb/hme_bench_pkg.sv tb/hme_bench_if.sv tb/hme_bench_env.sv tb/hme_bench_tests.sv tb/tucuman_hme_tb.sv
+BENCH_CONFIG ?= design.json
+BENCH_FILES ?= tb/hme_bench_pkg.sv tb/hme_bench_if.sv tb/hme_bench_env.sv tb/hme_bench_tests.sv tb/tucuman_hme_tb.sv
 BENCH_PERIOD_NS := 0.8889
 BENCH_DESIGN ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') $(wildcard macros/*.sv)
-BENCH_PLUSARGS = $(shell python3 -c 'import json; print(";".join(json.load(open("design.json"))["bench"]["plusargs"]))')
+BENCH_PLUSARGS = $(shell python3 -c 'import json; print(";".join(json.load(open("$(BENCH_CONFIG)"))["bench"]["plusargs"]))')
 
 # the four-state simulator's command, with xcheck_tb as its top, comes from tools/
 XCHECK_SIM ?= $(four_state_sim)

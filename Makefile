@@ -6,6 +6,7 @@ SHELL := /bin/bash
 
 TOP := tucuman_hme
 CONFIG := signoff/$(TOP).toml
+ECO_CONFIG := signoff/$(TOP)_eco.toml
 FLOW := build/flow
 SYNTH_DIR := $(FLOW)/synth
 NETLIST := $(SYNTH_DIR)/$(TOP).v
@@ -145,9 +146,13 @@ scan-shift-faults: $(FINAL_NETLIST) $(CHAINS)
 	! scripts/scan_shift "$(scan_sim)" build/scan/broken_chain.v $(CHAINS) build/scan/broken
 
 # the whole sign-off run, then the project's own target checks, which run even if sign-off fails
-signoff: $(FINAL_GDS) $(FINAL_NETLIST)
+# Both levels are built first, the frozen one and the ECO on its routed database, and then signed off one after
+# the other, each followed by the project's own target checks.
+signoff: $(FINAL_GDS) $(FINAL_NETLIST) $(ECO_FINAL_GDS) $(ECO_FINAL_NETLIST)
 	status=0; signoff run $(CONFIG) -j 8 || status=1; \
-	$(MAKE) -k check-targets || status=1; exit $$status
+	$(MAKE) -k check-targets || status=1; \
+	signoff run $(ECO_CONFIG) -j 8 || status=1; \
+	$(MAKE) -k eco-check-targets || status=1; exit $$status
 
 check-targets: scan-shift check-clock check-cells
 

@@ -197,3 +197,80 @@ column gives the rule of the current design.
        and the resolver selects the record with a priority selector.
      - ``+test=offsets`` (rules on the first and last tag of a stack),
        ``+test=random``.
+
+ECO review
+----------
+
+The fill-byte ECO changes the architecture, so its plan (doc/eco.rst with the
+specification's rules for ``FILL``) was reviewed in the same way by a reviewer who had
+no part in it and was given only the requirements, the plan and the specification.
+ECO bench runs are named by their ``+test`` argument of the ECO testbench (the
+testbench with ``eco/tb.patch``), and cross-check frames by their name in
+``tests/cases/model_vectors_fill.txt``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 17
+     - A 128-byte frame truncated to 64 bytes with ``FILL`` 0x5A. Its second beat lies
+       past the truncation point, every lane of it is in ``outside``, so ``fine_data``
+       takes 0x5A in all 64 lanes, and the thermometer of the mask stage clears no lane
+       of a beat without ``fine_eop``. The plan did not say what keeps such a beat,
+       or a beat that a strip empties, off the egress port.
+     - medium
+     - No change to the design. A beat past the output frame's end is not valid in
+       the hold stage, and the egress register outputs zero in every cycle without
+       ``out_valid``. ``fine_eop`` marks the output frame's last beat. The plan now
+       says so.
+     - ``+test=fill_last_beat`` (frames of 69 to 1,001 bytes truncated and masked
+       past their end, with data checked in every cycle), cross-check frame
+       ``fill_stops_at_truncation_point``.
+   * - 18
+     - The 56 new flops were outside the scan plan, so the ECO database would not
+       have full scan in eight chains.
+     - medium
+     - The ECO's netlist takes the frozen chains and puts the new flops at the head of
+       chain 7 (``flow/eco_netlist.tcl``), which then has 2,210 flops.
+     - ``make eco-scan-shift`` on the ECO's final netlist, with the chain file
+       that the ECO writes.
+   * - 19
+     - The plan counted about 800 changed instances, leaving out the 512 gates in
+       front of ``masked_data``, the 128 in front of ``fine_sum_lanes`` and the scan
+       links, and did not define the instance count it divided by.
+     - low
+     - The changed instances are taken from sign-off's frozen check (added, removed,
+       resized and moved cells against the frozen routed database), and the budget is
+       3% of that database's instances, fill and taps included, with the share of
+       logic cells given beside it.
+     - Goal ``eco_changed_share`` of the ECO's sign-off configuration.
+   * - 20
+     - A header whose bytes are all masked with ``FILL`` 0xFF sums nine words of
+       0xFFFF. A reader who takes a zero sum as 0x0000 writes a checksum of 0xFFFF,
+       one who adds with end-around carry writes 0x0000. The specification left both
+       open.
+     - low
+     - The specification states end-around carry, which gives 0x0000 here.
+     - Cross-check frame ``fill_ff_whole_ipv4_header``.
+   * - 21
+     - The requirements place the change at the policy read data and in the mask
+       stage. The plan also changes ``fine_data`` and ``fine_sum_lanes`` one stage
+       earlier and the length term of the checksum two stages later.
+     - low
+     - Kept, and recorded in the plan as a departure with its reason: the checksum
+       sums on ``fine_data`` are the latest path into the mask stage's edge, and the
+       multiplexer in front of them cost twice the cells.
+     - ``make eco-registers`` (the changed registers), the ECO's sign-off timing.
+   * - 22
+     - The plan said the testbench is brought to the ECO level apart from the RTL
+       patch, which would leave the frozen level's random run failing if the
+       reference were changed in place.
+     - low
+     - The ECO testbench is ``tb/`` with ``eco/tb.patch``, applied to a copy with the
+       RTL patch. The frozen testbench is unchanged.
+     - ``make eco-bench`` (17 runs) and the frozen sign-off's bench check.

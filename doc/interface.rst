@@ -502,7 +502,9 @@ IPv6 is left unchanged.
 Each IPv4 slot has its header checksum at ``p + 10`` rewritten: it is the ones'
 complement of the ones' complement sum of the header's 16-bit words as they are output
 (masked bytes as ``FILL``, and with the new total length), with the checksum field
-taken as zero. The
+taken as zero. The sum is formed with end-around carry, so it is zero only when every
+summed word is zero. A header whose summed words are all 0xFFFF (every byte masked
+with a ``FILL`` of 0xFF) sums to 0xFFFF and gets a checksum of 0x0000. The
 sum covers the whole header even where the frame is cut inside it, and every header
 byte that is not output (past the truncation point, or past the end of the stripped
 frame) counts as zero, as the unused bytes of a last beat are output as zero. An old

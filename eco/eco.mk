@@ -98,7 +98,32 @@ $(ECO_FINAL_GDS): $(ECO_FINAL_DEF) flow/stream.py
 	klayout -zz -r flow/stream.py -rd def=$(ECO_FINAL_DEF) -rd gds=$@ -rd platform=$(PLATFORM_DIR) \
 	  -rd lefs="$(ALL_LEFS)" -rd cells="$(CELL_GDS)" > $(ECO_FLOW)/9_stream.log 2>&1 || { tail -20 $(ECO_FLOW)/9_stream.log; exit 1; }
 
-.PHONY: eco eco-target eco-scan-shift eco-check-clock eco-check-cells eco-check-targets
+.PHONY: eco eco-target eco-scan-shift eco-check-clock eco-check-cells eco-check-floorplan eco-compare-pins \
+  eco-compare-pins-fault eco-check-targets
 
 eco-target: $(ECO_FLOW)/target.v
 eco: $(ECO_FINAL_GDS) $(ECO_FINAL_NETLIST)
+
+# the project's own target checks on the ECO database
+eco-scan-shift: $(ECO_FINAL_NETLIST) $(ECO_CHAINS)
+	scripts/scan_shift "$(scan_sim)" $(ECO_FINAL_NETLIST) $(ECO_CHAINS) build/scan/eco
+
+eco-check-clock: $(ECO_FINAL)/$(TOP).spef
+	CLOCK_DB=$(ECO_FINAL)/$(TOP).odb CLOCK_SPEF=$(ECO_FINAL)/$(TOP).spef $(call layout_script,scripts/clock_targets.tcl) \
+	  > $(ECO_FLOW)/check_clock.log 2>&1; status=$$?; grep -v '^\[\|^read\|^generated\|^  ' $(ECO_FLOW)/check_clock.log; exit $$status
+
+eco-check-cells: $(ECO_FINAL)/$(TOP).odb
+	CELLS_DB=$(ECO_FINAL)/$(TOP).odb $(call layout_script,scripts/cell_share.tcl)
+
+eco-check-floorplan: $(ECO_FINAL_DEF)
+	PLACED_DEF=$(ECO_FINAL_DEF) $(call layout_script,scripts/check_floorplan.tcl)
+
+# pins of the two levels, exactly, and once with a pin moved on purpose
+eco-compare-pins: $(FINAL_DEF) $(ECO_FINAL_DEF)
+	python3 scripts/compare_pins.py $(FINAL_DEF) $(ECO_FINAL_DEF)
+
+eco-compare-pins-fault: $(FINAL_DEF) $(ECO_FINAL_DEF)
+	python3 tests/cases/pin_moved.py $(ECO_FINAL_DEF) $(ECO_FLOW)/pin_moved.def
+	! python3 scripts/compare_pins.py $(FINAL_DEF) $(ECO_FLOW)/pin_moved.def
+
+eco-check-targets: eco-scan-shift eco-check-clock eco-check-cells eco-check-floorplan eco-compare-pins

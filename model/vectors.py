@@ -346,6 +346,10 @@ def directed_fill(builder):
                        truncate_length=100),
                 profile([rule(tables.IPV4, 12, 8), rule(tables.IPV4, 12, 8, last=True),
                          rule(tables.UDP, 4, 4, last=True)]))
+    # every summed word of the header is 0xFFFF, whose end-around sum is 0xFFFF and checksum 0x0000
+    builder.add("fill_ff_whole_ipv4_header", plain,
+                policy(profile=13, mask_enable=True, fill=0xFF),
+                profile([rule(tables.IPV4, 0, 20)]))
     builder.add("fill_ipv6_udp_checksum",
                 padded(eth + field(0x86DD) + ipv6_header(142, 17) + udp_header(142), 200),
                 policy(profile=12, mask_enable=True, fill=0x24, truncate_mode=fixed,

@@ -18,3 +18,10 @@ gds = "$eco_flow/final/tucuman_hme.gds"
 start = "build/flow/final/tucuman_hme.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "the ECO changes logic, placement, wiring and clock sinks, and must leave the block's outline and pins as they were"
+
+# instances that the ECO added, removed, resized or moved, against the 265,862 instances of the frozen routed
+# database (fill and taps included), at most 3% as the requirements allow
+[[goal]]
+figure = "eco_changed_share"
+value = "(cells_added + cells_removed + cells_resized + cells_moved) / 265862"
+max = 0.03

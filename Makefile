@@ -134,7 +134,11 @@ layout-picture: $(FINAL_DEF)
 
 # everything CI runs, one tool run at a time
 ci:
-	$(MAKE) -j1 -k mutants stitch check-floorplan equivalence early
+	$(MAKE) -j1 -k mutants eco-bench-signoff stitch check-floorplan equivalence early
+
+# the ECO level's testbench on the patched copy, as sign-off runs it
+eco-bench-signoff: eco-sources
+	signoff run $(ECO_CONFIG) --only lock,design,bench
 
 # shift through every chain of the final netlist, and once through a chain broken on purpose
 scan-shift: $(FINAL_NETLIST) $(CHAINS)

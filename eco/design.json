@@ -76,22 +76,17 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=latency",
+      "+test=latency,fill_policies",
       "+test=tables",
       "+test=tables_traffic",
       "+test=core_reset",
       "+test=apb_reset",
-      "+test=errors",
+      "+test=errors,fill_apb",
       "+test=offsets",
-      "+test=checksum",
-      "+test=truncation",
+      "+test=checksum,fill_checksum",
+      "+test=truncation,fill_patches,fill_last_beat",
       "+test=contexts",
-      "+test=random +seed=1",
-      "+test=fill_policies",
-      "+test=fill_checksum",
-      "+test=fill_patches",
-      "+test=fill_last_beat",
-      "+test=fill_apb"
+      "+test=random +seed=1"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1,3 +1,190 @@
+--- a/tb/hme_bench_env.sv
++++ b/tb/hme_bench_env.sv
+@@ -96,6 +96,13 @@
+     // policy pool of the current traffic
+     int policy_pool[$];
+ 
++    // bytes and frames offered to the check, by role and by fill byte
++    longint role_seen[int];
++    longint fill_seen[int];
++    longint past_end_seen;
++    longint fill_frames[int];
++    longint fill_failed[int];
++
+   
+     // inputs as the bench wants them; the top module copies them to the pins
+     logic pin_rst_n;
+@@ -173,7 +180,9 @@
+       if (egress_empty !== empty) return $sformatf("beat %0d empty %0d, expected %0d", index, egress_empty, empty);
+       for (int i = 0; i < BEAT_BYTES; i++) begin
+         if (mask[8*i] && egress_data[8*i +: 8] !== value[8*i +: 8]) begin
+-          return $sformatf("beat %0d byte %0d (frame byte %0d) is %02h, expected %02h", index, i, index * BEAT_BYTES + i, egress_data[8*i +: 8], value[8*i +: 8]);
++          string text = expected.byte_text(index * BEAT_BYTES + i);
++          return $sformatf("beat %0d byte %0d (frame byte %0d) is %02h, expected %02h%s%s", index, i, index * BEAT_BYTES + i,
++                           egress_data[8*i +: 8], value[8*i +: 8], text.len() > 0 ? ", " : "", text);
+         end
+       end
+       return "";
+@@ -237,9 +246,21 @@
+       active = null;
+     endfunction
+ 
++    // the first carried result of each frame stands for what the frame offers
++    function void note_roles(outcome expected);
++      if (expected.drop != DROP_NONE || expected.length == 0) return;
++      fill_frames[expected.fill()]++;
++      for (int i = 0; i < expected.length; i++) begin
++        role_seen[expected.role[i]]++;
++        if (expected.role[i] == ROLE_MASKED) fill_seen[expected.fill()]++;
++      end
++      if (expected.mask_past_end && expected.fill() != 0 && expected.length % BEAT_BYTES != 0) past_end_seen++;
++    endfunction
++
+     function void start_frame();
+       model.prune(cycle);
+       model.process(active);
++      if (active.alternatives.size() > 0) note_roles(active.alternatives[0]);
+       live = active.alternatives;
+       active_beat = 0;
+       active_failed = 0;
+@@ -265,9 +286,9 @@
+         for (int i = 0; i < expected.parsed.count; i++) records = {records, $sformatf(" (%0d,%0d,%0d)", expected.parsed.state[i], expected.parsed.offset[i], expected.parsed.kind[i])};
+         $display("  parse complete %0b, leaf end %0d, records (state,offset,kind):%s", expected.parsed.complete, expected.parsed.leaf_end, records);
+         policy = policy_entry_t'(expected.policy);
+-        $display("  policy %016h: profile %0d mask %0b strip %0b state %0d last %0b start %0d length %0d truncate mode %0d length %0d",
++        $display("  policy %016h: profile %0d mask %0b strip %0b state %0d last %0b start %0d length %0d truncate mode %0d length %0d fill %02h",
+                  expected.policy, policy.profile, policy.mask_enable, policy.strip_enable, policy.strip_state, policy.strip_last,
+-                 $signed(policy.strip_start), policy.strip_length, policy.truncate_mode, policy.truncate_length);
++                 $signed(policy.strip_start), policy.strip_length, policy.truncate_mode, policy.truncate_length, policy.fill);
+         if (policy.mask_enable) $display("  profile %064h", expected.profile);
+       end
+       $display("  result: drop %0d, strip error %0b, %0d bytes", expected.drop, expected.strip_error, expected.length);
+@@ -303,6 +324,7 @@
+       end
+       foreach (live[i]) if (beat_matches(live[i], active_beat)) kept.push_back(live[i]);
+       if (kept.size() == 0) begin
++        fill_failed[live[0].fill()]++;
+         fail($sformatf("%s: %s", frame_text(active), beat_difference(live[0], active_beat)));
+         explain(active, live[0], active_beat);
+         if (active_beat == 0 && !egress_valid) missed.push_back(active);
+@@ -951,6 +973,12 @@
+       return policy;
+     endfunction
+ 
++    function policy_entry_t with_fill(policy_entry_t policy, bit [7:0] fill);
++      policy_entry_t result = policy;
++      result.fill = fill;
++      return result;
++    endfunction
++
+     function policy_entry_t with_strip(policy_entry_t policy, int state, bit last, int start, int length);
+       policy_entry_t result = policy;
+       result.strip_enable = 1;
+@@ -1067,6 +1095,7 @@
+       context_max = 0;
+       strip_min = 0;
+       strip_max = 0;
++      past_end_seen = 0;
+       for (int i = 0; i < 8; i++) staging[i] = 0;
+ 
+       pin_rst_n = 0;
+@@ -1087,11 +1116,15 @@
+       pin_scan_en = 0;
+       pin_scan_in = 0;
+ 
+-      case (test_name)
+-        "tables": watchdog_us = 400;
+-        "workload": watchdog_us = 200;
+-        default: watchdog_us = 150;
+-      endcase
++      split_tests();
++      watchdog_us = 0;
++      foreach (test_names[k]) begin
++        case (test_names[k])
++          "tables": watchdog_us += 400;
++          "workload": watchdog_us += 200;
++          default: watchdog_us += 150;
++        endcase
++      end
+       fork
+         begin
+           #(watchdog_us * 1us);
+@@ -1116,8 +1149,31 @@
+       finish_run(1);
+     endtask
+ 
++    // a run may name several tests with commas between them, which then follow one another
++    string test_names[$];
++
++    function void split_tests();
++      int start = 0;
++      test_names.delete();
++      for (int k = 0; k <= test_name.len(); k++) begin
++        if (k == test_name.len() || test_name[k] == ",") begin
++          test_names.push_back(test_name.substr(start, k - 1));
++          start = k + 1;
++        end
++      end
++    endfunction
++
+     virtual task run_test();
+-      case (test_name)
++      foreach (test_names[k]) begin
++        phase = test_names[k];
++        if (k > 0) wait_drain();
++        run_one_test(test_names[k]);
++      end
++      finish_run(1);
++    endtask
++
++    virtual task run_one_test(string name);
++      case (name)
+         "workload": test_workload();
+         "latency": test_latency();
+         "tables": test_tables();
+@@ -1130,9 +1186,13 @@
+         "truncation": test_truncation();
+         "contexts": test_contexts();
+         "random": test_random();
+-        default: fail($sformatf("unknown test %s", test_name));
++        "fill_policies": test_fill_policies();
++        "fill_checksum": test_fill_checksum();
++        "fill_patches": test_fill_patches();
++        "fill_last_beat": test_fill_last_beat();
++        "fill_apb": test_fill_apb();
++        default: fail($sformatf("unknown test %s", name));
+       endcase
+-      finish_run(1);
+     endtask
+ 
+     task finish_run(bit drain);
+@@ -1204,6 +1264,26 @@
+       fail("test random is not built into this bench");
+     endtask
+ 
++    virtual task test_fill_policies();
++      fail("test fill_policies is not built into this bench");
++    endtask
++
++    virtual task test_fill_checksum();
++      fail("test fill_checksum is not built into this bench");
++    endtask
++
++    virtual task test_fill_patches();
++      fail("test fill_patches is not built into this bench");
++    endtask
++
++    virtual task test_fill_last_beat();
++      fail("test fill_last_beat is not built into this bench");
++    endtask
++
++    virtual task test_fill_apb();
++      fail("test fill_apb is not built into this bench");
++    endtask
++
+     endclass
+ 
+ endpackage
 --- a/tb/hme_bench_pkg.sv
 +++ b/tb/hme_bench_pkg.sv
 @@ -25,6 +25,15 @@
@@ -157,135 +344,6 @@
        end
        return result;
      endfunction
---- a/tb/hme_bench_env.sv
-+++ b/tb/hme_bench_env.sv
-@@ -96,6 +96,13 @@
-     // policy pool of the current traffic
-     int policy_pool[$];
- 
-+    // bytes and frames offered to the check, by role and by fill byte
-+    longint role_seen[int];
-+    longint fill_seen[int];
-+    longint past_end_seen;
-+    longint fill_frames[int];
-+    longint fill_failed[int];
-+
-   
-     // inputs as the bench wants them; the top module copies them to the pins
-     logic pin_rst_n;
-@@ -173,7 +180,9 @@
-       if (egress_empty !== empty) return $sformatf("beat %0d empty %0d, expected %0d", index, egress_empty, empty);
-       for (int i = 0; i < BEAT_BYTES; i++) begin
-         if (mask[8*i] && egress_data[8*i +: 8] !== value[8*i +: 8]) begin
--          return $sformatf("beat %0d byte %0d (frame byte %0d) is %02h, expected %02h", index, i, index * BEAT_BYTES + i, egress_data[8*i +: 8], value[8*i +: 8]);
-+          string text = expected.byte_text(index * BEAT_BYTES + i);
-+          return $sformatf("beat %0d byte %0d (frame byte %0d) is %02h, expected %02h%s%s", index, i, index * BEAT_BYTES + i,
-+                           egress_data[8*i +: 8], value[8*i +: 8], text.len() > 0 ? ", " : "", text);
-         end
-       end
-       return "";
-@@ -237,9 +246,21 @@
-       active = null;
-     endfunction
- 
-+    // the first carried result of each frame stands for what the frame offers
-+    function void note_roles(outcome expected);
-+      if (expected.drop != DROP_NONE || expected.length == 0) return;
-+      fill_frames[expected.fill()]++;
-+      for (int i = 0; i < expected.length; i++) begin
-+        role_seen[expected.role[i]]++;
-+        if (expected.role[i] == ROLE_MASKED) fill_seen[expected.fill()]++;
-+      end
-+      if (expected.mask_past_end && expected.fill() != 0 && expected.length % BEAT_BYTES != 0) past_end_seen++;
-+    endfunction
-+
-     function void start_frame();
-       model.prune(cycle);
-       model.process(active);
-+      if (active.alternatives.size() > 0) note_roles(active.alternatives[0]);
-       live = active.alternatives;
-       active_beat = 0;
-       active_failed = 0;
-@@ -265,9 +286,9 @@
-         for (int i = 0; i < expected.parsed.count; i++) records = {records, $sformatf(" (%0d,%0d,%0d)", expected.parsed.state[i], expected.parsed.offset[i], expected.parsed.kind[i])};
-         $display("  parse complete %0b, leaf end %0d, records (state,offset,kind):%s", expected.parsed.complete, expected.parsed.leaf_end, records);
-         policy = policy_entry_t'(expected.policy);
--        $display("  policy %016h: profile %0d mask %0b strip %0b state %0d last %0b start %0d length %0d truncate mode %0d length %0d",
-+        $display("  policy %016h: profile %0d mask %0b strip %0b state %0d last %0b start %0d length %0d truncate mode %0d length %0d fill %02h",
-                  expected.policy, policy.profile, policy.mask_enable, policy.strip_enable, policy.strip_state, policy.strip_last,
--                 $signed(policy.strip_start), policy.strip_length, policy.truncate_mode, policy.truncate_length);
-+                 $signed(policy.strip_start), policy.strip_length, policy.truncate_mode, policy.truncate_length, policy.fill);
-         if (policy.mask_enable) $display("  profile %064h", expected.profile);
-       end
-       $display("  result: drop %0d, strip error %0b, %0d bytes", expected.drop, expected.strip_error, expected.length);
-@@ -303,6 +324,7 @@
-       end
-       foreach (live[i]) if (beat_matches(live[i], active_beat)) kept.push_back(live[i]);
-       if (kept.size() == 0) begin
-+        fill_failed[live[0].fill()]++;
-         fail($sformatf("%s: %s", frame_text(active), beat_difference(live[0], active_beat)));
-         explain(active, live[0], active_beat);
-         if (active_beat == 0 && !egress_valid) missed.push_back(active);
-@@ -951,6 +973,12 @@
-       return policy;
-     endfunction
- 
-+    function policy_entry_t with_fill(policy_entry_t policy, bit [7:0] fill);
-+      policy_entry_t result = policy;
-+      result.fill = fill;
-+      return result;
-+    endfunction
-+
-     function policy_entry_t with_strip(policy_entry_t policy, int state, bit last, int start, int length);
-       policy_entry_t result = policy;
-       result.strip_enable = 1;
-@@ -1067,6 +1095,7 @@
-       context_max = 0;
-       strip_min = 0;
-       strip_max = 0;
-+      past_end_seen = 0;
-       for (int i = 0; i < 8; i++) staging[i] = 0;
- 
-       pin_rst_n = 0;
-@@ -1130,6 +1159,11 @@
-         "truncation": test_truncation();
-         "contexts": test_contexts();
-         "random": test_random();
-+        "fill_policies": test_fill_policies();
-+        "fill_checksum": test_fill_checksum();
-+        "fill_patches": test_fill_patches();
-+        "fill_last_beat": test_fill_last_beat();
-+        "fill_apb": test_fill_apb();
-         default: fail($sformatf("unknown test %s", test_name));
-       endcase
-       finish_run(1);
-@@ -1204,6 +1238,26 @@
-       fail("test random is not built into this bench");
-     endtask
- 
-+    virtual task test_fill_policies();
-+      fail("test fill_policies is not built into this bench");
-+    endtask
-+
-+    virtual task test_fill_checksum();
-+      fail("test fill_checksum is not built into this bench");
-+    endtask
-+
-+    virtual task test_fill_patches();
-+      fail("test fill_patches is not built into this bench");
-+    endtask
-+
-+    virtual task test_fill_last_beat();
-+      fail("test fill_last_beat is not built into this bench");
-+    endtask
-+
-+    virtual task test_fill_apb();
-+      fail("test fill_apb is not built into this bench");
-+    endtask
-+
-     endclass
- 
- endpackage
 --- a/tb/hme_bench_tests.sv
 +++ b/tb/hme_bench_tests.sv
 @@ -1358,6 +1358,394 @@

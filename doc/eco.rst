@@ -102,8 +102,10 @@ clears the lanes past the frame end, which a thermometer of ``fine_eop`` and
 checksum sums read ``fine_data`` as before, so masked header bytes count with the fill
 byte, and ``fine_sum_lanes`` now leaves out only the lanes of ``outside``.
 
-The fill byte is loaded one stage before the mask stage because the sums on
-``fine_data`` are the latest path into edge 38. A trial synthesis of ``hme_datapath``
+The requirements place the change at the policy read data and in the mask stage. The
+ECO also changes ``fine_data`` and ``fine_sum_lanes`` one stage earlier and the length
+term of the checksum two stages later. The fill byte is loaded one stage before the mask
+stage because the sums on ``fine_data`` are the latest path into edge 38. A trial synthesis of ``hme_datapath``
 alone at the same clock, not part of the flow, grew the module by 1,330 cells with the
 fill multiplexer in front of the sums and by 644 cells with it on the fine register.
 
@@ -225,13 +227,13 @@ with 4 ps on the patched copy.
 
 The synthesis draws the whole flat netlist anew on any change of the text, so the two
 netlists cannot be matched cell by cell, and modules that the patch does not touch move
-by up to 70 cells each. The size of the ECO itself is therefore estimated from the
-cones of the registers above: 56 flip-flops, 512 multiplexers on ``fine_data``, the
-thermometer ``u_inside_lanes`` (about 70 cells), 32 length-term gates, and buffers for
-the bits of the fill byte and for the mask lanes, which gain 64 and 8 loads each. The
-512 gates in front of ``masked_data`` and the 128 in front of ``fine_sum_lanes`` keep
-their cells and change an input. That comes to about 800 changed instances, 0.8% of the
-100,000 of the routed database, against a budget of 3%.
+by up to 70 cells each. The cones of the changed registers hold 56 flip-flops, 512
+multiplexers on ``fine_data``, the thermometer ``u_inside_lanes`` (about 70 cells), 32
+length-term gates, 512 gates in front of ``masked_data`` and 128 in front of
+``fine_sum_lanes`` whose inputs change, and buffers for the bits of the fill byte and
+for the mask lanes, about 1,460 instances in all. The layout adds hold buffers and
+repair on the changed paths, so the count that the budget is held to is the one that
+sign-off's frozen check gives on the final layout (section Layout).
 
 Verification
 ------------
@@ -263,16 +265,47 @@ Verification
    * - ``make eco-registers``
      - the list above, equal to ``eco/registers.txt``
 
-The random test of the testbench writes random words into the policy entries, bits
-63:56 included, and its own reference outputs masked bytes as zero. The failures that
-its log details are masked bytes output as bits 63:56 of their policy. A copy of the
-patched RTL with ``policy_fill`` held at zero passes all 12 runs, so every run with bits
-63:56 at zero holds on the ECO level. The testbench is brought to the ECO level apart
-from this patch.
+The frozen testbench's random run writes random words into the policy entries, bits
+63:56 included, and its own reference outputs masked bytes as zero, so it fails on the
+patched copy as it should. The ECO testbench is ``tb/`` with ``eco/tb.patch``, which
+``make eco-sources`` applies to a copy beside the patched RTL. Its reference outputs
+masked bytes as ``FILL``, and it adds five directed tests (``fill_policies``,
+``fill_checksum``, ``fill_patches``, ``fill_last_beat`` and ``fill_apb``). Sign-off
+allows twelve runs, so each fill test runs after a frozen test of its kind in the same
+simulation (``eco/design.json``), once the traffic before it has drained. All twelve
+runs pass on the patched copy (``make eco-bench``, 9.2 s), with a latency of 40 cycles
+and a spread of 0 in every run. On the frozen RTL every run with a non-zero ``FILL``
+fails (runs/eco_bench_frozen.rst).
 
 ``tests/cases/model_vectors.txt`` keeps bits 63:56 of every policy at zero, so it holds
 for both levels, and ``tests/cases/model_vectors_fill.txt`` draws them and adds
 directed frames for each rule of the specification.
 
-The ECO has not been placed or routed into the frozen database, so its timing after
-routing, its real instance count and sign-off are open.
+Layout
+------
+
+The ECO is made on the frozen routed database after its fix stage
+(``build/flow/8_fix.odb``), by ``make eco``, and never by placing the design anew.
+
+#. ``flow/eco_chains.tcl`` lists every scan link of the frozen layout, traced back
+   through the hold buffers and inverter pairs on it to the flop, lockup latch or port
+   that feeds it.
+#. ``flow/eco_netlist.tcl`` swaps the flops of the ECO's synthesized netlist for their
+   scan twins and connects the frozen chains, the lockup latches and the scan outputs,
+   so that the netlist differs from the frozen layout in its function alone. The 56 new
+   flops open chain 7, which grows from 2,154 to 2,210 flops, and the chain file for
+   the shift simulation is written beside it. On the frozen synthesis the same steps
+   give a netlist that pairs with the frozen layout with no cell, net or pin changed.
+#. ``flow/eco.tcl`` updates the routed layout to that netlist. Cells and wires that
+   still serve stay, and every placed cell is locked meanwhile, so that only new cells
+   take places. Hold is then repaired on the changed paths, the rows are filled again,
+   the changed nets are routed, and the fix stage's repair of the last violations runs
+   as in the frozen flow.
+#. The frozen flow's final stage and GDS merge write the hand-off files under
+   ``build/eco/flow/final``.
+
+The changed instances are counted by sign-off's frozen check, which compares the ECO's
+final layout with the frozen one: cells added, removed, resized and moved. The ECO's
+sign-off configuration holds their sum to 3% of the frozen database's instances, fill
+cells and taps included, as the goal ``eco_changed_share``. The figures of the run that
+decided it are in runs/eco_layout.rst.

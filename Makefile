@@ -170,21 +170,56 @@ check-cells: $(FINAL)/$(TOP).odb
 check-cells-faults: $(FINAL)/$(TOP).odb
 	! CELLS_DB=$(FINAL)/$(TOP).odb CELLS_FAULTS=tests/cases/cell_share_slvt.tcl $(call layout_script,scripts/cell_share.tcl)
 
-# hand-off views, each corner's timing model in a session of its own
-$(VIEWS)/sdc/func.sdc: $(SDC_FILES)
-	mkdir -p $(VIEWS)/sdc
-	for file in $(SDC_FILES); do grep -v '^set_driving_cell' $$file > $(VIEWS)/sdc/$$(basename $$file); done
-
-views: $(FINAL_GDS) $(FINAL)/$(TOP).spef $(VIEWS)/sdc/func.sdc
-	for corner in slow fast; do \
-	  VIEW_CORNER=$$corner VIEW_SDC=$(VIEWS)/sdc/func.sdc VIEW_DIR=$(VIEWS) $(call layout_script,flow/views.tcl) \
-	    > $(VIEWS)/$$corner.log 2>&1 || { tail -20 $(VIEWS)/$$corner.log; exit 1; }; \
-	done
-	cp $(FINAL_GDS) $(FINAL_NETLIST) $(FINAL)/$(TOP).spef $(VIEWS)/
-
 clean:
 	rm -rf $(FLOW)
 
 FORCE:
 
 include eco/eco.mk
+
+# hand-off views of the frozen and the ECO level, under build/views/frozen and build/views/eco
+# The kit has one set of extraction rules, so the flow's extraction serves both corners and is written under both
+# corner names. The timing models come from constraints without the ports' driving cells, which the model writer
+# would count into every arc.
+VIEW_CORNERS := slow fast
+VIEW_MODES := func shift
+MODEL_SDC := $(VIEWS)/model_constraints
+view_files = $(addprefix $(VIEWS)/$(1)/$(TOP),.gds .lef .v $(VIEW_CORNERS:%=_%.lib) $(VIEW_CORNERS:%=_%_arrival.txt) \
+  $(VIEW_CORNERS:%=_%.spef) $(VIEW_MODES:%=_%.sdc))
+
+$(MODEL_SDC)/func.sdc: $(SDC_FILES)
+	mkdir -p $(MODEL_SDC)
+	for file in $(SDC_FILES); do grep -v '^set_driving_cell' $$file > $(MODEL_SDC)/$$(basename $$file); done
+
+# $(call view_rules,LEVEL,FINAL FOLDER)
+define view_rules
+$(VIEWS)/$(1)/$(TOP).gds: $(2)/$(TOP).gds
+	mkdir -p $$(@D)
+	cp $$< $$@
+
+$(VIEWS)/$(1)/$(TOP).v: $(2)/$(TOP).v
+	mkdir -p $$(@D)
+	cp $$< $$@
+
+$(VIEWS)/$(1)/$(TOP)_%.spef: $(2)/$(TOP).spef
+	mkdir -p $$(@D)
+	cp $$< $$@
+
+$(VIEWS)/$(1)/$(TOP).lef: $(2)/$(TOP).odb flow/views_abstract.tcl
+	mkdir -p $$(@D)/log
+	VIEW_DB=$(2)/$(TOP).odb VIEW_DIR=$$(@D) $$(call layout_stage,flow/views_abstract.tcl,$$(@D)/log/lef.log)
+
+$(VIEWS)/$(1)/$(TOP)_%.lib $(VIEWS)/$(1)/$(TOP)_%_arrival.txt: $(2)/$(TOP).odb $(2)/$(TOP).spef $(MODEL_SDC)/func.sdc flow/views.tcl
+	mkdir -p $$(@D)/log
+	VIEW_CORNER=$$* VIEW_DB=$(2)/$(TOP).odb VIEW_SPEF=$(2)/$(TOP).spef VIEW_SDC=$(MODEL_SDC)/func.sdc VIEW_DIR=$$(@D) \
+	  $$(call layout_stage,flow/views.tcl,$$(@D)/log/$$*.log)
+
+$(VIEWS)/$(1)/$(TOP)_%.sdc: $(2)/$(TOP).odb $(2)/$(TOP).spef constraints/%.sdc constraints/ports.sdc flow/views_sdc.tcl
+	mkdir -p $$(@D)/log
+	VIEW_MODE=$$* VIEW_DB=$(2)/$(TOP).odb VIEW_SPEF=$(2)/$(TOP).spef VIEW_DIR=$$(@D) \
+	  $$(call layout_stage,flow/views_sdc.tcl,$$(@D)/log/$$*.log)
+endef
+$(eval $(call view_rules,frozen,$(FINAL)))
+$(eval $(call view_rules,eco,$(ECO_FINAL)))
+
+views: $(call view_files,frozen) $(call view_files,eco)

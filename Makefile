@@ -29,7 +29,7 @@ export FLOW_DIR := $(FLOW)
 
 .PHONY: all synth floorplan place check-floorplan check-floorplan-faults equivalence early bench mutants ci signoff pictures clean FORCE \
   stitch cts route fix final gds views scan-shift scan-shift-faults check-clock check-clock-faults check-cells check-cells-faults \
-  check-targets layout-picture
+  check-targets layout-picture views-check views-check-faults
 
 all: place
 
@@ -223,3 +223,36 @@ $(eval $(call view_rules,frozen,$(FINAL)))
 $(eval $(call view_rules,eco,$(ECO_FINAL)))
 
 views: $(call view_files,frozen) $(call view_files,eco)
+
+# each level's views read back into a parent: the abstract in a floorplan, the timing models at both corners
+# $(call read_back,LEVEL,DEF)
+read_back = VIEWS_DIR=$(VIEWS)/$(1) VIEWS_DEF=$(2) $(call layout_script,scripts/views_floorplan.tcl) \
+    > $(VIEWS)/$(1)-floorplan.log 2>&1 || status=1; \
+  grep '^views' $(VIEWS)/$(1)-floorplan.log; \
+  for corner in $(VIEW_CORNERS); do \
+    VIEWS_DIR=$(VIEWS)/$(1) VIEWS_CORNER=$$corner $(call layout_script,scripts/views_timing.tcl) \
+      > $(VIEWS)/$(1)-$$corner.log 2>&1 || status=1; \
+    grep '^views' $(VIEWS)/$(1)-$$corner.log; \
+  done
+
+views-check:
+	@mkdir -p $(VIEWS)
+	@status=0; $(call read_back,frozen,$(FINAL_DEF)); $(call read_back,eco,$(ECO_FINAL_DEF)); exit $$status
+
+# the read-back of the frozen views on two planted faults, each of which must fail: one pin taken out of the
+# abstract, and the spine's arrival at the fast corner moved 400 ps later
+# $(call fault_copy,NAME)
+fault_copy = rm -rf $(VIEWS)/$(1) && mkdir -p $(VIEWS)/$(1) && \
+  for file in $(call view_files,frozen); do ln -s $(abspath $$file) $(VIEWS)/$(1)/; done
+
+views-check-faults:
+	$(call fault_copy,missing_pin)
+	rm $(VIEWS)/missing_pin/$(TOP).lef
+	sed '/^  PIN in_sop$$/,/^  END in_sop$$/d' $(VIEWS)/frozen/$(TOP).lef > $(VIEWS)/missing_pin/$(TOP).lef
+	! VIEWS_DIR=$(VIEWS)/missing_pin VIEWS_DEF=$(FINAL_DEF) $(call layout_script,scripts/views_floorplan.tcl) \
+	  > $(VIEWS)/missing_pin.log 2>&1; status=$$?; grep '^views' $(VIEWS)/missing_pin.log; exit $$status
+	$(call fault_copy,late_spine)
+	rm $(VIEWS)/late_spine/$(TOP)_fast_arrival.txt
+	awk '{ print $$1, $$2 + 400 }' $(VIEWS)/frozen/$(TOP)_fast_arrival.txt > $(VIEWS)/late_spine/$(TOP)_fast_arrival.txt
+	! VIEWS_DIR=$(VIEWS)/late_spine VIEWS_CORNER=fast $(call layout_script,scripts/views_timing.tcl) \
+	  > $(VIEWS)/late_spine.log 2>&1; status=$$?; grep '^views' $(VIEWS)/late_spine.log; exit $$status

@@ -26,11 +26,14 @@ The check of the floorplan itself was run once on a layout with planted
 faults, in `floorplan_check`_. The scan shift, clock and cell share checks of
 the routed layout, with their runs on planted faults, are in
 `target_checks`_. The ECO testbench's runs against the frozen RTL, and its
-checks on planted reference faults, are in `eco_bench_frozen`_.
+checks on planted reference faults, are in `eco_bench_frozen`_. The hand-off
+views of both levels, read back into a parent with the block's abstract and
+timing models, and the read-back on planted faults, are in `views_readback`_.
 
 .. _first_netlist: first_netlist.rst
 .. _first_signoff: first_signoff.rst
 .. _target_checks: target_checks.rst
 .. _floorplan_check: floorplan_check.rst
 .. _eco_bench_frozen: eco_bench_frozen.rst
+.. _views_readback: views_readback.rst
 .. _channel_trials: channel_trials.rst

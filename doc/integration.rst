@@ -1,0 +1,295 @@
+Tucuman-HME integration notes
+=============================
+
+Tucuman-HME is a flat hard block on ASAP7, one for each 400GbE port of the
+broker, placed between the filter stage and the egress MAC. It runs on the
+core clock ``clk`` at 1.125 GHz and on the APB clock ``pclk`` at 200 MHz, holds
+about 100,000 cells and 24 SRAM macros, and uses M1 to M7 for signals and M8
+and M9 for power. It is handed over at two levels: the frozen design and the
+fill-byte ECO made on its routed database (``doc/eco.rst``). Both levels have
+the same outline, pins, supply straps and port budgets. Neither level is
+signed off, and the README lists what is open.
+
+The behaviour at the ports is specified in the Tucuman-HME interface
+specification. The figures below come from the final databases of both
+levels, as ``make views`` and ``make views-check`` read them, unless a row names
+another run.
+
+Outline
+-------
+
+================= ================================================
+Die               335.232 x 209.520 um, origin at the lower left
+Core              328.320 x 205.200 um, 3.456 um from the east and
+                  west edges and 2.16 um from the north and south
+Orientation       R0 as the abstract gives it, ``CLASS BLOCK``
+Layers            signals on M1 to M7, supply straps on M8 and M9
+Obstructions      M1 to M9 over the whole die, apart from the pins
+================= ================================================
+
+The abstract blocks every routing layer over the whole die, so a parent
+routes around the block and meets it only at the pins.
+
+Pins
+----
+
+=============================== ====== ======= ===== ==============================================
+Ports                           Count  Edge    Layer Place
+=============================== ====== ======= ===== ==============================================
+``clk``                         1      north   M5    x 167.628 um, the middle of the die
+``rst_n``                       1      north   M5    x 169.548 um
+``in_*``                        530    west    M6    from y 206.352 um down, 0.256 um apart:
+                                                     ``in_data[0]`` to ``[511]``, ``in_valid``,
+                                                     ``in_sop``, ``in_eop``, ``in_empty[0]`` to
+                                                     ``[5]``, ``in_policy[0]`` to ``[8]``
+``out_*``                       521    east    M6    each at the height of its ingress twin, from
+                                                     ``out_data[0]`` at y 206.352 um to
+                                                     ``out_empty[5]`` at y 73.232 um
+``pclk``, ``presetn``,          90     south   M5    x 10.092 to 110.412 um
+``apb_*``
+``scan_en``, ``scan_in``,       17     south   M5    x 115.884 to 220.908 um
+``scan_out``
+``VDD``, ``VSS``                2      over    M9    eight straps each, see Supply
+=============================== ====== ======= ===== ==============================================
+
+Bit ``i`` of ``out_data`` stands level with bit ``i`` of ``in_data``, so the
+filter stage and the MAC can face the block with their buses in the same
+order. The stream pins are 0.070 x 0.032 um and the edge pins on M5 are
+0.024 x 0.084 um, each at the die edge. Along the south edge the pin placer
+set the order, and the abstract gives every position. The two levels'
+abstracts are identical, file for file, and the ECO's sign-off configuration
+keeps its ports, pins, pin order and outline to those of the frozen level.
+
+Supply
+------
+
+The supply pins are the M9 straps of the block's mesh. They run north to
+south over the whole core, from y 2.151 to 207.369 um, and are 1.6 um wide.
+The M8 straps below them run east to west and are no pins.
+
+======= ==================================== ====================================
+Net     M9 straps, x of the centre (pins)    M8 straps, y of the centre
+======= ==================================== ====================================
+VDD     16.856 + 43.2 k um, k = 0 to 7       15.56 + 43.2 j um, j = 0 to 4
+VSS     14.256 + 43.2 k um, k = 0 to 7       12.96 + 43.2 j um, j = 0 to 4
+======= ==================================== ====================================
+
+The grid below the mesh is the one of ``flow/grid.tcl``, and
+``doc/floorplan.rst`` (Power grid) gives its layers. The static drop is open,
+and its fix can change the grid, so these figures hold for the grid that
+``flow/grid.tcl`` builds now.
+
+Static drop is judged against chip bumps that stand over the block. The
+sign-off configuration feeds each supply at the points of its ``[power]``
+table, which stand for a bump array at a 43.2 um pitch with VDD and VSS
+alternating.
+
+=============== ==============================================================
+Sites           8 columns by 5 rows, 20 VDD and 20 VSS
+VDD points      x = 15.56 + 43.2 i, y = 15.56 + 43.2 j um, with i + j even
+VSS points      x = 12.96 + 43.2 i, y = 12.96 + 43.2 j um, with i + j odd
+Layer           M9
+=============== ==============================================================
+
+The points lie on the M8 straps of their net. In x they match the M9 straps
+of a die with east and west margins of 2.16 um, and with the present margins
+of 3.456 um they lie 1.296 um west of the centres of the M9 straps.
+
+The last figures that a run gives are 18.3% (128 mV) on VDD and 20.7%
+(145 mV) on VSS, against 3% a rail, from the second whole sign-off run in
+``runs/first_signoff.rst``, on the layout before the present outline. They
+are estimates, because they rest on the assumed macro power of 2.0 mW for
+each 64x256, 1.5 mW for each 256x64 and 1.0 mW for each 64x64 macro. The
+block's limit counts its own drop from ideal bumps, so the drop in the chip's
+bumps and top metal adds to it and must be budgeted at the chip.
+
+Clocks
+------
+
+``clk`` comes from the spine at the middle of the north edge and drives the
+block's own tree, whose trunk runs south through the clock channel between
+the two pairs of parse units. ``pclk`` enters on the south edge and clocks only
+the APB bridge and its synchronizers. The two clocks are asynchronous in
+mode ``func``. In mode ``shift`` both run at 5.0 ns in phase from the tester.
+
+=============================================== ================ ================ ================================
+Figure                                          Frozen           ECO              Run
+=============================================== ================ ================ ================================
+Insertion delay, worst flop or macro clock      314.9 ps         not measured     ``scripts/clock_targets.tcl``
+pin, at SS, on sign-off's extraction                                              (``runs/clock_margin.rst``)
+Skew over the same pins                         63.3 ps          not measured     same
+Mean register arrival of ``clk``, SS and FF     232.3, 155.3 ps  232.7, 155.5 ps  ``make views``
+Mean register arrival of ``pclk``, SS and FF    239.2, 146.0 ps  239.2, 146.0 ps  ``make views``
+=============================================== ================ ================ ================================
+
+The limits are 350 ps of insertion delay and 80 ps of skew (the requirements,
+section 3). The ECO level's insertion delay and skew are to come from
+``scripts/clock_targets.tcl`` on the ECO's final database and sign-off's SS
+extraction, as the frozen level's did, and that run has not been made.
+
+The mean register arrivals are measured on the flow's extraction with no
+driving cell at the clock ports, as the timing models are written, and they
+leave out the macro clock pins. The filter stage, the MAC and the block share
+one spine (the requirements, section 3), and the port budgets assume that the
+registers of the filter stage and the MAC are clocked at the block's mean
+register arrival, counted from the edge at the block's ``clk`` pin.
+
+Port budgets
+------------
+
+Every delay counts from the mean clock arrival at the block's registers of
+the clock named. Sign-off assumes a ``BUFx4_ASAP7_75t_L`` driving every input
+and 5 fF on every output, with 25 ps of setup and 8 ps of hold uncertainty
+and 5% OCV.
+
+================================ ====== ============== =========== ================================
+Ports                            Clock  Max (ps)       Min (ps)    Mode
+================================ ====== ============== =========== ================================
+``in_*`` (input)                 clk    355            0           func and shift
+``out_*`` (output)               clk    445            0           func and shift
+``apb_*`` inputs                 pclk   2000           0           func and shift
+``apb_*`` outputs                pclk   2000           0           func and shift
+``scan_in`` (input)              clk    2000           0           shift
+``scan_out`` (output)            clk    2000           0           shift
+``rst_n``, ``presetn``           own    888.9, a bound no check    func and shift
+================================ ====== ============== =========== ================================
+
+The resets are asynchronous inputs that enter two-flop synchronizers, so one
+core period bounds them and they have no hold check. In mode ``func``
+``scan_en`` is held at 0, and paths from ``scan_in`` and to ``scan_out`` are
+not timed. Read back into a parent at these budgets, the
+timing models of both levels meet every port group at SS and FF, and the
+least slack is 23.7 ps of APB input hold at FF (``make views-check``,
+``runs/views_readback.rst``). The block's own analysis counts from one
+reference register with its derated arrival, and reads 12.9 ps of ingress
+hold at FF on the frozen level.
+
+Resets
+------
+
+================ ====== ================ ==================================================
+Reset            Clock  Synchronizer     Resets
+================ ====== ================ ==================================================
+``rst_n``        clk    ``u_core_reset`` the core: ingress, parse units, resolver, data path,
+                                         counters and the core side of the APB crossing
+``presetn``      pclk   ``u_apb_reset``  the APB bridge and its local registers
+================ ====== ================ ==================================================
+
+Both resets are active low and may be asserted asynchronously. Each is
+sampled by two flops in its own domain, on both edges, so its assertion and
+release take effect two edges after the first edge that sees them (the
+interface specification, section Resets). No flop of the block has an
+asynchronous reset, so a clock must run while its reset is asserted, and a
+reset must be low at one rising edge of its clock at least.
+
+The two resets are independent, and either can be asserted or released
+alone. At power-up both are asserted with both clocks running, and they can
+then be released in either order. Software then waits for ``STATUS.CORE_READY``,
+which rises within four ``pclk`` cycles after the core leaves reset, because
+core accesses end with ``apb_pslverr`` until then. No reset clears the SRAM
+tables, so the state table, the policies and the mask profiles are written
+over APB after power-up before the filter stage sends frames that use them.
+The interface specification, section Resets, gives which beats are taken
+around a core reset.
+
+Scan
+----
+
+The block has eight scan chains, from ``scan_in[i]`` to ``scan_out[i]``.
+``scan_en`` high selects shift in every scan flop and opens every clock gate
+through its test enable. Shift runs at 5.0 ns on ``clk`` and ``pclk`` together,
+in phase (mode ``shift``). The scan flops (``SDFHx1``) have only an inverted
+output, so a chain with an odd number of flops gives its pattern back
+inverted.
+
+====== ============ ============ ============ ============
+Chain  Frozen flops Output       ECO flops    Output
+====== ============ ============ ============ ============
+0      2,153        inverted     2,153        inverted
+1      2,154        true         2,154        true
+2      2,153        inverted     2,153        inverted
+3      2,154        true         2,154        true
+4      2,153        inverted     2,153        inverted
+5      2,154        true         2,154        true
+6      2,153        inverted     2,153        inverted
+7      2,154        true         2,210        true
+All    17,228                    17,284
+====== ============ ============ ============ ============
+
+The figures are those of ``build/flow/6_stitch.chains`` and
+``build/eco/flow/eco.chains``. Chain 0 starts with one ``clk`` flop and then
+passes through the 316 ``pclk`` flops between two lockup latches,
+``scan_lockup_core`` and ``scan_lockup_apb``, so both of its ports meet
+``clk`` flops as the other chains' do. The ECO keeps every frozen chain and
+puts its 56 new flops at the head of chain 7, from ``scan_in[7]``, starting at
+``u_datapath.coarse_fill[0]`` (``flow/eco_netlist.tcl``). The shift
+simulation passed on the chains of the second sign-off run's layout
+(``runs/target_checks.rst``). No record in ``runs/`` gives one on the present
+frozen layout or on the ECO's chains.
+
+Views
+-----
+
+``make views`` writes the views of the frozen level to ``build/views/frozen``
+and those of the ECO level to ``build/views/eco``. ``make views-check`` reads
+both back into a parent.
+
+=================================== =============================================== =====================
+File                                Contents                                        Covers
+=================================== =============================================== =====================
+``tucuman_hme.gds``                 layout with the kit's cell layouts merged in;
+                                    the SRAM macros, which have none, stay empty
+``tucuman_hme.lef``                 abstract: size, pins, obstructions
+``tucuman_hme.v``                   netlist, with scan, lockup latches and the
+                                    clock tree
+``tucuman_hme_slow.lib``            timing model                                    SS, 0.63 V, 100 C,
+                                                                                    mode ``func``
+``tucuman_hme_fast.lib``            timing model                                    FF, 0.77 V, 0 C,
+                                                                                    mode ``func``
+``tucuman_hme_slow_arrival.txt``,   mean register arrival of ``clk`` and ``pclk``   SS, FF
+``tucuman_hme_fast_arrival.txt``    in ps
+``tucuman_hme_slow.spef``,          parasitics of the flow's extraction             SS, FF
+``tucuman_hme_fast.spef``
+``tucuman_hme_func.sdc``,           the block's constraints of each mode            both corners
+``tucuman_hme_shift.sdc``
+=================================== =============================================== =====================
+
+The kit has one set of extraction rules, so the flow's extraction serves both
+corners, and the two SPEF files of a level are the same file under both
+corner names. The SRAM macros have timing views at the typical corner only,
+so both timing models, and every SS or FF figure with a macro on its path,
+rest on them with a 10% derate.
+
+Each corner's model is written in a session of its own, from the mode
+``func`` constraints without their driving cells, which the model writer
+would count into every arc. A parent that times the block on its models does
+three things, as ``tests/cases/views_parent.sdc`` does:
+
+* it propagates ``clk`` and ``pclk``, since with ideal clocks the timing tool
+  takes the block's insertion delay back out of every arc;
+* it derates the model's cell delays by 0.95 early and 1.05 late, since the
+  model writer keeps the block's 5% OCV in the setup and hold checks but
+  leaves it out of the clock-to-output arcs;
+* it clocks the neighbours' ends of the ports at the block's mean register
+  arrival, from the arrival file of the corner.
+
+The models have no arcs for ``scan_in``, ``scan_en`` and the APB inputs that
+the block does not read (``apb_penable``, ``apb_paddr[1:0]`` and
+``apb_pprot``). Mode ``shift`` has no model, and a parent times it flat, on the
+netlist, the SPEF and the ``shift`` constraints. The mode SDC files name
+registers inside the block as the reference pins of the budgets, so they
+apply to the netlist view and not to the model.
+
+Estimates
+---------
+
+The following figures are estimates, because they rest on the typical-only
+timing views of the SRAM macros or on the assumed macro power:
+
+* every setup and hold figure of a path that starts or ends at a macro, and
+  so the block's worst internal slack at SS and FF;
+* the static drop and the power at the workload, of which the macros are
+  assumed to draw 2.0, 1.5 and 1.0 mW each by type.
+
+The port budgets, the timing models' port arcs and the clock figures above
+do not pass through a macro and are not estimates on that account.

@@ -1,0 +1,152 @@
+Hand-off views read back into a parent
+======================================
+
+The hand-off views of both levels were built by ``make views`` from the final
+databases that the flow wrote at commit f54acb2, the frozen level's in
+``build/flow/final`` and the ECO level's in ``build/eco/flow/final``. Make was
+given ``-o`` for both DEFs and both GDS files, so no stage of the flow ran
+again and the GDS views are the flow's own files. The view and read-back
+scripts were those of commit 1e83527. ``make views-check`` then
+read each level's views back as a parent design would, and
+``make views-check-faults`` ran the same read-back on two planted faults.
+
+The parent, ``tests/cases/views_parent.v``, holds the block as its only
+instance, ``u_hme``, with every port wired to a parent port of the same name.
+``scripts/views_floorplan.tcl`` reads the kit's technology and cell LEFs and
+the block's abstract, links the parent, places ``u_hme`` 10.8 um inside a
+parent die and compares the block's size and every pin shape with the level's
+final DEF. ``scripts/views_timing.tcl`` reads one corner's timing model in a
+session of its own and times the parent with ``tests/cases/views_parent.sdc``,
+which puts the port budgets of the requirements, section 3, on the parent's
+ports. The filter stage, the MAC and the APB master are virtual clocks whose
+source latency is the block's mean register arrival at that corner, read from
+the arrival file beside the model, so the budgets count from the same edge as
+in ``constraints/ports.sdc``.
+
+Floorplan
+---------
+
+Both levels gave the same lines::
+
+    views: frozen: block 335.232 x 209.520 um, DEF die 335.232 x 209.520 um
+    views: frozen: pins 1162 of 1162 as in the DEF, block placed at 10.8 um in the parent
+    views: frozen: pins by side and layer: over M9 2, south M5 107, north M5 2, west M6 530, east M6 521
+    views: frozen: floorplan PASS
+
+The two abstracts are identical, file for file. The two pins over the block
+are VDD and VSS, eight M9 straps each.
+
+Timing
+------
+
+Worst slack of each port group in the parent, in ps, from ``make views-check``.
+Every worst path starts or ends on a pin of ``u_hme``, so each one runs
+through one of the model's arcs.
+
+================ ========== ========== ========== ==========
+Group, check     Frozen, SS Frozen, FF ECO, SS    ECO, FF
+================ ========== ========== ========== ==========
+Ingress, setup   +242.1     +373.6     +241.5     +373.4
+Ingress, hold    +62.9      +29.3      +63.3      +32.8
+Egress, setup    +162.0     +286.9     +161.6     +286.5
+Egress, hold     +66.3      +27.4      +66.8      +27.7
+APB in, setup    +2387.0    +2657.1    +2387.0    +2657.1
+APB in, hold     +41.2      +23.7      +41.2      +23.7
+APB out, setup   +2666.8    +2817.5    +2666.8    +2817.5
+APB out, hold    +161.6     +81.2      +161.6     +81.2
+Resets, setup    +1033.4    +983.3     +1033.4    +983.3
+================ ========== ========== ========== ==========
+
+The groups time 530 ingress, 521 egress, 48 APB input, 34 APB output and 2
+reset ports. The six APB inputs that the block does not read
+(``apb_penable``, ``apb_paddr[1:0]`` and ``apb_pprot``) have no arc in the
+model. The frozen level's worst egress path at SS, through the model's
+clock-to-output arc::
+
+     0.0    0.0 ^ u_hme/clk (tucuman_hme)
+   489.2  489.2 ^ u_hme/out_data[490] (tucuman_hme)
+     0.0  489.2 ^ out_data[490] (out)
+          489.2   data arrival time
+   888.9  888.9   clock spine_clk (rise edge)
+   232.3 1121.2   clock network delay (ideal)
+   -25.0 1096.2   clock uncertainty
+  -445.0  651.2   output external delay
+   162.0   slack (MET)
+
+The views step prints the block's own port slack, on its netlist and the
+flow's extraction with the same constraints as the model. For the frozen
+level:
+
+================ ============ ============ ============ ============
+Group, check     Block, SS    Parent, SS   Block, FF    Parent, FF
+================ ============ ============ ============ ============
+Ingress, setup   +221.6       +242.1       +369.3       +373.6
+Ingress, hold    +43.9        +62.9        +12.9        +29.3
+Egress, setup    +149.5       +162.0       +281.9       +286.9
+Egress, hold     +52.0        +66.3        +34.2        +27.4
+APB in, hold     +24.4        +41.2        +14.3        +23.7
+APB out, hold    +170.2       +161.6       +85.7        +81.2
+================ ============ ============ ============ ============
+
+The parent reads between 9 ps less and 21 ps more than the block. Most of
+the gain comes from the edge that the budgets count from. The parent counts
+from the mean register arrival, 232.3 ps at SS, while the block's constraints
+count from the arrival at one reference register, derated like every clock
+path, which the ingress path at SS reads as 252.9 ps. The losses on the APB
+and FF egress hold checks were not analysed. The block's own ingress hold at
+FF, +12.9 ps, is the least port margin.
+
+Two settings of the parent's constraints were found on the way:
+
+* With ideal clocks, the timing tool takes the model's clock tree insertion
+  back out of every arc, and the first read-back gave -129.4 ps of egress
+  hold and +30.3 ps of ingress setup at SS. The parent therefore propagates
+  ``clk`` and ``pclk``.
+* The model writer leaves the 5% derate of the block's constraints out of the
+  clock-to-output arcs and keeps it in the setup and hold checks. The arc to
+  ``out_data[490]`` read 465.9 ps in the model and 489.0 ps in the block. A
+  model written from the same constraints without their derates had the same
+  clock-to-output tables and a setup check of 10.4 ps in place of 34.5 ps, at zero slew, at
+  ``in_data[483]``. The parent derates the model's cell delays by 0.95 and
+  1.05, after which the arc reads 489.2 ps.
+
+Planted faults
+--------------
+
+``make views-check-faults`` reads back two copies of the frozen views, each
+with one file changed, and exits 0 only if both read-backs fail. With
+``in_sop`` taken out of the abstract::
+
+    views: missing_pin: pins 1161 of 1162 as in the DEF, block placed at 10.8 um in the parent
+    views: missing_pin: pin in_sop is not in the abstract
+    views: missing_pin: FAIL
+
+With the fast corner's arrival file moved 400 ps later, which stands for a
+filter stage and MAC clocked late::
+
+    views: late_spine fast: ingress max slack -26.4 ps
+    views: late_spine fast: egress min slack -372.6 ps
+    views: late_spine fast: apb_out min slack -318.8 ps
+    views: late_spine fast: worst slack below zero
+    views: late_spine fast: FAIL
+
+Both scripts also stop on a missing view. This was run once by hand on the
+fault copies, with the fast model and the shift SDC deleted::
+
+    views: late_spine fast: view tucuman_hme_fast.lib is missing
+    views: missing_pin: view tucuman_hme_shift.sdc is missing
+
+Each ended with exit status 1, and each clean read-back passed.
+
+Not checked
+-----------
+
+The read-back uses the abstracts, the timing models and the arrival files.
+The GDS, netlist, SPEF and SDC views are only checked to be present. The
+frozen mode SDC views were loaded once by hand onto the netlist view, with the
+slow SPEF view, and no constraint matched nothing. The models hold mode
+``func`` alone, so the scan ports are not timed at a parent. The figures rest
+on the flow's extraction, which the SPEF views of both corners carry, and not
+on sign-off's. The frozen GDS in the flow's folder was streamed before the
+last write of the DEF beside it, and the views were made without streaming it
+again.

@@ -67,7 +67,10 @@ layout, and the project's floorplan check.
 
 `make signoff` rebuilds every stage from a clean checkout to GDS and runs the whole
 sign-off and the project's own target checks. `make views` writes the hand-off views
-(GDS, LEF abstract, Liberty per corner, netlist, SPEF and SDC) under build/views/.
+of the frozen and the ECO level (GDS, LEF abstract, Liberty and SPEF per corner,
+netlist, SDC per mode) under build/views/frozen and build/views/eco, and
+`make views-check` reads them back into a parent (runs/views_readback.rst). The
+integration notes are in doc/integration.rst.
 
 The project needs the machine's `signoff` command (the project's sign-off; only its
 SIGNOFF PASS signs a design off), the ASAP7 platform of the open flow
@@ -82,7 +85,7 @@ versions and steps.
 | tb/ | self-checking top-level testbench (twelve runs) and the four-state check |
 | tb/unit/ | unit-level benches of the parse side, the data path and the APB crossing |
 | model/ | Python reference model, parse-scheduling cycle model and test vectors |
-| doc/ | specification: interface, micro-architecture, plan, floorplan, design review |
+| doc/ | specification: interface, micro-architecture, plan, floorplan, design review; ECO and integration notes |
 | constraints/ | SDC by mode (`func`, `shift`) |
 | flow/ | one Tcl script per layout stage, and the stage settings |
 | scripts/ | the project's own checks and pictures |

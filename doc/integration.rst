@@ -74,10 +74,9 @@ VDD     16.856 + 43.2 k um, k = 0 to 7       15.56 + 43.2 j um, j = 0 to 4
 VSS     14.256 + 43.2 k um, k = 0 to 7       12.96 + 43.2 j um, j = 0 to 4
 ======= ==================================== ====================================
 
-The grid below the mesh is the one of ``flow/grid.tcl``, and
-``doc/floorplan.rst`` (Power grid) gives its layers. The static drop is open,
-and its fix can change the grid, so these figures hold for the grid that
-``flow/grid.tcl`` builds now.
+``flow/grid.tcl`` builds the grid, and ``doc/floorplan.rst`` (Power grid) gives
+its layers below the mesh. The static drop is open, and its fix can change the
+grid, so these figures hold for the grid that ``flow/grid.tcl`` builds now.
 
 Static drop is judged against chip bumps that stand over the block. The
 sign-off configuration feeds each supply at the points of its ``[power]``
@@ -116,7 +115,8 @@ mode ``func``. In mode ``shift`` both run at 5.0 ns in phase from the tester.
 Figure                                          Frozen           ECO              Run
 =============================================== ================ ================ ================================
 Insertion delay, worst flop or macro clock      314.9 ps         not measured     ``scripts/clock_targets.tcl``
-pin, at SS, on sign-off's extraction                                              (``runs/clock_margin.rst``)
+pin, at SS, on sign-off's extraction                                              (``runs/clock_margin.rst``,
+                                                                                  layout of 9821514)
 Skew over the same pins                         63.3 ps          not measured     same
 Mean register arrival of ``clk``, SS and FF     232.3, 155.3 ps  232.7, 155.5 ps  ``make views``
 Mean register arrival of ``pclk``, SS and FF    239.2, 146.0 ps  239.2, 146.0 ps  ``make views``
@@ -124,8 +124,10 @@ Mean register arrival of ``pclk``, SS and FF    239.2, 146.0 ps  239.2, 146.0 ps
 
 The limits are 350 ps of insertion delay and 80 ps of skew (the requirements,
 section 3). The ECO level's insertion delay and skew are to come from
-``scripts/clock_targets.tcl`` on the ECO's final database and sign-off's SS
-extraction, as the frozen level's did, and that run has not been made.
+``scripts/clock_targets.tcl`` on the ECO's final database with sign-off's SS
+extraction as ``CLOCK_SPEF``, as the frozen level's did.
+``make eco-check-clock`` runs the script on the flow's extraction. No record
+in ``runs/`` gives either figure.
 
 The mean register arrivals are measured on the flow's extraction with no
 driving cell at the clock ports, as the timing models are written, and they
@@ -157,12 +159,13 @@ Ports                            Clock  Max (ps)       Min (ps)    Mode
 The resets are asynchronous inputs that enter two-flop synchronizers, so one
 core period bounds them and they have no hold check. In mode ``func``
 ``scan_en`` is held at 0, and paths from ``scan_in`` and to ``scan_out`` are
-not timed. Read back into a parent at these budgets, the
-timing models of both levels meet every port group at SS and FF, and the
-least slack is 23.7 ps of APB input hold at FF (``make views-check``,
-``runs/views_readback.rst``). The block's own analysis counts from one
-reference register with its derated arrival, and reads 12.9 ps of ingress
-hold at FF on the frozen level.
+not timed.
+
+Read back into a parent at these budgets, the timing models of both levels
+meet every port group at SS and FF, and the least slack is 23.7 ps of APB
+input hold at FF (``make views-check``, ``runs/views_readback.rst``). The
+block's own analysis counts from one reference register with its derated
+arrival, and reads 12.9 ps of ingress hold at FF on the frozen level.
 
 Resets
 ------
@@ -216,8 +219,9 @@ Chain  Frozen flops Output       ECO flops    Output
 All    17,228                    17,284
 ====== ============ ============ ============ ============
 
-The figures are those of ``build/flow/6_stitch.chains`` and
-``build/eco/flow/eco.chains``. Chain 0 starts with one ``clk`` flop and then
+The figures are the chain reports of the scan stitching stage
+(``build/flow/6_stitch.chains``) and of the ECO's netlist step
+(``build/eco/flow/eco.chains``) in the builds of commit f54acb2. Chain 0 starts with one ``clk`` flop and then
 passes through the 316 ``pclk`` flops between two lockup latches,
 ``scan_lockup_core`` and ``scan_lockup_apb``, so both of its ports meet
 ``clk`` flops as the other chains' do. The ECO keeps every frozen chain and
@@ -225,7 +229,8 @@ puts its 56 new flops at the head of chain 7, from ``scan_in[7]``, starting at
 ``u_datapath.coarse_fill[0]`` (``flow/eco_netlist.tcl``). The shift
 simulation passed on the chains of the second sign-off run's layout
 (``runs/target_checks.rst``). No record in ``runs/`` gives one on the present
-frozen layout or on the ECO's chains.
+frozen layout or on the ECO's chains, which ``make scan-shift`` and
+``make eco-scan-shift`` simulate.
 
 Views
 -----
@@ -257,8 +262,8 @@ File                                Contents                                    
 The kit has one set of extraction rules, so the flow's extraction serves both
 corners, and the two SPEF files of a level are the same file under both
 corner names. The SRAM macros have timing views at the typical corner only,
-so both timing models, and every SS or FF figure with a macro on its path,
-rest on them with a 10% derate.
+so every SS or FF figure with a macro on its path rests on them, with a 10%
+derate.
 
 Each corner's model is written in a session of its own, from the mode
 ``func`` constraints without their driving cells, which the model writer

@@ -92,19 +92,19 @@ modes = ["shift"]
 reason = "scan chain 0 between clk and pclk through its lockup latches, with both clocks in phase while shifting"
 
 # Feed points stand for a 43.2 um bump array over the block, VDD and VSS alternating, each on an M8 and M9 crossing
-# of its own net.
+# of its own net. The array is centered on the die, and each point is the crossing nearest its site.
 [power]
 sources.VDD = [
-  ["M9", 15.56, 15.56], ["M9", 15.56, 101.96], ["M9", 15.56, 188.36], ["M9", 58.76, 58.76],
-  ["M9", 58.76, 145.16], ["M9", 101.96, 15.56], ["M9", 101.96, 101.96], ["M9", 101.96, 188.36],
-  ["M9", 145.16, 58.76], ["M9", 145.16, 145.16], ["M9", 188.36, 15.56], ["M9", 188.36, 101.96],
-  ["M9", 188.36, 188.36], ["M9", 231.56, 58.76], ["M9", 231.56, 145.16], ["M9", 274.76, 15.56],
-  ["M9", 274.76, 101.96], ["M9", 274.76, 188.36], ["M9", 317.96, 58.76], ["M9", 317.96, 145.16],
+  ["M9", 13.806, 18.510], ["M9", 13.806, 102.510], ["M9", 13.806, 192.510], ["M9", 61.806, 60.510],
+  ["M9", 61.806, 150.510], ["M9", 103.806, 18.510], ["M9", 103.806, 102.510], ["M9", 103.806, 192.510],
+  ["M9", 145.806, 60.510], ["M9", 145.806, 150.510], ["M9", 187.806, 18.510], ["M9", 187.806, 102.510],
+  ["M9", 187.806, 192.510], ["M9", 229.806, 60.510], ["M9", 229.806, 150.510], ["M9", 277.806, 18.510],
+  ["M9", 277.806, 102.510], ["M9", 277.806, 192.510], ["M9", 319.806, 60.510], ["M9", 319.806, 150.510],
 ]
 sources.VSS = [
-  ["M9", 12.96, 56.16], ["M9", 12.96, 142.56], ["M9", 56.16, 12.96], ["M9", 56.16, 99.36],
-  ["M9", 56.16, 185.76], ["M9", 99.36, 56.16], ["M9", 99.36, 142.56], ["M9", 142.56, 12.96],
-  ["M9", 142.56, 99.36], ["M9", 142.56, 185.76], ["M9", 185.76, 56.16], ["M9", 185.76, 142.56],
-  ["M9", 228.96, 12.96], ["M9", 228.96, 99.36], ["M9", 228.96, 185.76], ["M9", 272.16, 56.16],
-  ["M9", 272.16, 142.56], ["M9", 315.36, 12.96], ["M9", 315.36, 99.36], ["M9", 315.36, 185.76],
+  ["M9", 16.806, 63.510], ["M9", 16.806, 147.510], ["M9", 58.806, 15.510], ["M9", 58.806, 105.510],
+  ["M9", 58.806, 189.510], ["M9", 100.806, 63.510], ["M9", 100.806, 147.510], ["M9", 148.806, 15.510],
+  ["M9", 148.806, 105.510], ["M9", 148.806, 189.510], ["M9", 190.806, 63.510], ["M9", 190.806, 147.510],
+  ["M9", 232.806, 15.510], ["M9", 232.806, 105.510], ["M9", 232.806, 189.510], ["M9", 274.806, 63.510],
+  ["M9", 274.806, 147.510], ["M9", 316.806, 15.510], ["M9", 316.806, 105.510], ["M9", 316.806, 189.510],
 ]

@@ -490,13 +490,65 @@ read side is held invalid until 31 writes have completed after a core reset.
 Power
 -----
 
-The standard-cell rows have VDD and VSS rails on M1 and M2. Straps join the rails to a
-mesh on M8 and M9, and grids over each macro connect its M4 power pins to the mesh.
-Signals stay on M1 to M7, and M8 and M9 carry power only.
+The standard-cell rows have VDD and VSS rails on M1 and M2. Straps on M5, M6 and M7
+carry their current up to a mesh on M8 and M9, which the chip's bumps feed from above,
+and grids over the macros join each macro's M4 supply bars to the same straps. Signals
+stay on M1 to M7, and M8 and M9 carry power only. On the core's strap layers the VDD
+and VSS straps alternate at even spacing, and each pitch below is that of one net.
 
-Static IR drop is judged at the workload's power with the macro power below added, and
-must stay within 3% of the supply on each rail. The cell power comes from the workload
-run and is in runs/.
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - Pitch (um)
+     - Where
+   * - M1, M2
+     - horizontal
+     - 0.018
+     - 0.54
+     - rails of the rows
+   * - M5
+     - vertical
+     - 0.12
+     - 5.4
+     - core
+   * - M6
+     - horizontal
+     - 0.288
+     - 10.8
+     - core
+   * - M7
+     - vertical
+     - 0.544
+     - 10.8
+     - core
+   * - M8
+     - horizontal
+     - 2.0
+     - 6.0
+     - core
+   * - M9
+     - vertical
+     - 2.0
+     - 6.0
+     - core, block pins
+   * - M5
+     - vertical
+     - 0.12
+     - 2.16
+     - over the 64x256 and 256x64 macros
+   * - M5, M6, M7
+     - vertical, horizontal, vertical
+     - 0.216, 0.288, 0.544
+     - 2.16, 2.7, 2.16
+     - over the delay FIFO macros
+
+Static IR drop is judged at the workload's power at the typical corner (0.7 V) and
+must stay within 3% of the supply, 21 mV, on each rail. Sign-off adds the assumed
+macro power below to the power that each macro's own timing view gives on the
+workload, and it judges the drop with its own layer resistances.
 
 .. list-table::
    :header-rows: 1
@@ -522,10 +574,250 @@ run and is in runs/.
      - 24
      - 38.0
 
-The supplies are fed at a few points on the M9 mesh that stand for the chip's bumps,
-not over every strap. Note that the technology LEF gives M8 and M9 no resistance. The
-reported drop is therefore that of the rails, straps and vias below M8, the position
-of the feed points does not change it, and the drop in the mesh itself is not checked.
+The supplies are fed at single points on M9 that stand for a bump array of 43.2 um
+pitch, centered on the die, with VDD and VSS bumps alternating in both directions.
+Each point is the crossing of its own net's M8 and M9 straps nearest its bump site
+(``[power]`` of the sign-off configuration). Each net thus has 20 bumps, one for
+every 3,732 um2.
+
+Current
+~~~~~~~
+
+The current by region below comes from the placed layout of this grid (placement
+repair stage), with the activity of the testbench's workload run (2,800 frames in
+12,390 cycles) at the typical corner and with estimated wires. The workload ran on the
+netlist of the previous placement, so 2.4% of this layout's pins had no activity of
+their own and took a propagated one. The clock tree is not built at that stage. The
+sign-off power check of this layout, routed, counted 178.0 mW, so the tree and the
+extracted wires add about 5%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Area (um2)
+     - Power (mW)
+     - Current (mA)
+     - Density (uA/um2)
+   * - each ``fakeregfile_64x64``
+     - 234
+     - 6.37 + 1.0
+     - 10.5
+     - 45.0
+   * - each ``fakeram_256x64``
+     - 702
+     - 3.16 + 1.5
+     - 6.7
+     - 9.5
+   * - each ``fakeram7_64x256``
+     - 1,556
+     - 3.21 + 2.0
+     - 7.4
+     - 4.8
+   * - cells of the ingress channel
+     - 2,263
+     - 2.67
+     - 3.8
+     - 1.7
+   * - all other cells
+     - 41,368
+     - 23.70
+     - 33.9
+     - 0.8
+   * - block
+     - 67,371
+     - 169.8
+     - 242.5
+     - 3.6
+
+The delay FIFO macros dominate. Their view gives 6.4 mW each, most of it the clock
+power of their two ports, so the nine of them draw 95 mA, 39% of the block's current,
+from 3% of the core. Together with the channel between them they draw about 100 mA
+from the west 5,100 um2, five times the block's mean density. The densest cells, in a
+10.8 um square of that channel, reach 3.5 uA/um2. Clock gates are the one exception at
+placement, since each still drives its whole gated tree.
+
+Resistance
+~~~~~~~~~~
+
+The kit gives each layer's resistance per micron at its minimum width, and each via's
+per cut (the platform's setRC.tcl). The flow takes M8 and M9 from the extraction
+rules, since the kit gives them none. Sign-off takes 10 ohm/um for both, 19% more than
+the rules on M8 and 12% more on M9, and every figure here uses sign-off's value.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Kit (ohm/um)
+     - Sheet (ohm/sq)
+     - Strap (ohm/um)
+   * - M1, M2 rails (0.018 um)
+     - 70.4, 46.2
+     - 1.27, 0.83
+     - 27.9 in parallel
+   * - M5 (0.12 um, 0.216 um)
+     - 19.3
+     - 0.46
+     - 3.86, 2.14
+   * - M6 (0.288 um)
+     - 11.9
+     - 0.38
+     - 1.32
+   * - M7 (0.544 um)
+     - 12.5
+     - 0.40
+     - 0.74
+   * - M8, M9 (2.0 um)
+     - 8.4, 8.9 (sign-off 10)
+     - 0.40
+     - 0.20
+
+Cuts of V1 to V3 have 17.2 ohm, of V4 and V5 11.8 ohm, of V6 and V7 8.2 ohm and of V8
+6.3 ohm. Per crossing, as the analysis models the arrays, the stack from an M2 rail
+to an M5 strap has 21 ohm (V2, V3 and V4 at 6.3, 9.1 and 6.0), V5 under a 0.288 um M6
+strap has 0.76 ohm for two bars, V6 about 0.3 ohm and V7 and V8 under 0.05 ohm.
+
+Drop budget
+~~~~~~~~~~~
+
+A strap of width ``w`` at pitch ``p`` that the layer above taps every ``L`` carries
+the current of a ``p x L`` tile, and between two taps it drops at most
+``J p L^2 R / (8 w)``, where ``J`` is the current density and ``R`` the sheet
+resistance. A strap end of length ``c`` beyond its last tap drops
+``J p c^2 R / (2 w)``. A via level drops its tile's current times its resistance per
+crossing. The table gives these terms at the two densest loads, with the grid above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Delay FIFO macro, 45 uA/um2 (mV)
+     - Channel cells, 3.5 uA/um2 (mV)
+     - Budget (mV)
+   * - rails and V1, 5.4 um between M5 straps
+     -
+     - 0.2 (0.8 at a rail end)
+     - 1.0
+   * - V2 to V4, or V4 onto the macro bars
+     - 0.2
+     - 0.2
+     - 0.5
+   * - M5
+     - 0.2
+     - 1.1
+     - 1.5
+   * - V5
+     - 0.1
+     - 0.2
+     - 0.3
+   * - M6
+     - 0.1
+     - 0.7
+     - 1.0
+   * - V6
+     - 0.1
+     - 0.1
+     - 0.3
+   * - M7, tapped every 6.0 um by M8
+     - 0.3
+     - 0.1
+     - 0.5
+   * - V7, V8
+     - 0.1
+     - 0.1
+     - 0.2
+   * - M8 and M9 mesh
+     -
+     -
+     - 12.0
+   * - Total
+     -
+     -
+     - 17.3
+
+Below M8 the grid holds each load to about 3 mV, which leaves 12 mV of the 21 mV to
+the mesh with 3.7 mV of margin. In the mesh the current of each bump spreads from a
+single point. M8 and M9 are therefore as wide (2.0 um, the limit) and as close (1.0 um
+spacing, the limit for wide straps) as the rules allow, which gives each net a third
+of each layer and 1.2 ohm/sq in each direction. With M8 at 6.0 um, an M7 strap carries
+its current for 3 um at most, so M7 needs no more than a 10.8 um pitch, where it takes
+about an eighth of the layer's tracks. The delay FIFO macros would overload the core
+straps. Their own grid puts M5, M6 and M7 straps over them close enough that no strap
+carries their current more than about 1.4 um, and its M7 straps, half of the layer
+over the macros, also add to the mesh where it is most loaded.
+
+The spreading from a bump of current ``I`` out to radius ``r`` is about
+``I R_m ln(r / r_0) / (2 pi)`` for a mesh of ``R_m`` ohm/sq and a feed of radius
+``r_0``. The west 5,100 um2 are fed mostly by the four nearest bumps of each net, at
+about 25 mA each. With ``R_m`` of 1.2 ohm/sq, a feed of 1 um and 40 um to the farthest
+FIFO macro, that gives about 18 mV, more than the mesh's share. The drop is therefore
+set by the single feed point of each bump, and the north-west FIFO macro, 45 um and
+51 um from the nearest VSS bumps, is the worst place of the placed block.
+
+The ingress and FIFO write registers fill the channel between the FIFO columns, over
+the densest supply current. Global placement caps the cell density there at 30%, so
+that registers which need not face the FIFO pins move out. Of the 1,024 ingress data
+registers, 114 went below the east FIFO column and 150 toward the window banks of
+units 0 and 1, which they write. The channel's registers fell from 1,143 to 777 and
+its cell power from 4.0 to 2.7 mW. A cap of 20% gained 0.02 points of drop and cost
+27 ps of setup slack.
+
+Measured drop
+~~~~~~~~~~~~~
+
+Each grid was judged at placement with OpenROAD's static analysis (analyze_power_grid)
+on the current above, with sign-off's resistances and with a single source at each
+bump point of the configuration. The layout of this grid was then routed, and the
+sign-off power and IR checks alone were run on it. The drop rests on the macros' own
+views and the assumed macro power, so every figure here is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid
+     - Layout
+     - VDD
+     - VSS
+   * - previous grid (M7 at 21.6 um, M8 and M9 of 1.6 um at 43.2 um)
+     - previous placement
+     - 19.4%
+     - 19.6%
+   * - M8 and M9 of 1.6 um at 5.4 um, the rest as before
+     - previous placement
+     - 8.1%
+     - 7.7%
+   * - as above, with M5 at 5.4 um and a delay FIFO grid of M6 at 5.4 um and M7 at
+       4.32 um
+     - previous placement
+     - 4.3%
+     - 4.8%
+   * - this grid
+     - previous placement
+     - 3.0%
+     - 3.4%
+   * - this grid, with the channel cap
+     - placement repair stage
+     - 2.95%
+     - 3.34%
+   * - this grid, with the channel cap, sign-off checks
+     - routed, 178.0 mW
+     - 3.13% (21.9 mV)
+     - 3.56% (24.9 mV)
+
+Sign-off finds its worst points on the clock buffers of the delay FIFO macros, on the
+east side of the ingress channel (x 26.8 um, y 172.8 um for VSS). With a source on
+every M9 crossing the placed layout drops 1.1% at most, and 1.5% on VDD at a clock
+gate, so about 16 mV of the worst drop lies in the mesh, against its budget of 12 mV.
+With each bump fed over a 16 um pad instead of at one point the drop is 1.8% and 2.0%.
+Neither a core M7 pitch of 5.4 um (2.86% and 3.21%) nor the bump array moved 9 um west
+over the FIFO column (2.71% and 3.17%) brings VSS under 3%.
+
+Both rails miss 3% at sign-off. What limits the drop is the spreading of each bump's
+current from a single point through M8 and M9, which are already at their widest and
+closest, around the 100 mA that the delay FIFO draws from the west edge. Closing it
+needs more bumps over the delay FIFO or a feed of each bump over its pad. The deck's
+spacing checks of the 2.0 um M8 and M9 straps have not been run.
 
 Test
 ----

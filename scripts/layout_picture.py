@@ -342,9 +342,10 @@ def draw_straps(image, frame, straps):
     for net, _layer, strap_width, x1, y1, x2, y2 in straps:
         if net not in SUPPLY_COLOURS:
             continue
-        half = strap_width / 2
-        left, right, top, bottom = frame.pixel_box(min(x1, x2) - half, min(y1, y2) - half,
-                                                   max(x1, x2) + half, max(y1, y2) + half)
+        # the mesh is far denser than the pixels, so each strap is drawn as its centre line alone
+        left, right, top, bottom = frame.pixel_box(min(x1, x2), min(y1, y2), max(x1, x2), max(y1, y2))
+        right = max(right, left + 1)
+        bottom = max(bottom, top + 1)
         strap = image[top:bottom, left:right]
         strap[:] = strap * (1 - GRID_ALPHA) + np.array(SUPPLY_COLOURS[net], dtype=float) * GRID_ALPHA
 

@@ -62,3 +62,31 @@ was left as it is.
 The flow now takes the builder's root buffer out in the clock tree stage. On
 sign-off's extraction the layout reads 314.9 ps and 63.3 ps, a margin of 35 ps
 and 17 ps.
+
+On the new power grid
+---------------------
+
+The grid that brought static IR drop within 3% (runs/power_grid.rst) put M8 straps of
+2.0 um at a 6.0 um pitch over the whole core and M7 straps at 10.8 um. On that layout
+(commit 1909f3f) the insertion delay rose to 341.4 ps and the skew to 73.3 ps on the
+flow's extraction. The latest sink is window bank 0 of unit 1. The stages below the
+branch buffers took the same time as before, about 180 ps, while the trunk from the
+port to the branch output took 117.6 ps against 100.7 ps. The builder's buffer on the
+trunk now drives 36.0 fF where it drove 18.3 fF, and the west branch 38.6 fF where it
+drove 27.3 fF, because the trunk's wires on M6 and M7 lie under the dense M8 mesh and
+beside the denser M7 straps.
+
+=============================================== ============== =========
+Run on the new grid                             Insertion (ps) Skew (ps)
+=============================================== ============== =========
+trunk on M6 and M7 (the flow)                   341.4          73.3
+trunk on M4 and M5                              344.5          64.1
+own centre buffer (BUFx24) and BUFx24 branches  357.9          66.8
+ECO layout on the flow's trunk                  341.4          73.1
+=============================================== ============== =========
+
+Moving the trunk down to M4 and M5 gained nothing, and a centre buffer of the trunk's
+own added a stage, since the builder still buffered the net from the root to it. The
+flow keeps the trunk on M6 and M7. The frozen layout and the ECO layout both meet
+350 ps and 80 ps, with a margin of 8.6 ps on insertion, which is thinner than the
+35 ps of the first grid. This margin is listed among the known weaknesses.

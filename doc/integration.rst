@@ -49,7 +49,7 @@ Ports                           Count  Edge    Layer Place
 ``apb_*``
 ``scan_en``, ``scan_in``,       17     south   M5    x 115.884 to 220.908 um
 ``scan_out``
-``VDD``, ``VSS``                2      over    M9    eight straps each, see Supply
+``VDD``, ``VSS``                2      over    M9    54 and 55 straps, see Supply
 =============================== ====== ======= ===== ==============================================
 
 Bit ``i`` of ``out_data`` stands level with bit ``i`` of ``in_data``, so the
@@ -63,44 +63,35 @@ keeps its ports, pins, pin order and outline to those of the frozen level.
 Supply
 ------
 
-The supply pins are the M9 straps of the block's mesh. They run north to
-south over the whole core, from y 2.151 to 207.369 um, and are 1.6 um wide.
+The supply pins are the M9 straps of the block's mesh. They run north to south
+over the whole core and are 2.0 um wide, with VDD and VSS alternating at 3.0 um.
 The M8 straps below them run east to west and are no pins.
 
 ======= ==================================== ====================================
 Net     M9 straps, x of the centre (pins)    M8 straps, y of the centre
 ======= ==================================== ====================================
-VDD     16.856 + 43.2 k um, k = 0 to 7       15.56 + 43.2 j um, j = 0 to 4
-VSS     14.256 + 43.2 k um, k = 0 to 7       12.96 + 43.2 j um, j = 0 to 4
+VDD     7.806 + 6.0 k um, k = 0 to 53        6.51 + 6.0 j um, j = 0 to 33
+VSS     4.806 + 6.0 k um, k = 0 to 54        3.51 + 6.0 j um, j = 0 to 33
 ======= ==================================== ====================================
 
-``flow/grid.tcl`` builds the grid, and ``doc/floorplan.rst`` (Power grid) gives
-its layers below the mesh. The static drop is open, and its fix can change the
-grid, so these figures hold for the grid that ``flow/grid.tcl`` builds now.
+``flow/grid.tcl`` builds the grid, and doc/plan.rst (Power) derives it.
 
-Static drop is judged against chip bumps that stand over the block. The
-sign-off configuration feeds each supply at the points of its ``[power]``
-table, which stand for a bump array at a 43.2 um pitch with VDD and VSS
-alternating.
+Static drop is judged against chip bumps that stand over the block, at a 43.2 um
+pitch centred on the die, with VDD and VSS alternating in both directions, 20 bumps a
+net. Each bump is taken as a pad of 16 um that meets every crossing of its net's M8
+and M9 straps under it, so the sign-off configuration's ``[power]`` table holds 9
+points a bump and 180 a net, which ``scripts/bump_points.py`` writes from the
+layout's straps. The bump sites are listed in that script.
 
-=============== ==============================================================
-Sites           8 columns by 5 rows, 20 VDD and 20 VSS
-VDD points      x = 15.56 + 43.2 i, y = 15.56 + 43.2 j um, with i + j even
-VSS points      x = 12.96 + 43.2 i, y = 12.96 + 43.2 j um, with i + j odd
-Layer           M9
-=============== ==============================================================
-
-The points lie on the M8 straps of their net. In x they match the M9 straps
-of a die with east and west margins of 2.16 um, and with the present margins
-of 3.456 um they lie 1.296 um west of the centres of the M9 straps.
-
-The last figures that a run gives are 18.3% (128 mV) on VDD and 20.7%
-(145 mV) on VSS, against 3% a rail, from the second whole sign-off run in
-``runs/first_signoff.rst``, on the layout before the present outline. They
-are estimates, because they rest on the assumed macro power of 2.0 mW for
-each 64x256, 1.5 mW for each 256x64 and 1.0 mW for each 64x64 macro. The
-block's limit counts its own drop from ideal bumps, so the drop in the chip's
-bumps and top metal adds to it and must be budgeted at the chip.
+The whole sign-off runs in runs/ give the drop of each level. On the frozen layout of
+commit 1909f3f it is 2.05% (14.3 mV) on VDD and 2.25% (15.7 mV) on VSS, against 3% a
+rail (runs/power_grid.rst). The figures are estimates, because the sign-off power
+check adds the assumed macro power of 2.0 mW for each 64x256, 1.5 mW for each 256x64
+and 1.0 mW for each 64x64 macro to what the macros' typical-only views give on the
+workload (105.6 mW in all, runs/closure_frozen.rst). The block's limit counts its own
+drop from ideal bumps, so the drop in the chip's bumps and top metal adds to it and
+must be budgeted at the chip. A chip with bumps at another pitch or place must repeat
+the analysis.
 
 Clocks
 ------

@@ -151,14 +151,14 @@ scan-shift-faults: $(FINAL_NETLIST) $(CHAINS)
 
 # the whole sign-off run, then the project's own target checks, which run even if sign-off fails
 # Both levels are built first, the frozen one and the ECO on its routed database, and then signed off one after
-# the other, each followed by the project's own target checks.
+# the other, each followed by the project's own target checks, whose clock check reads sign-off's SS extraction.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run.
 SIGNOFF_FLAGS ?=
 signoff: $(FINAL_GDS) $(FINAL_NETLIST) $(ECO_FINAL_GDS) $(ECO_FINAL_NETLIST)
 	status=0; signoff run $(CONFIG) -j 8 $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k check-targets || status=1; \
+	$(MAKE) -k check-targets SPEF=build/signoff/$(TOP)/parasitics/SS.spef || status=1; \
 	signoff run $(ECO_CONFIG) -j 8 $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k eco-check-targets || status=1; exit $$status
+	$(MAKE) -k eco-check-targets ECO_SPEF=build/signoff/$(TOP)_eco/parasitics/SS.spef || status=1; exit $$status
 
 check-targets: scan-shift check-clock check-cells
 

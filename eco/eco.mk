@@ -108,8 +108,9 @@ eco: $(ECO_FINAL_GDS) $(ECO_FINAL_NETLIST)
 eco-scan-shift: $(ECO_FINAL_NETLIST) $(ECO_CHAINS)
 	scripts/scan_shift "$(scan_sim)" $(ECO_FINAL_NETLIST) $(ECO_CHAINS) build/scan/eco
 
+ECO_SPEF ?= $(ECO_FINAL)/$(TOP).spef
 eco-check-clock: $(ECO_FINAL)/$(TOP).spef
-	CLOCK_DB=$(ECO_FINAL)/$(TOP).odb CLOCK_SPEF=$(ECO_FINAL)/$(TOP).spef $(call layout_script,scripts/clock_targets.tcl) \
+	CLOCK_DB=$(ECO_FINAL)/$(TOP).odb CLOCK_SPEF=$(ECO_SPEF) $(call layout_script,scripts/clock_targets.tcl) \
 	  > $(ECO_FLOW)/check_clock.log 2>&1; status=$$?; grep -v '^\[\|^read\|^generated\|^  ' $(ECO_FLOW)/check_clock.log; exit $$status
 
 eco-check-cells: $(ECO_FINAL)/$(TOP).odb

@@ -20,13 +20,19 @@ RTL at f2bd653, 75,640 cells    placement     +44.1    0        -14.9     0     
 `first_signoff`_, first run     GDS           +34.6    0        -148.0    0         16      15,068
 `first_signoff`_, second run    GDS           +36.9    0        +4.6      0         16      15,390
 `first_signoff`_, trunk M6, M7  GDS           +31.2    0        +0.9      0         18      15,538
+`closure_frozen`_, 1.6 to 1     GDS           +51.8    0        +5.9      0         0       14,517
+`power_grid`_, new grid         GDS           +12.6    0        +6.9      0         0       not run
+`eco_layout`_, ECO, old grid    GDS           +11.7    0        +8.7      0         not run not run
 =============================== ============= ======== ======== ========= ========= ======= ============
 
 The check of the floorplan itself was run once on a layout with planted
 faults, in `floorplan_check`_. The scan shift, clock and cell share checks of
 the routed layout, with their runs on planted faults, are in
 `target_checks`_. The ECO testbench's runs against the frozen RTL, and its
-checks on planted reference faults, are in `eco_bench_frozen`_. The hand-off
+checks on planted reference faults, are in `eco_bench_frozen`_. The `power_grid`_ and
+`eco_layout`_ rows give the flow's own extraction after the fix stage, since no whole
+sign-off run was made on those layouts alone. The clock trials are in `clock_margin`_
+and the hold buffer counts in `hold_buffers`_. The hand-off
 views of both levels, read back into a parent with the block's abstract and
 timing models, and the read-back on planted faults, are in `views_readback`_.
 
@@ -37,3 +43,8 @@ timing models, and the read-back on planted faults, are in `views_readback`_.
 .. _eco_bench_frozen: eco_bench_frozen.rst
 .. _views_readback: views_readback.rst
 .. _channel_trials: channel_trials.rst
+.. _closure_frozen: closure_frozen.rst
+.. _power_grid: power_grid.rst
+.. _eco_layout: eco_layout.rst
+.. _clock_margin: clock_margin.rst
+.. _hold_buffers: hold_buffers.rst

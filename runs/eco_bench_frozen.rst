@@ -81,3 +81,26 @@ Against the ECO level's RTL patch as it stood (patch file SHA-1 0603b80),
 applied to a scratch copy of rtl/, all 17 runs passed in 5.9 s, with a latency
 of 40 cycles and a spread of 0 in each. The random run also passed with seeds
 2 to 8 there, outside the listed runs.
+
+Later change
+------------
+
+Sign-off allows twelve bench runs, so the five fill tests were later folded into
+four of the existing runs (``+test=latency,fill_policies``, ``+test=errors,fill_apb``,
+``+test=checksum,fill_checksum`` and ``+test=truncation,fill_patches,fill_last_beat``),
+each test starting once the traffic before it has drained. The checks are the same.
+The twelve runs pass on the patched RTL (``make eco-bench``, 9.2 s).
+
+A combined run ``+test=tables_traffic,fill_apb`` was tried first and failed once::
+
+    ERROR [traffic under table commands] cycle 4523: counter 1 reads 258 under traffic, expected 250 to 257
+
+The failure is not in the fill test. The combined name changes the seed of the
+traffic, and the frozen testbench's ``+test=tables_traffic`` fails in the same way on
+the frozen RTL with ``+seed=4`` (201 against 186 to 200) and ``+seed=9`` (244 against
+226 to 243), while seeds 1 to 3 and 5 to 8 pass. ``TX_FRAMES`` is read one frame above
+the frames that the testbench saw leave by the end of the access. The specification
+gives only the lower bound of a counter read under traffic (every event at least 64
+cycles before the access), so the testbench's upper bound, which assumes a frame is
+counted no earlier than its first beat at the pins, is stricter than the
+specification. This is listed among the known weaknesses and was not changed.

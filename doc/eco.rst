@@ -244,7 +244,8 @@ Verification
    * - Run
      - Result
    * - ``python3 -m unittest model/test_hme_model.py``
-     - 54 tests pass
+     - 54 tests pass (with the frame ``fill_ff_whole_ipv4_header`` added to the
+       fill vectors)
    * - ``python3 model/cross_check.py`` on the frozen RTL
      - 57 passed, 0 failed
    * - the same with ``--vectors tests/cases/model_vectors_fill.txt``
@@ -256,8 +257,10 @@ Verification
      - 57 passed, 0 failed
    * - the same with 500 vectors of ``vectors.py --fill --seed 7 --count 500``
      - 500 passed, 0 failed
-   * - ``make eco-bench`` (the frozen testbench on the patched copy)
+   * - ``make eco-frozen-bench`` (the frozen testbench on the patched copy)
      - 11 runs pass, ``+test=random +seed=1`` fails with 408 errors
+   * - ``make eco-bench`` (the ECO testbench on the patched copy)
+     - all 12 runs pass, 9.2 s
    * - ``make xcheck`` with ``BENCH_DESIGN`` set to the patched copy
      - pass
    * - ``make eco-equivalence`` (the ECO netlist against the patched RTL)

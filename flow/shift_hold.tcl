@@ -15,10 +15,11 @@ set_layers
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# A scan input missed hold by under 1 ps at FF on sign-off's extraction after this repair. The scan inputs are
-# therefore timed here as arriving 20 ps earlier than the constraints allow, which pads those eight paths alone. A
-# margin of 20 ps on every end took 14,785 buffers, most of them on chain links.
-set_input_delay {*}[at_mean_arrival clk] -min -20 [get_ports scan_in*]
+# A scan input missed hold by under 1 ps at FF on sign-off's extraction after this repair, and by 3.1 ps with 20 ps
+# of padding on the denser power grid. The scan inputs are therefore timed here as arriving 40 ps earlier than the
+# constraints allow, which pads those eight paths alone. A margin of 20 ps on every end took 14,785 buffers, most of
+# them on chain links.
+set_input_delay {*}[at_mean_arrival clk] -min -40 [get_ports scan_in*]
 report_worst_slack -min
 allow_delay_cells
 repair_timing -hold -hold_margin 5

@@ -242,6 +242,22 @@ repair_design
 detailed_placement
 check_placement -verbose
 
+# The buffer at each port is held, because setup repair after the tree once took out the buffers of two APB
+# address inputs and left the ports on logic.
+set held 0
+foreach port [$block getBTerms] {
+  set net [$port getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+  set iterms [$net getITerms]
+  if {[llength $iterms] != 1} continue
+  set inst [[lindex $iterms 0] getInst]
+  if {[string match BUF* [[$inst getMaster] getName]]} {
+    $inst setDoNotTouch 1
+    incr held
+  }
+}
+puts "stitch: $held port buffers held"
+
 run_hook stitch
 
 close_stage 6_stitch

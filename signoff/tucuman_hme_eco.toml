@@ -19,9 +19,9 @@ start = "build/flow/final/tucuman_hme.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "the ECO changes logic, placement, wiring and clock sinks, and must leave the block's outline and pins as they were"
 
-# instances that the ECO added, removed, resized or moved, against the 268,647 instances of the frozen routed
+# instances that the ECO added, removed, resized or moved, against the 266,877 instances of the frozen routed
 # database (fill and taps included), at most 3% as the requirements allow
 [[goal]]
 figure = "eco_changed_share"
-value = "(cells_added + cells_removed + cells_resized + cells_moved) / 268647"
+value = "(cells_added + cells_removed + cells_resized + cells_moved) / 266877"
 max = 0.03

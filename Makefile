@@ -154,7 +154,7 @@ scan-shift-faults: $(FINAL_NETLIST) $(CHAINS)
 # the other, each followed by the project's own target checks, whose clock check reads sign-off's SS extraction.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run.
 SIGNOFF_FLAGS ?=
-signoff: $(FINAL_GDS) $(FINAL_NETLIST) $(ECO_FINAL_GDS) $(ECO_FINAL_NETLIST)
+signoff: $(FINAL_GDS) $(FINAL_NETLIST) eco
 	status=0; signoff run $(CONFIG) -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k check-targets SPEF=build/signoff/$(TOP)/parasitics/SS.spef || status=1; \
 	signoff run $(ECO_CONFIG) -j 8 $(SIGNOFF_FLAGS) || status=1; \

@@ -7,50 +7,60 @@ frame's header stack with a programmable parse graph, and then strips one range,
 masks byte ranges, truncates the frame and patches the IP and UDP lengths and the
 IPv4 header checksum that these edits change. Every frame leaves exactly 40 cycles
 after it enters, one beat a cycle, with no backpressure. The block is flat on ASAP7 at
-1.125 GHz, with about 75,000 standard cells and 24 SRAM macros, and an APB4 port
-programs its tables.
+1.125 GHz, with about 100,000 standard cells after layout and 24 SRAM macros, and an
+APB4 port programs its tables. After sign-off of the frozen design, a late ECO made
+masked bytes take a per-policy fill byte (policy-entry bits 63:56) instead of zero.
 
-![Routed layout of the frozen design, signal layers M4 to M7](runs/first_signoff.png)
+![Routed frozen layout: cells coloured by region, SRAM macros, and the M8 and M9 supply mesh as lines](runs/layout.png)
 
-The RTL is frozen at commit 53ddf95 and the block has been taken through scan,
-clock tree, routing and GDS. **It is not signed off.** The last whole sign-off run
-(layout from commit 61c1ea4) passed every check but three: the router's checker finds
-16 markers where stacked macros of a unit column abut, static IR drop is 20.7% against
-3%, and the run's figures have no recorded row yet. These stand in signoff/pending and
-runs/first_signoff.rst gives their causes. The late ECO (per-policy fill byte) exists
-as an RTL patch and a plan (doc/eco.rst), and has not been laid out.
+The picture is the routed frozen layout of commit c1aebec (`make layout-picture`): the
+delay FIFO's register files in two columns at the west edge with the ingress channel
+between them, the four parse units' macro columns, the datapath in the north-east,
+the resolver, parse step logic and APB side in the south band, and the profile and
+policy macros at the south-east.
+
+Status
+------
+
+**Neither level is signed off yet.** Every check of the frozen design's sign-off
+passed on the layout with the first power grid except the static IR drop and the
+missing record (runs/closure_frozen.rst). The power grid was then derived anew
+(runs/power_grid.rst), the port buffers held and the scan inputs padded further, and
+on that layout the sign-off checks that were run pass: power and IR (2.05% and 2.25%,
+on commit 1909f3f), slack and electrical (commit c1aebec). The ECO's layout passes the
+frozen check, with 1.9% of the frozen database's instances changed on the first grid.
+The whole sign-off runs of both levels on the final layout, by `make signoff` in a
+fresh clone (runs/clean_clone.rst), have not completed at the time of writing, so
+signoff/pending is empty only because no whole run of this layout has reported yet.
 
 Targets
 -------
 
-Figures come from the whole sign-off run on the layout of commit 61c1ea4 (record in
-runs/first_signoff.rst), unless the row names another source. SRAM-based timing and
-power figures rest on the macros' typical-only views and are estimates.
+Each figure names its run. SRAM-based timing and power figures rest on the macros'
+typical-only views and are estimates.
 
-| Target | Limit | Measured | Source |
-|---|---|---|---|
-| Core clock, setup at SS with 5% OCV, 25 ps uncertainty | 1.125 GHz | +36.9 ps slack (func, SS) | sign-off slack |
-| Hold at SS and FF, 8 ps uncertainty | >= 0 | +4.6 ps (FF), +14.1 ps (SS) | sign-off slack |
-| APB 200 MHz asynchronous, scan shift 200 MHz | met | shift setup +802 ps, hold +4.6 ps | sign-off slack |
-| Port budgets: ingress 355 ps, egress 445 ps, APB 2.0 ns | as specified | met, port skew 12.3 ps | sign-off sdc, clocks |
-| Insertion delay to every flop and macro clock pin | <= 350 ps | 324.7 ps worst, at a window bank's clock pin | scripts/clock_targets.tcl (runs/target_checks.rst) |
-| Clock skew | <= 80 ps | 48.6 ps over flops and macro pins (sign-off: 32 ps over registers) | as above |
-| SLVT share of cells | <= 25% | 6.9% | scripts/cell_share.tcl (runs/target_checks.rst) |
-| Starting utilization | 52% | 51.9% (58.1% after routing) | flow floorplan, scripts/check_floorplan.tcl |
-| Outline 1.6 to 1 | fixed at freeze | core 328.320 x 205.200 um | doc/plan.rst |
-| Signal layers M1 to M7, power M8 and M9 | as specified | met | sign-off routing |
-| Routing rules | no marker | 16 markers on M4 at macro seams | sign-off routing (open) |
-| Static IR drop per rail | <= 3% | 18.3% VDD, 20.7% VSS | sign-off ir (open) |
-| Fixed latency, first beat in to first beat out | <= 40 cycles, same for all | 40 cycles, spread 0 | bench, all twelve runs |
-| Throughput at line rate within the envelope | 100% carried | 100% | bench workload |
-| Full scan, eight chains | 8 chains | 8 chains of 2,153 or 2,154 flops, shift simulation passes | scripts/scan_shift (runs/target_checks.rst) |
-| Cells | about 50,000 (estimate), ceiling 100,000 | 75,501 | sign-off size |
-| Coverage, mutants | 90%, 85% and 70% | 99.3% lines, 98.2% branches; 26 of 30, 16 of 20 | sign-off coverage, mutants |
-| Power at the workload, TT | no limit | 178 mW, 144 mW of it assumed for the macros | sign-off power |
+| Target | Limit | Frozen | ECO | Run |
+|---|---|---|---|---|
+| Core clock, setup at SS, 5% OCV, 25 ps uncertainty | 1.125 GHz | +40.9 ps | +11.9 ps (flow's extraction) | sign-off slack, c1aebec (runs/clean_clone.rst); ECO: fix stage log |
+| Hold at SS and FF, 8 ps uncertainty | >= 0 | +6.1 ps | +6.9 ps (flow's extraction) | as above |
+| Insertion delay to every flop and macro clock pin, SS | <= 350 ps | 343.9 ps | 344.2 ps | scripts/clock_targets.tcl on the flow's extraction, c1aebec |
+| Skew over the same pins | <= 80 ps | 73.8 ps | 73.8 ps | as above |
+| SLVT share of cells | <= 25% | 10.5% (frozen of 1909f3f: 9.4%) | 10.5% | scripts/cell_share.tcl, c1aebec |
+| Starting utilization | 52% | 51.9% (57.6% routed) | outline unchanged | flow floorplan, scripts/check_floorplan.tcl |
+| Outline 1.6 to 1 | 68,500 to 70,500 um2, 1.595 to 1.605 | 335.232 x 209.520 um, 70,238 um2, 1.6000 | unchanged, pins equal | sign-off goals (runs/closure_frozen.rst), scripts/compare_pins.py |
+| Static IR drop per rail | <= 3% | 2.05% VDD, 2.25% VSS | not run | sign-off ir, 1909f3f (runs/power_grid.rst) |
+| Routing rules, opens, shorts | none | 0 | not run | sign-off routing (runs/closure_frozen.rst) |
+| Fixed latency, first beat in to first beat out | <= 40 cycles, same for all | 40, spread 0 | 40, spread 0 | bench, all twelve runs of each level |
+| Throughput within the envelope | 100% carried | 100% | 100% | bench workload |
+| Full scan, eight chains | 8 chains | 2,153 or 2,154 flops, shift passes | chain 7 of 2,210, shift passes | scripts/scan_shift (runs/eco_layout.rst) |
+| ECO changed instances | <= 3% | | 1.9% (first grid) | sign-off frozen and goal (runs/eco_layout.rst) |
+| Power at the workload, TT | no limit | 177.1 mW, of it 143.6 mW macros | not run | sign-off power (runs/closure_frozen.rst) |
 
-The cell count is half again the plan's estimate, mostly in the resolver's five-port
-hand-off buffer and in inverters behind the library's QN-only flip-flops
-(runs/first_netlist.rst).
+The macro power of the table is 105.6 mW from the kit's SRAM views plus the 38.0 mW
+that the limits assume (2.0, 1.5 and 1.0 mW a macro), which sign-off adds to each
+instance. The standard cells draw 33.5 mW: 7.4 mW clock network, 15.1 mW registers and
+11.1 mW combinational logic (runs/closure_frozen.rst). An earlier statement here that
+144 mW were assumed macro power was wrong.
 
 Using the repository
 --------------------
@@ -60,13 +70,16 @@ The test command, which CI runs on every landing:
     make ci
 
 It runs the sign-off command's lock, design, bench, coverage and mutant checks, the
-flow through placement repair (which fails on an unconstrained endpoint, a constraint
-that matches nothing, an illegal macro or an unconnected supply), the equivalence
-proof of the placed netlist against the RTL, the early sign-off check on the placed
-layout, and the project's floorplan check.
+ECO level's bench through sign-off, the flow through scan stitching (which fails on an
+unconstrained endpoint, a constraint that matches nothing, an illegal macro or an
+unconnected supply), the equivalence proof of the stitched netlist against the RTL,
+the early sign-off check on the stitched layout, and the project's floorplan check. It
+took 12.5 minutes on a clean clone of commit 1909f3f and 14.5 minutes on one of 9416173.
 
-`make signoff` rebuilds every stage from a clean checkout to GDS and runs the whole
-sign-off and the project's own target checks. `make views` writes the hand-off views
+`make signoff` rebuilds both levels from a clean checkout to GDS, the frozen design and
+the ECO made on its routed database (`make eco`), and runs the whole sign-off of each
+(signoff/tucuman_hme.toml, signoff/tucuman_hme_eco.toml) with the project's own target
+checks after it. `SIGNOFF_FLAGS=--record` renews runs/signoff.csv. `make views` writes the hand-off views
 of the frozen and the ECO level (GDS, LEF abstract, Liberty and SPEF per corner,
 netlist, SDC per mode) under build/views/frozen and build/views/eco, and
 `make views-check` reads them back into a parent (runs/views_readback.rst). The
@@ -82,7 +95,7 @@ versions and steps.
 |---|---|
 | rtl/ | SystemVerilog RTL, one module per file, top `tucuman_hme` |
 | macros/ | behavioural models of the SRAM macros and the clock gate cell |
-| tb/ | self-checking top-level testbench (twelve runs) and the four-state check |
+| tb/ | self-checking top-level testbench (twelve runs) and the four-state check; eco/tb.patch gives the ECO's |
 | tb/unit/ | unit-level benches of the parse side, the data path and the APB crossing |
 | model/ | Python reference model, parse-scheduling cycle model and test vectors |
 | doc/ | specification: interface, micro-architecture, plan, floorplan, design review; ECO and integration notes |
@@ -93,35 +106,40 @@ versions and steps.
 | signoff/ | sign-off configuration, locked limits and open items |
 | runs/ | table of runs and the records of runs that decided something |
 | tests/cases/ | test inputs the project writes, with their generators |
-| eco/ | the fill-byte ECO: RTL patch, its make targets, register list and cell count |
+| eco/ | the fill-byte ECO: RTL and testbench patches, its make targets, bench list, register list and cell count |
 
 Open items and known weaknesses
 -------------------------------
 
-- Not signed off: the router markers at the macro seams, static IR drop and the
-  missing recorded figures stand in signoff/pending with their causes.
-- The flow at the head of main differs from the layout of the table above: it puts
-  every clock trunk net on M6 and M7 (commit 9a83778). Only the slack and electrical
-  checks were run on that layout, and both pass (setup +31.2 ps, hold +0.9 ps), with
-  insertion 343.0 ps and skew 64.4 ps by the own script, so the insertion margin is
-  7 ps (runs/first_signoff.rst). No whole run has been made on it.
-- `make signoff` has been run from the working build folder, not yet from a fresh
-  clone end to end.
-- The late ECO is planned in doc/eco.rst, and its patch eco/rtl.patch passes the
-  model cross-check on fill vectors. `make eco-bench` fails the testbench's random run,
-  whose policies carry random bits 63:56 that its reference outputs as zero, until the
-  testbench takes the fill byte. The ECO has not been placed into the routed layout and
-  has no sign-off configuration yet.
-- The design has 75,501 cells against the plan's estimate of about 50,000.
-- Bench items not checked exactly: which frames are
-  dropped when all sixteen contexts are busy outside the envelope (only the counter
-  totals are checked), a missed parse deadline (never provoked), the beat-1 holding
-  register (not visible at the ports; traffic is aimed at it), counter reads under
-  traffic (checked against bounds), and an APB access in the first cycle after a core
-  release (PSLVERR or the right value are both accepted, as the specification allows).
+- The whole sign-off runs of both levels on the final layout have not reported yet,
+  and runs/signoff.csv has no recorded row.
+- Clock margin: the dense M8 mesh that brought the IR drop within 3% doubled the load
+  of the clock trunk, and insertion delay rose from 313.1 to about 344 ps, 6 ps under
+  the limit (runs/clock_margin.rst). Moving the trunk to M4 and M5 or adding a trunk
+  buffer of its own did not help.
+- The ECO's setup slack on the flow's extraction is +11.9 ps after the fix stage, which
+  repaired a miss of 41.6 ps that the update left on the fill multiplexer's paths.
+- About 6,600 hold buffers sit on scan links between flops of different clock leaves.
+  Restitching the chains by leaf after the tree was not done (runs/hold_buffers.rst).
+- The testbench's counter bound under traffic is stricter than the specification:
+  `+test=tables_traffic` fails with `+seed=4` and `+seed=9` on the frozen RTL, where
+  `TX_FRAMES` reads one frame more than the testbench saw leave
+  (runs/eco_bench_frozen.rst). The listed runs use other seeds and pass.
+- The design has 75,616 synthesized cells against the plan's estimate of about 50,000,
+  mostly in the resolver's five-port hand-off buffer and in inverters behind the
+  library's QN-only flip-flops (runs/first_netlist.rst).
+- Bench items not checked exactly: which frames are dropped when all sixteen contexts
+  are busy outside the envelope (only the counter totals are checked), a missed parse
+  deadline (never provoked), the beat-1 holding register (not visible at the ports;
+  traffic is aimed at it), counter reads under traffic (checked against bounds), and an
+  APB access in the first cycle after a core release (PSLVERR or the right value are
+  both accepted, as the specification allows).
 - Four of the 30 general mutants and four of the 20 control mutants survive; both bars
   pass, and the survivors are listed in the sign-off run's mutants.csv.
 - The CI equivalence proof takes the RTL's unknowns (default arms of wide
   multiplexers) as don't-care; sign-off's own rtl and equiv checks pass without that.
-- Static IR drop and power use the assumed macro power of 2.0, 1.5 and 1.0 mW, and the
-  SRAM timing views are typical-only, so those figures are estimates.
+- Static IR drop and power rest on the assumed macro power and the macros'
+  typical-only views, and the drop assumes 16 um bumps at a 43.2 um pitch over the block
+  (doc/integration.rst), so those figures are estimates.
+- Release 1.0 has not been made: `signoff run --release` needs a passing whole run of
+  each level first.

@@ -45,8 +45,8 @@ typical-only views and are estimates.
 | Hold at SS and FF, 8 ps uncertainty | >= 0 | +6.1 ps | +6.9 ps (flow's extraction) | as above |
 | Insertion delay to every flop and macro clock pin, SS | <= 350 ps | 343.9 ps | 344.2 ps | scripts/clock_targets.tcl on the flow's extraction, c1aebec |
 | Skew over the same pins | <= 80 ps | 73.8 ps | 73.8 ps | as above |
-| SLVT share of cells | <= 25% | 10.5% (frozen of 1909f3f: 9.4%) | 10.5% | scripts/cell_share.tcl, c1aebec |
-| Starting utilization | 52% | 51.9% (57.6% routed) | outline unchanged | flow floorplan, scripts/check_floorplan.tcl |
+| SLVT share of cells | <= 25% | 9.9% | 10.5% | scripts/cell_share.tcl, c1aebec |
+| Starting utilization | 52% | 51.9% (57.5% routed) | outline unchanged, 57.9% routed | flow floorplan, scripts/check_floorplan.tcl |
 | Outline 1.6 to 1 | 68,500 to 70,500 um2, 1.595 to 1.605 | 335.232 x 209.520 um, 70,238 um2, 1.6000 | unchanged, pins equal | sign-off goals (runs/closure_frozen.rst), scripts/compare_pins.py |
 | Static IR drop per rail | <= 3% | 2.05% VDD, 2.25% VSS | not run | sign-off ir, 1909f3f (runs/power_grid.rst) |
 | Routing rules, opens, shorts | none | 0 | not run | sign-off routing (runs/closure_frozen.rst) |

@@ -22,16 +22,12 @@ policy macros at the south-east.
 Status
 ------
 
-**Neither level is signed off yet.** Every check of the frozen design's sign-off
-passed on the layout with the first power grid except the static IR drop and the
-missing record (runs/closure_frozen.rst). The power grid was then derived anew
-(runs/power_grid.rst), the port buffers held and the scan inputs padded further, and
-on that layout the sign-off checks that were run pass: power and IR (2.05% and 2.25%,
-on commit 1909f3f), slack and electrical (commit c1aebec). The ECO's layout passes the
-frozen check, with 1.9% of the frozen database's instances changed on the first grid.
-The whole sign-off runs of both levels on the final layout, by `make signoff` in a
-fresh clone (runs/clean_clone.rst), have not completed at the time of writing, so
-signoff/pending is empty only because no whole run of this layout has reported yet.
+**The frozen design is signed off:** `make signoff` in a fresh clone of commit
+79a41d9 gave `SIGNOFF PASS tucuman_hme` with 28 checks passed, and the project's
+scan shift, clock and cell share checks passed after it (runs/signoff_final.rst).
+Its figures are recorded in runs/signoff.csv. The ECO level's whole run from the same
+make call is recorded in runs/signoff_final.rst as it ends; until then the ECO column
+below gives the checks that were run on its layout separately.
 
 Targets
 -------
@@ -41,25 +37,25 @@ typical-only views and are estimates.
 
 | Target | Limit | Frozen | ECO | Run |
 |---|---|---|---|---|
-| Core clock, setup at SS, 5% OCV, 25 ps uncertainty | 1.125 GHz | +40.9 ps | +11.9 ps (flow's extraction) | sign-off slack, c1aebec (runs/clean_clone.rst); ECO: fix stage log |
-| Hold at SS and FF, 8 ps uncertainty | >= 0 | +6.1 ps | +6.9 ps (flow's extraction) | as above |
-| Insertion delay to every flop and macro clock pin, SS | <= 350 ps | 343.9 ps | 344.2 ps | scripts/clock_targets.tcl on the flow's extraction, c1aebec |
-| Skew over the same pins | <= 80 ps | 73.8 ps | 73.8 ps | as above |
-| SLVT share of cells | <= 25% | 9.9% | 10.5% | scripts/cell_share.tcl, c1aebec |
+| Core clock, setup at SS, 5% OCV, 25 ps uncertainty | 1.125 GHz | +40.9 ps | +11.9 ps (flow's extraction) | sign-off slack (runs/signoff_final.rst); ECO: its fix stage |
+| Hold at SS and FF, 8 ps uncertainty | >= 0 | +6.1 ps (FF) | +6.9 ps (flow's extraction) | as above |
+| Insertion delay to every flop and macro clock pin, SS | <= 350 ps | 344.5 ps | 344.2 ps (flow's extraction) | scripts/clock_targets.tcl, frozen on sign-off's extraction (runs/signoff_final.rst) |
+| Skew over the same pins | <= 80 ps | 73.6 ps | 73.8 ps | as above |
+| SLVT share of cells | <= 25% | 9.9% | 10.5% | scripts/cell_share.tcl (runs/signoff_final.rst, runs/eco_layout.rst) |
 | Starting utilization | 52% | 51.9% (57.5% routed) | outline unchanged, 57.9% routed | flow floorplan, scripts/check_floorplan.tcl |
 | Outline 1.6 to 1 | 68,500 to 70,500 um2, 1.595 to 1.605 | 335.232 x 209.520 um, 70,238 um2, 1.6000 | unchanged, pins equal | sign-off goals (runs/closure_frozen.rst), scripts/compare_pins.py |
-| Static IR drop per rail | <= 3% | 2.05% VDD, 2.25% VSS | not run | sign-off ir, 1909f3f (runs/power_grid.rst) |
-| Routing rules, opens, shorts | none | 0 | not run | sign-off routing (runs/closure_frozen.rst) |
+| Static IR drop per rail | <= 3% | 2.01% VDD, 2.24% VSS | not run | sign-off ir (runs/signoff_final.rst) |
+| Routing rules, opens, shorts, DRC, LVS | none | 0 | not run | sign-off routing, drc, lvs (runs/signoff_final.rst) |
 | Fixed latency, first beat in to first beat out | <= 40 cycles, same for all | 40, spread 0 | 40, spread 0 | bench, all twelve runs of each level |
 | Throughput within the envelope | 100% carried | 100% | 100% | bench workload |
 | Full scan, eight chains | 8 chains | 2,153 or 2,154 flops, shift passes | chain 7 of 2,210, shift passes | scripts/scan_shift (runs/eco_layout.rst) |
 | ECO changed instances | <= 3% | | 1.9% (first grid) | sign-off frozen and goal (runs/eco_layout.rst) |
-| Power at the workload, TT | no limit | 177.1 mW, of it 143.6 mW macros | not run | sign-off power (runs/closure_frozen.rst) |
+| Power at the workload, TT | no limit | 178.3 mW, of it 143.9 mW macros | not run | sign-off power (runs/signoff_final.rst) |
 
-The macro power of the table is 105.6 mW from the kit's SRAM views plus the 38.0 mW
+The macro power of the table is about 106 mW from the kit's SRAM views plus the 38.0 mW
 that the limits assume (2.0, 1.5 and 1.0 mW a macro), which sign-off adds to each
-instance. The standard cells draw 33.5 mW: 7.4 mW clock network, 15.1 mW registers and
-11.1 mW combinational logic (runs/closure_frozen.rst). An earlier statement here that
+instance. The standard cells draw 34.4 mW: 7.3 mW clock network, 15.0 mW registers and
+12.1 mW combinational logic (runs/signoff_final.rst). An earlier statement here that
 144 mW were assumed macro power was wrong.
 
 Using the repository
@@ -111,8 +107,7 @@ versions and steps.
 Open items and known weaknesses
 -------------------------------
 
-- The whole sign-off runs of both levels on the final layout have not reported yet,
-  and runs/signoff.csv has no recorded row.
+- The ECO level's whole sign-off run had not ended when this was written.
 - Clock margin: the dense M8 mesh that brought the IR drop within 3% doubled the load
   of the clock trunk, and insertion delay rose from 313.1 to about 344 ps, 6 ps under
   the limit (runs/clock_margin.rst). Moving the trunk to M4 and M5 or adding a trunk

@@ -84,8 +84,8 @@ points a bump and 180 a net, which ``scripts/bump_points.py`` writes from the
 layout's straps. The bump sites are listed in that script.
 
 The whole sign-off runs in runs/ give the drop of each level. On the frozen layout of
-commit 1909f3f it is 2.05% (14.3 mV) on VDD and 2.25% (15.7 mV) on VSS, against 3% a
-rail (runs/power_grid.rst). The figures are estimates, because the sign-off power
+commit 79a41d9 it is 2.01% (14.0 mV) on VDD and 2.24% (15.7 mV) on VSS, against 3% a
+rail (runs/signoff_final.rst). The figures are estimates, because the sign-off power
 check adds the assumed macro power of 2.0 mW for each 64x256, 1.5 mW for each 256x64
 and 1.0 mW for each 64x64 macro to what the macros' typical-only views give on the
 workload (105.6 mW in all, runs/closure_frozen.rst). The block's limit counts its own
@@ -105,20 +105,20 @@ mode ``func``. In mode ``shift`` both run at 5.0 ns in phase from the tester.
 =============================================== ================ ================ ================================
 Figure                                          Frozen           ECO              Run
 =============================================== ================ ================ ================================
-Insertion delay, worst flop or macro clock      314.9 ps         not measured     ``scripts/clock_targets.tcl``
-pin, at SS, on sign-off's extraction                                              (``runs/clock_margin.rst``,
-                                                                                  layout of 9821514)
-Skew over the same pins                         63.3 ps          not measured     same
+Insertion delay, worst flop or macro clock      344.5 ps         344.2 ps         ``scripts/clock_targets.tcl``;
+pin, at SS                                                                        frozen on sign-off's extraction
+                                                                                  (``runs/signoff_final.rst``),
+                                                                                  ECO on the flow's
+                                                                                  (``runs/eco_layout.rst``)
+Skew over the same pins                         73.6 ps          73.8 ps          same
 Mean register arrival of ``clk``, SS and FF     232.3, 155.3 ps  232.7, 155.5 ps  ``make views``
 Mean register arrival of ``pclk``, SS and FF    239.2, 146.0 ps  239.2, 146.0 ps  ``make views``
 =============================================== ================ ================ ================================
 
 The limits are 350 ps of insertion delay and 80 ps of skew (the requirements,
-section 3). The ECO level's insertion delay and skew are to come from
-``scripts/clock_targets.tcl`` on the ECO's final database with sign-off's SS
-extraction as ``CLOCK_SPEF``, as the frozen level's did.
-``make eco-check-clock`` runs the script on the flow's extraction. No record
-in ``runs/`` gives either figure.
+section 3). ``make signoff`` runs the script on sign-off's SS extraction at both
+levels. The mean register arrivals in the table were measured by ``make views`` on the
+layouts before the present power grid, and move with the tree.
 
 The mean register arrivals are measured on the flow's extraction with no
 driving cell at the clock ports, as the timing models are written, and they

@@ -23,6 +23,7 @@ RTL at f2bd653, 75,640 cells    placement     +44.1    0        -14.9     0     
 `closure_frozen`_, 1.6 to 1     GDS           +51.8    0        +5.9      0         0       14,517
 `power_grid`_, new grid         GDS           +12.6    0        +6.9      0         0       not run
 `eco_layout`_, ECO, old grid    GDS           +11.7    0        +8.7      0         not run not run
+`signoff_final`_, frozen        GDS           +40.9    0        +6.1      0         0       14,747
 =============================== ============= ======== ======== ========= ========= ======= ============
 
 The check of the floorplan itself was run once on a layout with planted
@@ -32,7 +33,8 @@ the routed layout, with their runs on planted faults, are in
 checks on planted reference faults, are in `eco_bench_frozen`_. The `power_grid`_ and
 `eco_layout`_ rows give the flow's own extraction after the fix stage, since no whole
 sign-off run was made on those layouts alone. The clock trials are in `clock_margin`_
-and the hold buffer counts in `hold_buffers`_. The hand-off
+and the hold buffer counts in `hold_buffers`_. The runs of ``make signoff`` in fresh
+clones are in `clean_clone`_. The hand-off
 views of both levels, read back into a parent with the block's abstract and
 timing models, and the read-back on planted faults, are in `views_readback`_.
 
@@ -44,6 +46,8 @@ timing models, and the read-back on planted faults, are in `views_readback`_.
 .. _views_readback: views_readback.rst
 .. _channel_trials: channel_trials.rst
 .. _closure_frozen: closure_frozen.rst
+.. _signoff_final: signoff_final.rst
+.. _clean_clone: clean_clone.rst
 .. _power_grid: power_grid.rst
 .. _eco_layout: eco_layout.rst
 .. _clock_margin: clock_margin.rst

@@ -63,3 +63,15 @@ flow's routed timing            setup +11.7 ps, hold +8.7 ps after the fix stage
 The ECO's setup slack on the flow's extraction is 11.7 ps, against about 40 ps on the
 frozen layout, because the fill multiplexer sits on the shifted data's path into
 ``fine_data``.
+
+On the signed-off layout
+------------------------
+
+On the final frozen layout (the new power grid, commit 79a41d9) the update reported
+``Of 110439 cells 754 go and 1772 come``. The routed ECO left setup at -41.6 ps on the
+flow's extraction, on paths through the fill multiplexer, and the fix stage's routed
+repair took it to +11.9 ps in two rounds. Sign-off then read +22.7 ps of setup and
+passed every check (runs/signoff_final.rst). The frozen check counted 3,982 cells
+added, 957 removed, 124 resized and 15 moved, 1.90% of the frozen database's 266,877
+instances. Of the 104,952 standard cells and taps of the ECO's layout that is 4.8%,
+most of it hold buffers and repair on the changed paths.

@@ -24,6 +24,7 @@ RTL at f2bd653, 75,640 cells    placement     +44.1    0        -14.9     0     
 `power_grid`_, new grid         GDS           +12.6    0        +6.9      0         0       not run
 `eco_layout`_, ECO, old grid    GDS           +11.7    0        +8.7      0         not run not run
 `signoff_final`_, frozen        GDS           +40.9    0        +6.1      0         0       14,747
+`signoff_final`_, ECO           GDS           +22.7    0        +4.5      0         0       15,010
 =============================== ============= ======== ======== ========= ========= ======= ============
 
 The check of the floorplan itself was run once on a layout with planted

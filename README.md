@@ -22,12 +22,15 @@ policy macros at the south-east.
 Status
 ------
 
-**The frozen design is signed off:** `make signoff` in a fresh clone of commit
-79a41d9 gave `SIGNOFF PASS tucuman_hme` with 28 checks passed, and the project's
-scan shift, clock and cell share checks passed after it (runs/signoff_final.rst).
-Its figures are recorded in runs/signoff.csv. The ECO level's whole run from the same
-make call is recorded in runs/signoff_final.rst as it ends; until then the ECO column
-below gives the checks that were run on its layout separately.
+**Both levels are signed off.** `make signoff` in a fresh clone of commit 79a41d9
+gave `SIGNOFF PASS tucuman_hme` (28 checks passed) for the frozen design and
+`SIGNOFF PASS tucuman_hme_eco` (29 passed) for the ECO made on its routed database,
+and the project's scan shift, clock, cell share, floorplan and pin comparison checks
+passed after each (runs/signoff_final.rst). Both runs' figures are recorded in
+runs/signoff.csv, and signoff/pending is empty.
+
+Release 1.0 is the layout of commit 79a41d9, with the documents of the commit that
+lands it. `signoff run --release` has not been run on either configuration.
 
 Targets
 -------
@@ -37,20 +40,20 @@ typical-only views and are estimates.
 
 | Target | Limit | Frozen | ECO | Run |
 |---|---|---|---|---|
-| Core clock, setup at SS, 5% OCV, 25 ps uncertainty | 1.125 GHz | +40.9 ps | +11.9 ps (flow's extraction) | sign-off slack (runs/signoff_final.rst); ECO: its fix stage |
-| Hold at SS and FF, 8 ps uncertainty | >= 0 | +6.1 ps (FF) | +6.9 ps (flow's extraction) | as above |
-| Insertion delay to every flop and macro clock pin, SS | <= 350 ps | 344.5 ps | 344.2 ps (flow's extraction) | scripts/clock_targets.tcl, frozen on sign-off's extraction (runs/signoff_final.rst) |
-| Skew over the same pins | <= 80 ps | 73.6 ps | 73.8 ps | as above |
-| SLVT share of cells | <= 25% | 9.9% | 10.5% | scripts/cell_share.tcl (runs/signoff_final.rst, runs/eco_layout.rst) |
-| Starting utilization | 52% | 51.9% (57.5% routed) | outline unchanged, 57.9% routed | flow floorplan, scripts/check_floorplan.tcl |
-| Outline 1.6 to 1 | 68,500 to 70,500 um2, 1.595 to 1.605 | 335.232 x 209.520 um, 70,238 um2, 1.6000 | unchanged, pins equal | sign-off goals (runs/closure_frozen.rst), scripts/compare_pins.py |
-| Static IR drop per rail | <= 3% | 2.01% VDD, 2.24% VSS | not run | sign-off ir (runs/signoff_final.rst) |
-| Routing rules, opens, shorts, DRC, LVS | none | 0 | not run | sign-off routing, drc, lvs (runs/signoff_final.rst) |
+| Core clock, setup at SS, 5% OCV, 25 ps uncertainty | 1.125 GHz | +40.9 ps | +22.7 ps | sign-off slack (runs/signoff_final.rst) |
+| Hold at SS and FF, 8 ps uncertainty | >= 0 | +6.1 ps | +4.5 ps | sign-off slack, both modes (runs/signoff_final.rst) |
+| Insertion delay to every flop and macro clock pin, SS | <= 350 ps | 344.5 ps | 344.8 ps | scripts/clock_targets.tcl on sign-off's SS extraction (runs/signoff_final.rst) |
+| Skew over the same pins | <= 80 ps | 73.6 ps | 73.7 ps | as above |
+| SLVT share of cells | <= 25% | 9.9% | 10.5% | scripts/cell_share.tcl (runs/signoff_final.rst) |
+| Starting utilization | 52% | 51.9% (57.5% routed) | outline unchanged, 57.9% routed | flow floorplan, scripts/cell_share.tcl |
+| Outline 1.6 to 1 | 68,500 to 70,500 um2, 1.595 to 1.605 | 335.232 x 209.520 um, 70,238 um2, 1.6000 | unchanged, 1,162 pins equal | sign-off goals and frozen, scripts/compare_pins.py (runs/signoff_final.rst) |
+| Static IR drop per rail | <= 3% | 2.01% VDD, 2.24% VSS | 2.01% VDD, 2.24% VSS | sign-off ir (runs/signoff_final.rst) |
+| Routing rules, opens, shorts, DRC, LVS | none | 0 | 0 | sign-off routing, drc, lvs (runs/signoff_final.rst) |
 | Fixed latency, first beat in to first beat out | <= 40 cycles, same for all | 40, spread 0 | 40, spread 0 | bench, all twelve runs of each level |
 | Throughput within the envelope | 100% carried | 100% | 100% | bench workload |
-| Full scan, eight chains | 8 chains | 2,153 or 2,154 flops, shift passes | chain 7 of 2,210, shift passes | scripts/scan_shift (runs/eco_layout.rst) |
-| ECO changed instances | <= 3% | | 1.9% (first grid) | sign-off frozen and goal (runs/eco_layout.rst) |
-| Power at the workload, TT | no limit | 178.3 mW, of it 143.9 mW macros | not run | sign-off power (runs/signoff_final.rst) |
+| Full scan, eight chains | 8 chains | 2,153 or 2,154 flops, shift passes | chain 7 of 2,210, shift passes | scripts/scan_shift (runs/signoff_final.rst) |
+| ECO changed instances | <= 3% | | 5,078, 1.90% of 266,877 | sign-off frozen and goal (runs/signoff_final.rst) |
+| Power at the workload, TT | no limit | 178.3 mW, of it 143.9 mW macros | 178.7 mW | sign-off power (runs/signoff_final.rst) |
 
 The macro power of the table is about 106 mW from the kit's SRAM views plus the 38.0 mW
 that the limits assume (2.0, 1.5 and 1.0 mW a macro), which sign-off adds to each
@@ -107,13 +110,15 @@ versions and steps.
 Open items and known weaknesses
 -------------------------------
 
-- The ECO level's whole sign-off run had not ended when this was written.
+- The changed instances of the ECO are 1.90% of the frozen database's instances, fill
+  and taps included, as the goal counts them, and 4.8% of its standard cells and taps
+  (runs/signoff_final.rst, runs/eco_layout.rst).
 - Clock margin: the dense M8 mesh that brought the IR drop within 3% doubled the load
   of the clock trunk, and insertion delay rose from 313.1 to about 344 ps, 6 ps under
   the limit (runs/clock_margin.rst). Moving the trunk to M4 and M5 or adding a trunk
   buffer of its own did not help.
-- The ECO's setup slack on the flow's extraction is +11.9 ps after the fix stage, which
-  repaired a miss of 41.6 ps that the update left on the fill multiplexer's paths.
+- The ECO's layout update left a setup miss of 41.6 ps on the fill multiplexer's
+  paths, which the fix stage repaired (+22.7 ps at sign-off).
 - About 6,600 hold buffers sit on scan links between flops of different clock leaves.
   Restitching the chains by leaf after the tree was not done (runs/hold_buffers.rst).
 - The testbench's counter bound under traffic is stricter than the specification:
@@ -136,5 +141,7 @@ Open items and known weaknesses
 - Static IR drop and power rest on the assumed macro power and the macros'
   typical-only views, and the drop assumes 16 um bumps at a 43.2 um pitch over the block
   (doc/integration.rst), so those figures are estimates.
-- Release 1.0 has not been made: `signoff run --release` needs a passing whole run of
-  each level first.
+- `signoff run --release` was not run on either configuration.
+- The views read back into a parent (runs/views_readback.rst) were built from the
+  layouts before the present power grid, and the hold and insertion figures of the
+  integration notes' view rows come from those layouts.

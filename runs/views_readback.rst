@@ -150,3 +150,29 @@ on the flow's extraction, which the SPEF views of both corners carry, and not
 on sign-off's. The frozen GDS in the flow's folder was streamed before the
 last write of the DEF beside it, and the views were made without streaming it
 again.
+
+Views of the signed-off layouts
+-------------------------------
+
+``make views`` and ``make views-check`` were run again on the layouts of commit 79a41d9,
+which both whole sign-off runs passed (runs/signoff_final.rst). Both levels' floorplan
+checks pass (335.232 x 209.520 um, 1,162 of 1,162 pins as in the DEF) and no timing
+check fails. Worst slack at the parent, in ps:
+
+================ ========== ========== ========== ==========
+Ports, check     Frozen SS  Frozen FF  ECO SS     ECO FF
+================ ========== ========== ========== ==========
+Ingress, setup   +81.8      +291.1     +81.5      +290.9
+Ingress, hold    +37.2      +24.8      +65.3      +37.7
+Egress, setup    +211.5     +312.9     +211.6     +312.9
+Egress, hold     +54.5      +16.5      +54.4      +16.5
+APB in, setup    +2395.4    +2659.1    +2395.9    +2658.6
+APB in, hold     +64.0      +34.6      +64.0      +34.6
+APB out, setup   +2679.2    +2813.2    +2679.1    +2813.4
+APB out, hold    +147.1     +77.2      +147.1     +77.2
+Reset, setup     +1046.6    +988.3     +1046.6    +988.3
+================ ========== ========== ========== ==========
+
+The mean register arrival of ``clk`` that the views give is 259.8 ps at SS and 177.0 ps
+at FF on the frozen level, and 260.2 ps and 177.2 ps on the ECO level. That of ``pclk``
+is 250.1 ps and 149.7 ps on both.

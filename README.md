@@ -81,7 +81,8 @@ the ECO made on its routed database (`make eco`), and runs the whole sign-off of
 checks after it. `SIGNOFF_FLAGS=--record` renews runs/signoff.csv. `make views` writes the hand-off views
 of the frozen and the ECO level (GDS, LEF abstract, Liberty and SPEF per corner,
 netlist, SDC per mode) under build/views/frozen and build/views/eco, and
-`make views-check` reads them back into a parent (runs/views_readback.rst). The
+`make views-check` reads them back into a parent (runs/views_readback.rst, run on the
+signed-off layouts of both levels). The
 integration notes are in doc/integration.rst.
 
 The project needs the machine's `signoff` command (the project's sign-off; only its
@@ -142,6 +143,3 @@ Open items and known weaknesses
   typical-only views, and the drop assumes 16 um bumps at a 43.2 um pitch over the block
   (doc/integration.rst), so those figures are estimates.
 - `signoff run --release` was not run on either configuration.
-- The views read back into a parent (runs/views_readback.rst) were built from the
-  layouts before the present power grid, and the hold and insertion figures of the
-  integration notes' view rows come from those layouts.

@@ -135,8 +135,15 @@ Open items and known weaknesses
   traffic is aimed at it), counter reads under traffic (checked against bounds), and an
   APB access in the first cycle after a core release (PSLVERR or the right value are
   both accepted, as the specification allows).
-- Four of the 30 general mutants and four of the 20 control mutants survive; both bars
-  pass, and the survivors are listed in the sign-off run's mutants.csv.
+- Four of the 30 general mutants and four of the 20 control mutants survive at each
+  level; both bars pass. At the ECO level the draw reached the changed modules
+  (``hme_datapath``, ``hme_resolver``, ``hme_mask_lanes``), and its survivors are a
+  patch-kind compare in ``hme_datapath``, a select bit of ``hme_parse_select``, the
+  ``!taken`` term of ``hme_patch_lanes``, a record clock gate's clock, two reset terms
+  and the ingress drop term, and a parse unit's limit update. None has a test that
+  catches it yet.
+- Static IR drop passes with each bump fed over its 16 um pad. With one feed point a
+  bump, three grids missed 3% (best 3.13% and 3.56%, runs/power_grid.rst).
 - The CI equivalence proof takes the RTL's unknowns (default arms of wide
   multiplexers) as don't-care; sign-off's own rtl and equiv checks pass without that.
 - Static IR drop and power rest on the assumed macro power and the macros'

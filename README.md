@@ -73,7 +73,8 @@ ECO level's bench through sign-off, the flow through scan stitching (which fails
 unconstrained endpoint, a constraint that matches nothing, an illegal macro or an
 unconnected supply), the equivalence proof of the stitched netlist against the RTL,
 the early sign-off check on the stitched layout, and the project's floorplan check. It
-took 12.5 minutes on a clean clone of commit 1909f3f and 14.5 minutes on one of 9416173.
+took 12.5 minutes on a clean clone of commit 1909f3f, 14.5 minutes on one of 9416173
+and 11.9 minutes on one of c17b6b9, each ending with exit status 0.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, the frozen design and
 the ECO made on its routed database (`make eco`), and runs the whole sign-off of each

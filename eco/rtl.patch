@@ -24,7 +24,7 @@
    logic [7:0][9:0] coarse_mask_start;
    logic [7:0][9:0] coarse_mask_end;
    patch_control_t  coarse_patch;
-@@ -339,6 +342,7 @@
+@@ -339,14 +342,18 @@
  
    always_ff @(posedge coarse_frame_clock) begin
      coarse_step <= frame_strip_length[2:0];
@@ -32,15 +32,20 @@
      coarse_mask_start <= control_mask_start;
      coarse_mask_end <= control_mask_end;
      coarse_patch <= frame_patch;
-@@ -347,6 +351,7 @@
+   end
+ 
    // shift b and mask lanes, edge 37
-   logic [511:0] shifted_fine;
-   logic [63:0]  mask_lanes;
+-  logic [511:0] shifted_fine;
+-  logic [63:0]  mask_lanes;
++  // The shifted bytes and the mask lanes are kept as nets, so that the frozen shifter and lane logic stay in
++  // place and the fill byte adds only a multiplexer in front of each fine register.
++  (* keep *) logic [511:0] shifted_fine;
++  (* keep *) logic [63:0]  mask_lanes;
 +  logic [63:0]  outside_lanes;
  
    hme_shift_fine u_shift_fine (
      .coarse_data  (coarse_data),
-@@ -361,7 +366,8 @@
+@@ -361,7 +368,8 @@
      .beat        (coarse_beat),
      .last        (coarse_eop),
      .empty       (coarse_empty),
@@ -50,7 +55,7 @@
    );
  
    // IPv4 header length and the lanes that its checksum sums
-@@ -463,8 +469,13 @@
+@@ -463,8 +471,13 @@
      .gated_clk   (fine_clock)
    );
  
@@ -65,7 +70,7 @@
      fine_mask <= mask_lanes;
      fine_words <= header_words;
      fine_high_present <= coarse_head ? high_present : '0;
-@@ -472,11 +483,12 @@
+@@ -472,11 +485,12 @@
      fine_high_byte <= high_byte;
      fine_low_byte <= low_byte;
      for (int header = 0; header < 2; header++) begin
@@ -79,7 +84,7 @@
    logic           fine_frame_clock;
  
    hme_clock_gate u_fine_frame_gate (
-@@ -488,15 +500,23 @@
+@@ -488,15 +502,23 @@
  
    always_ff @(posedge fine_frame_clock) begin
      fine_patch <= coarse_patch;
@@ -104,7 +109,7 @@
      end
    end
  
-@@ -511,7 +531,9 @@
+@@ -511,7 +533,9 @@
      end
    end
  
@@ -115,7 +120,7 @@
    logic [1:0] mask_high_present;
    logic [1:0] mask_low_present;
    logic [1:0] mask_high;
-@@ -578,6 +600,7 @@
+@@ -578,6 +602,7 @@
      // a field past the end of the frame reads as zero
      head_merged = head;
      if (fine_sop) begin
@@ -123,7 +128,7 @@
        head_merged.control = fine_patch;
        head_merged.old_length = '0;
        head_merged.length_masked = '1;
-@@ -664,9 +687,9 @@
+@@ -664,9 +689,9 @@
        if (patch_next.length_write[slot]) begin
          patch_next.length_term[header] = patch_next.length[slot];
        end else begin

@@ -18,12 +18,41 @@ run_hook eco_netlist
 puts "eco: [llength [$block getInsts]] instances after the update, fillers out"
 
 # hold on the changed paths
+# The frozen endpoints met hold at sign-off with the buffers they have. With a positive margin the repair pads every
+# endpoint that meets hold narrowly on this estimate, most of them on paths that the ECO does not touch, so the
+# margin stays just under zero and only real misses are repaired here. The fix stage repairs on extracted wires.
 estimate_parasitics -global_routing
 allow_delay_cells
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin -0.01
 detailed_placement
 check_placement -verbose
 global_route -start_incremental
+
+# frozen tie cells
+# The update joins equal constant nets, and its repair then gives pins far from the joined tie cell new tie cells,
+# while the frozen tie cells stay placed with nothing to drive. Each such pin goes back to its frozen tie cell.
+set restored 0
+set file [open $stage_dir/frozen_chains.txt]
+while {[gets $file line] >= 0} {
+  if {[lindex $line 0] ne "tie"} continue
+  lassign $line - name master net_name load_name load_pin
+  set tie [$block findInst $name]
+  set load [$block findInst $load_name]
+  if {$tie eq "NULL" || $load eq "NULL"} continue
+  set output [$tie findITerm [expr {[string match TIEHI* $master] ? "H" : "L"}]]
+  set net [[$load findITerm $load_pin] getNet]
+  if {$net eq "NULL" || [$output getNet] ne "NULL" || [llength [$net getITerms]] != 2} continue
+  set driver NULL
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+  }
+  if {$driver eq "NULL" || [[$driver getMaster] getName] ne $master} continue
+  odb::dbInst_destroy $driver
+  $output connect $net
+  incr restored
+}
+close $file
+puts "eco: $restored tied pins go back to their frozen tie cells"
 global_route -end_incremental
 
 # fillers and the changed wires

@@ -66,5 +66,24 @@ foreach port [$block getBTerms] {
     puts $out [list out [$port getName] {*}[chain_source [$port getNet]]]
   }
 }
+
+# tie cells of the frozen layout
+# Repair gave each constant pin a tie cell of its own. They are listed with their pins, so that the changed netlist
+# can take the same cells and the layout update keeps them.
+set ties 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![string match TIE* $master]} continue
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    set net [$iterm getNet]
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal]} {
+        puts $out [list tie [$inst getName] $master [$net getName] [[$load getInst] getName] [[$load getMTerm] getName]]
+        incr ties
+      }
+    }
+  }
+}
 close $out
-puts "eco: $links chain links of the frozen layout written"
+puts "eco: $links chain links and $ties tied pins of the frozen layout written"

@@ -61,6 +61,7 @@ set latches {}
 set outputs {}
 set next {}
 set heads {}
+set ties {}
 set file [open $::env(CHAINS_IN)]
 while {[gets $file line] >= 0} {
   switch [lindex $line 0] {
@@ -80,6 +81,9 @@ while {[gets $file line] >= 0} {
     out {
       lassign $line - port kind source
       dict set outputs $port $source
+    }
+    tie {
+      lappend ties [lrange $line 1 end]
     }
   }
 }
@@ -140,6 +144,60 @@ dict for {name source} $outputs {
     odb::dbNet_destroy $tie_net
   }
 }
+
+# frozen tie cells
+# Synthesis drives each constant from one shared tie cell. Where a register or macro pin had a tie cell of its own in
+# the frozen layout, it gets that cell again, so that the update keeps it instead of replacing it by a new one.
+proc constant_source {net} {
+  while {$net ne "NULL"} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq "NULL"} { return "" }
+    set master [[[$driver getInst] getMaster] getName]
+    if {[string match TIE* $master]} { return [string range $master 0 4] }
+    if {![string match BUF* $master]} { return "" }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return ""
+}
+
+set kept_ties 0
+foreach tie $ties {
+  lassign $tie name master net_name load_name load_pin
+  set load [$block findInst $load_name]
+  if {$load eq "NULL" || [$block findInst $name] ne "NULL"} continue
+  set iterm [$load findITerm $load_pin]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+  if {[constant_source [$iterm getNet]] ne [string range $master 0 4]} continue
+  set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+  set net [odb::dbNet_create $block $net_name]
+  [$inst findITerm [expr {[string match TIEHI* $master] ? "H" : "L"}]] connect $net
+  $iterm disconnect
+  $iterm connect $net
+  incr kept_ties
+}
+
+# tie cells and buffers of the synthesized netlist that now drive nothing
+set removed 1
+while {$removed} {
+  set removed 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match TIE* $master] && ![string match BUF* $master]} continue
+    set used 0
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      if {[llength [[$iterm getNet] getBTerms]] || [llength [[$iterm getNet] getITerms]] > 1} { set used 1 }
+    }
+    if {!$used} {
+      odb::dbInst_destroy $inst
+      set removed 1
+    }
+  }
+}
+puts "eco: $kept_ties tied pins take their frozen tie cells"
 
 # the changed design's chains, for the shift simulation
 set report [open $::env(CHAINS_REPORT) w]

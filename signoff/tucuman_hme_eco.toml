@@ -19,9 +19,10 @@ start = "build/flow/final/tucuman_hme.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "the ECO changes logic, placement, wiring and clock sinks, and must leave the block's outline and pins as they were"
 
-# instances that the ECO added, removed, resized or moved, against the 266,877 instances of the frozen routed
-# database (fill and taps included), at most 3% as the requirements allow
+# standard cells that the ECO added, removed, resized or moved, against the frozen layout's standard cells, at most
+# 3% as the requirements allow. Neither side counts fill, decap or tap cells or macros. The frozen layout's count is
+# this layout's placed cells less those added plus those removed (101,710, the placed cells of the frozen level's run).
 [[goal]]
 figure = "eco_changed_share"
-value = "(cells_added + cells_removed + cells_resized + cells_moved) / 266877"
+value = "(cells_added + cells_removed + cells_resized + cells_moved) / (placed_cells - cells_added + cells_removed)"
 max = 0.03

@@ -28,7 +28,7 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 export FLOW_NETLIST := $(NETLIST)
 export FLOW_DIR := $(FLOW)
 
-.PHONY: all synth floorplan place check-floorplan check-floorplan-faults equivalence early bench mutants ci signoff pictures clean FORCE \
+.PHONY: all synth floorplan place check-floorplan check-floorplan-faults equivalence equivalence-final early bench mutants ci signoff pictures clean FORCE \
   stitch cts route fix final gds views scan-shift scan-shift-faults check-clock check-clock-faults check-cells check-cells-faults \
   check-targets layout-picture views-check views-check-faults
 
@@ -160,7 +160,11 @@ signoff: $(FINAL_GDS) $(FINAL_NETLIST) eco
 	signoff run $(ECO_CONFIG) -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k eco-check-targets ECO_SPEF=build/signoff/$(TOP)_eco/parasitics/SS.spef || status=1; exit $$status
 
-check-targets: scan-shift check-clock check-cells
+check-targets: scan-shift check-clock check-cells equivalence-final
+
+# the final netlist against the RTL, from reset at the ports, beside sign-off's rtl check
+equivalence-final: $(FINAL_NETLIST)
+	$(call prove_equal,$(FLOW)/equivalence_final,$(FINAL_NETLIST),$(RTL_FILES))
 
 # insertion delay and skew at SS on extracted parasitics, the flow's own unless SPEF names sign-off's
 SPEF ?= $(FINAL)/$(TOP).spef

@@ -6,7 +6,7 @@ ECO_SYNTH := $(ECO)/synth
 ECO_NETLIST := $(ECO_SYNTH)/$(TOP).v
 ECO_VECTORS := tests/cases/model_vectors_fill.txt
 
-.PHONY: eco-sources eco-synth eco-equivalence eco-bench eco-frozen-bench eco-cross-check eco-cells eco-registers
+.PHONY: eco-sources eco-synth eco-equivalence eco-equivalence-final eco-bench eco-frozen-bench eco-cross-check eco-cells eco-registers
 
 $(ECO)/sources.key: FORCE
 	@scripts/content_key $@ eco/rtl.patch eco/tb.patch $(sort $(wildcard rtl/* macros/* tb/*.sv))
@@ -36,6 +36,10 @@ eco-synth: $(ECO_NETLIST)
 # the synthesized copy against the patched RTL, on the same terms as the frozen netlist's proof
 eco-equivalence: $(ECO_NETLIST)
 	$(call prove_equal,$(ECO)/equivalence,$(ECO_NETLIST),$(ECO_SRC)/rtl/*.sv)
+
+# the ECO's final netlist against the patched RTL
+eco-equivalence-final: $(ECO_FINAL_NETLIST)
+	$(call prove_equal,$(ECO)/equivalence_final,$(ECO_FINAL_NETLIST),$(ECO_SRC)/rtl/*.sv)
 
 # the ECO testbench on the patched copy, with the runs that eco/design.json lists
 eco-bench: $(ECO_SRC)/patched
@@ -127,4 +131,4 @@ eco-compare-pins-fault: $(FINAL_DEF) $(ECO_FINAL_DEF)
 	python3 tests/cases/pin_moved.py $(ECO_FINAL_DEF) $(ECO_FLOW)/pin_moved.def
 	! python3 scripts/compare_pins.py $(FINAL_DEF) $(ECO_FLOW)/pin_moved.def
 
-eco-check-targets: eco-scan-shift eco-check-clock eco-check-cells eco-check-floorplan eco-compare-pins
+eco-check-targets: eco-scan-shift eco-check-clock eco-check-cells eco-check-floorplan eco-compare-pins eco-equivalence-final

@@ -289,3 +289,13 @@ timing views of the SRAM macros or on the assumed macro power:
 
 The port budgets, the timing models' port arcs and the clock figures above
 do not pass through a macro and are not estimates on that account.
+
+The sign-off run also leaves the following out, as its notes say:
+
+* the power is computed from an activity without cell delays, so glitch
+  power is not counted;
+* the slow and the fast corner are extracted with one set of RC rules, so
+  the wire spread between corners is not in the timing figures;
+* the clock-domain crossings are searched in mode ``func`` only, not in mode
+  ``shift``, and the lockup latches' crossing between the ``clk`` and
+  ``pclk`` chains is listed by its scheme but not verified.

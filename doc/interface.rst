@@ -220,7 +220,8 @@ Throughput is one beat per cycle. Within the envelope below no frame is dropped:
 
 Frames of 65 to 68 bytes take two beats and arrive faster than one beat a cycle at line
 rate, so they are outside the envelope. Outside it, frames can be dropped for lack of a
-parse context or a missed parse deadline, and each such frame is counted.
+parse context or a missed parse deadline, as the parse schedule decides for each frame,
+and each such frame is counted.
 
 Parse
 -----
@@ -251,9 +252,9 @@ apply in order.
    lowest-numbered hit gives the next state. With no hit the next state is
    ``DEFAULT_NEXT``. The next header is at ``h + header length``.
 
-A parse also ends as incomplete when it has not reached its leaf by its deadline, which
-happens only outside the envelope. An incomplete parse drops the frame and adds one to
-``DROP_PARSE``.
+A parse also ends as incomplete when its last step has not been issued by its deadline
+(see Parse schedule), which happens only outside the envelope. An incomplete parse drops
+the frame and adds one to ``DROP_PARSE``.
 
 The loop field works as a fifth candidate with its own field where a state needs one
 more successor. The Ethernet state, for example, matches 802.1ad (0x88A8) with its loop
@@ -267,11 +268,61 @@ MPLS stack loops on the bottom-of-stack bit. Each pass through a loop is a heade
 its own and takes a record, so the records of a stack carry the same state number with
 rising offsets.
 
-Each frame takes one of sixteen parse contexts from its first beat until its leaf. A
-frame that finds no free context is dropped and adds one to ``DROP_NO_CONTEXT``. So is
-a frame whose first beat comes when 20 frames have already been taken in the 32 cycles
-before it (frames dropped by this rule are not counted among them), because the results of that many frames can be waiting for the resolver at
-once. Frames of 64 bytes and more at line rate never meet this limit.
+A frame whose first beat comes when 20 frames have already been taken in the 32 cycles
+before it is dropped and adds one to ``DROP_NO_CONTEXT`` (frames dropped by this rule
+are not counted among those taken), because the results of that many frames can be
+waiting for the resolver at once. Frames of 64 bytes and more at line rate never meet
+this limit. Every other frame needs one of sixteen parse contexts.
+
+Parse schedule
+~~~~~~~~~~~~~~
+
+Cycle ``n`` of a frame lasts from its edge ``n`` to its edge ``n + 1``, so cycle 0 is
+the cycle in which its first beat is on the ingress pins. The first header of a frame
+is parsed at ingress. Every later header that the parse visits is a step: each
+recorded header after the first, and the header whose fields lie outside the frame or
+past byte 127 when the parse ends there with fewer than eight records. A frame whose parse ends at its
+first header has no step. The rules below decide, frame by frame, which frames are
+dropped outside the envelope, and inside it they drop none.
+
+The parse runs in four parse units of four contexts each. A frame not dropped by the
+20-frame rule claims a context in its cycle 0, in the unit with the fewest busy
+contexts (ties to the lowest unit number), and the context claimed by the frame one
+cycle earlier counts as busy. The context is busy from edge 2 of the frame until the
+edge at which it is released, and a context released at an edge can be claimed in the
+cycle that begins there. A frame that finds every context busy is dropped and adds one
+to ``DROP_NO_CONTEXT``. A frame with no step releases its context at edge 3.
+
+Each unit performs one operation a cycle, the first of these that applies:
+
+1. writing beat 0 of the frame that claimed one of its contexts in the cycle before;
+2. writing the held beat, when a new beat 1 arrives;
+3. writing the held beat, when the next step of its frame is waiting and needs it;
+4. issuing a step;
+5. writing the held beat;
+6. writing the arriving beat 1.
+
+Beat 1 of a frame of two or more beats arrives in cycle 2 of the frame, unless state
+entry 0 is a leaf. If it is not written in that cycle it is held, one beat a unit, and
+a held beat is discarded when its frame releases its context. A step needs beat 1 when
+its header starts at byte 32 or later.
+
+The first step of a frame is waiting from cycle 3. A step issued in cycle ``n`` of its
+frame completes in cycle ``n + 2``. The context is then released at edge ``n + 3`` if
+the step was the last or if ``n`` is 27 or more, and otherwise the next step is waiting
+from cycle ``n + 3``. A waiting step can be issued up to cycle 29 of its frame, unless
+it needs beat 1 while beat 1 is held. Among those that can, a step in cycle 29 of its
+frame is issued first. Otherwise the step with the least ``3r - n`` is issued, where
+``r`` is the number of records of its frame so far (one more than its steps issued)
+and ``n`` the frame's cycle, and on a tie the older frame's step. A context still busy
+in cycle 31 of its frame, with no step completing in that cycle, is released at
+edge 32.
+
+A frame whose context is released before its last step has been issued, at edge 32 or
+after a step issued in cycle 27 or later, has an incomplete parse. It is dropped and
+adds one to ``DROP_PARSE``. Frames of 65 to 68 bytes with eight records, one every two
+cycles, miss the deadline this way, because each unit then takes a frame every eight
+cycles and needs nine operations for it (two beat writes and seven steps).
 
 State entry
 ~~~~~~~~~~~
@@ -632,9 +683,49 @@ error and on writes.
      - 0
      - strip ranges that were not applied
 
-The counters are 32 bits wide, wrap, and are cleared only by a core reset. A read
-returns a value that includes every event at least 64 cycles of ``clk`` before the
-access began.
+The counters are 32 bits wide, wrap, and are cleared only by a core reset. Each event
+is counted at one rising edge of ``clk``, given as an edge of the frame concerned (see
+Conventions) or as an edge after the cycle in which the port activity is on the pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Counter
+     - Event
+     - Counted at
+   * - ``RX_FRAMES``
+     - a frame's first beat taken at ingress
+     - edge 3 of the frame
+   * - ``TX_FRAMES``
+     - a frame's first beat (``out_sop``) on the egress pins
+     - edge 41 of the frame, which ends the cycle of that beat
+   * - ``DROP_NO_CONTEXT``
+     - a frame dropped by the 20-frame rule
+     - edge 3 of the frame
+   * - ``DROP_NO_CONTEXT``
+     - a frame that found no free context
+     - edge 35 of the frame
+   * - ``DROP_PARSE``
+     - a frame with an incomplete parse
+     - edge 35 of the frame
+   * - ``INTERFACE_ERRORS``
+     - a gap, an early ``in_sop`` beat or a stray beat
+     - third edge after the cycle of the gap or of the beat
+   * - ``STRIP_ERRORS``
+     - a strip range that was not applied
+     - edge 36 of the frame
+
+``TX_FRAMES`` counts a frame when its first beat leaves. A frame of more than one beat is
+therefore counted before its last beat has left, a frame of 9,600 bytes 149 cycles
+before.
+
+Let ``P`` be the rising edge of ``pclk`` that ends the setup phase of a counter read,
+and ``Q`` the rising edge at which the transfer completes. The value read counts every
+event counted at or before the third rising edge of ``clk`` after ``P``, and no event
+counted at one of the last 17 rising edges of ``clk`` before ``Q`` (three ``pclk``
+periods and one ``clk`` period at the nominal clocks). Events counted between these
+edges may or may not be included. A read that waits for an earlier core access to
+finish its handshake can count events up to a later edge.
 
 ``COMMAND`` holds ``TABLE`` in bits 1:0 (0 state table, 1 policy, 2 mask profile),
 ``WRITE`` in bit 2 and ``INDEX`` in bits 17:8. Other bits read as zero. A write to

@@ -78,7 +78,7 @@
       "+test=workload",
       "+test=latency,fill_policies",
       "+test=tables",
-      "+test=tables_traffic",
+      "+test=tables_traffic +seed=4",
       "+test=core_reset",
       "+test=apb_reset",
       "+test=errors,fill_apb",

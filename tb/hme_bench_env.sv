@@ -3,6 +3,21 @@
 package hme_bench_env_pkg;
   import hme_bench_pkg::*;
 
+  typedef struct packed {
+    int number;
+    bit sure;
+    longint counted_at;
+  } counter_event_t;
+
+  // a counter read under traffic, checked once every event up to its window is known
+  class counter_read;
+    int number;
+    bit [31:0] value;
+    longint first_edge;
+    longint last_edge;
+    string where;
+  endclass
+
   class hme_bench;
     virtual hme_bench_if bus;
 
@@ -17,6 +32,7 @@ package hme_bench_env_pkg;
 
     // run state
     longint cycle;
+    realtime edge_time;
     int errors;
     int error_lines;
     string phase;
@@ -82,13 +98,16 @@ package hme_bench_env_pkg;
     longint context_max;
     longint strip_min;
     longint strip_max;
-    longint rx_events[$];
-    longint tx_events[$];
+    counter_event_t counter_events[$];
+    counter_read counter_reads[$];
+    parse_schedule schedule;
 
     // apb
     bit [31:0] staging[8];
     longint apb_start_cycle;
     longint apb_end_cycle;
+    longint apb_setup_edges;
+    longint apb_complete_edges;
     int apb_max_waits;
     bit apb_grace;
     command_record abandoned[$];
@@ -205,9 +224,9 @@ package hme_bench_env_pkg;
       end
       foreach (live[i]) begin
         int parse_here_low = live[i].drop == DROP_PARSE ? 1 : 0;
-        int parse_here_high = (live[i].drop == DROP_PARSE || live[i].drop == DROP_EITHER) ? 1 : 0;
+        int parse_here_high = live[i].drop == DROP_PARSE ? 1 : 0;
         int context_here_low = live[i].drop == DROP_CONTEXT ? 1 : 0;
-        int context_here_high = (live[i].drop == DROP_CONTEXT || live[i].drop == DROP_EITHER) ? 1 : 0;
+        int context_here_high = live[i].drop == DROP_CONTEXT ? 1 : 0;
         if (live[i].drop == DROP_NONE && live[i].length > 0) carried = 1;
         if (live[i].drop == DROP_NONE && live[i].length == 0) empty = 1;
         parse_low = min2(parse_low, parse_here_low);
@@ -229,15 +248,46 @@ package hme_bench_env_pkg;
         parse_max += parse_high;
         context_min += context_low;
         context_max += context_high;
+        if (parse_high) count_event(COUNTER_PARSE, active.sop_cycle + 35, parse_low);
+        if (context_high) count_event(COUNTER_NO_CONTEXT, active.sop_cycle + (active.rule_drop ? 3 : 35), context_low);
       end
       if (carried || empty) begin
         strip_min += strip_low;
         strip_max += strip_high;
+        if (strip_high) count_event(COUNTER_STRIP, active.sop_cycle + 36, strip_low);
       end
       active = null;
     endfunction
 
+    // counter events by the clk edge at which the counter takes them
+    function void count_event(int number, longint counted_at, bit sure);
+      counter_event_t item;
+      item.number = number;
+      item.sure = sure;
+      item.counted_at = counted_at;
+      counter_events.push_back(item);
+    endfunction
+
+    // a read counts every event up to its first edge, and may count those up to its last
+    function void check_counter_reads();
+      foreach (counter_reads[i]) begin
+        counter_read read = counter_reads[i];
+        longint low = 0;
+        longint high = 0;
+        foreach (counter_events[k]) begin
+          if (counter_events[k].number != read.number) continue;
+          if (counter_events[k].sure && counter_events[k].counted_at <= read.first_edge) low++;
+          if (counter_events[k].counted_at <= read.last_edge) high++;
+        end
+        if (read.value < 32'(low) || read.value > 32'(high))
+          fail($sformatf("%s: counter %0d reads %0d, expected %0d to %0d from the events up to edges %0d and %0d",
+                         read.where, read.number, read.value, low, high, read.first_edge, read.last_edge));
+      end
+      counter_reads = '{};
+    endfunction
+
     function void start_frame();
+      if (active.at_risk && !active.rule_drop && !active.scheduled) fail($sformatf("bench: no schedule result for %s", frame_text(active)));
       model.prune(cycle);
       model.process(active);
       live = active.alternatives;
@@ -295,7 +345,7 @@ package hme_bench_env_pkg;
       if (egress_valid && egress_sop && active_beat == 0) note_latency(int'(check_cycle - active.sop_cycle));
       if (egress_valid && egress_sop && active_beat == 0) begin
         observed_tx++;
-        tx_events.push_back(check_cycle);
+        count_event(COUNTER_TX, check_cycle + 1, 1);
       end
       if (active_failed) begin
         active_beat++;
@@ -340,6 +390,7 @@ package hme_bench_env_pkg;
       if (egress_valid && egress_sop) begin
         frame_record frame = late_or_early_frame();
         observed_tx++;
+        count_event(COUNTER_TX, check_cycle + 1, 1);
         if (frame != null) begin
           note_latency(int'(check_cycle - frame.sop_cycle));
           fail($sformatf("first beat of %s at latency %0d", frame_text(frame), check_cycle - frame.sop_cycle));
@@ -359,6 +410,8 @@ package hme_bench_env_pkg;
       end
       while (pending.size() > 0 && pending[0].sop_cycle <= cut_limit) void'(pending.pop_front());
       missed = '{};
+      check_counter_reads();
+      schedule.clear();
       expect_rx = 0;
       expect_interface = 0;
       observed_tx = 0;
@@ -369,8 +422,7 @@ package hme_bench_env_pkg;
       context_max = 0;
       strip_min = 0;
       strip_max = 0;
-      rx_events = '{};
-      tx_events = '{};
+      counter_events = '{};
     endfunction
 
     // one egress sample against the active frame, or against an idle port
@@ -478,7 +530,12 @@ package hme_bench_env_pkg;
 
     function void cut_frame();
       close_frame(open_beats.size() * BEAT_BYTES);
+      interface_error();
+    endfunction
+
+    function void interface_error();
       expect_interface++;
+      count_event(COUNTER_INTERFACE, cycle + 3, 1);
     endfunction
 
     function void frame_step(beat_t beat, bit risk);
@@ -503,12 +560,15 @@ package hme_bench_env_pkg;
         // a frame meeting 20 frames taken in the 32 cycles before it is dropped, and is not counted as taken
         while (taken.size() > 0 && taken[0] < cycle - 32) void'(taken.pop_front());
         open_frame.rule_drop = taken.size() >= 20;
-        if (!open_frame.rule_drop) taken.push_back(cycle);
+        if (!open_frame.rule_drop) begin
+          taken.push_back(cycle);
+          schedule.arrive(open_frame);
+        end
         pending.push_back(open_frame);
         frame_open = 1;
         frame_skip = 0;
         expect_rx++;
-        rx_events.push_back(cycle);
+        count_event(COUNTER_RX, cycle + 3, 1);
         open_beats.push_back(beat.data);
         if (beat.eop) close_frame(BEAT_BYTES - beat.empty);
         return;
@@ -522,7 +582,40 @@ package hme_bench_env_pkg;
         if (beat.eop) frame_skip = 0;
         return;
       end
-      expect_interface++;
+      interface_error();
+    endfunction
+
+    // the schedule runs three cycles behind the pins, when the first two beats of its frames are known
+    function void prepare_schedule(scheduled_frame item);
+      frame_record frame = item.frame;
+      byte unsigned data[];
+      int length;
+      int used;
+      parse_result parsed;
+      state_entry_t root = state_entry_t'(model.state_table[0]);
+      if (frame.closed) begin
+        data = frame.data;
+        length = frame.length;
+      end
+      else begin
+        length = PARSE_BYTES;
+        data = new[length];
+        for (int i = 0; i < length; i++) data[i] = open_beats[i / BEAT_BYTES][8*(i % BEAT_BYTES) +: 8];
+      end
+      model.window_start = item.sop;
+      model.window_end = item.sop + LATENCY_CYCLES;
+      parsed = model.parse(data, length, 0, used);
+      item.steps = parsed.visited - 1;
+      for (int k = 1; k <= item.steps; k++) item.offset[k] = k < parsed.count ? parsed.offset[k] : parsed.stop_offset;
+      item.second_beat = length > BEAT_BYTES && !root.leaf;
+      item.prepared = 1;
+    endfunction
+
+    function void advance_schedule();
+      while (schedule.next_cycle <= cycle - 3) begin
+        foreach (schedule.arrivals[i]) if (schedule.arrivals[i].sop == schedule.next_cycle) prepare_schedule(schedule.arrivals[i]);
+        schedule.run(schedule.next_cycle);
+      end
     endfunction
 
     function beat_t idle_beat();
@@ -557,6 +650,7 @@ package hme_bench_env_pkg;
       // resets that travel with the traffic
       if (action == ACTION_ASSERT || core_reset_now) begin
         core_reset_now = 0;
+        schedule.clear();
         pin_rst_n = 0;
         core_low_cycle = cycle;
         cut_cycle = cycle + 3;
@@ -584,6 +678,7 @@ package hme_bench_env_pkg;
       pin_in_policy = beat.policy;
       pin_in_data = beat.data;
       frame_step(beat, risk);
+      advance_schedule();
       next_drive_cycle = cycle + 1;
     endfunction
 
@@ -743,8 +838,15 @@ package hme_bench_env_pkg;
 
     // apb master: the top module drives its choice 0.1 ns after the falling edge and samples 0.8 ns after it
 
+    // clk edges up to time t, asked for at least 1 ps after t
+    function longint edges_through(realtime t);
+      return edge_time > t ? cycle - 1 : cycle;
+    endfunction
+
     task apb_transfer(input bit write, input bit [11:0] address, input bit [31:0] value, input bit [3:0] strobe,
                                 output bit [31:0] read_data, output bit error, output int waits);
+      realtime setup_time;
+      realtime complete_time;
       @(negedge bus.pclk);
       apb_start_cycle = cycle;
       pin_apb_psel = 1;
@@ -754,6 +856,10 @@ package hme_bench_env_pkg;
       pin_apb_pwdata = value;
       pin_apb_pstrb = strobe;
       pin_apb_pprot = 3'(source.next());
+      @(posedge bus.pclk);
+      setup_time = $realtime;
+      #1ps;
+      apb_setup_edges = edges_through(setup_time);
       @(negedge bus.pclk);
       pin_apb_penable = 1;
       -> apb_access;
@@ -772,6 +878,9 @@ package hme_bench_env_pkg;
       error = sampled_pslverr;
       @(posedge bus.pclk);
       apb_end_cycle = cycle;
+      complete_time = $realtime;
+      #1ps;
+      apb_complete_edges = edges_through(complete_time) - (edge_time == complete_time ? 1 : 0);
       @(negedge bus.pclk);
       pin_apb_psel = 0;
       pin_apb_penable = 0;
@@ -904,6 +1013,7 @@ package hme_bench_env_pkg;
       bit [31:0] value[COUNTERS];
       bit error;
       wait_drain();
+      check_counter_reads();
       for (int i = 0; i < COUNTERS; i++) begin
         read_counter(i, value[i], error);
         if (error) fail($sformatf("%s: counter %0d read ended with pslverr", where, i));
@@ -1026,7 +1136,9 @@ package hme_bench_env_pkg;
       model = new();
       graph_model = new();
       graph = new();
+      schedule = new();
       cycle = 0;
+      edge_time = 0;
       errors = 0;
       error_lines = 0;
       phase = "reset";

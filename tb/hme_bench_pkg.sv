@@ -21,7 +21,6 @@ package hme_bench_pkg;
   localparam int DROP_NONE = 0;
   localparam int DROP_PARSE = 1;
   localparam int DROP_CONTEXT = 2;
-  localparam int DROP_EITHER = 3;
 
   localparam longint NEVER = 64'h3fff_ffff_ffff_ffff;
 
@@ -596,6 +595,8 @@ package hme_bench_pkg;
     int offset[MAX_RECORDS];
     int kind[MAX_RECORDS];
     int leaf_end;
+    int visited;
+    int stop_offset;
 
     function bit same(parse_result other);
       if (complete != other.complete || count != other.count) return 0;
@@ -670,6 +671,8 @@ package hme_bench_pkg;
     byte unsigned data[];
     bit at_risk;
     bit rule_drop;
+    bit scheduled;
+    int schedule_drop;
     bit discarded;
     string note;
     outcome alternatives[$];
@@ -792,7 +795,12 @@ package hme_bench_pkg;
         length_position = offset + entry.length_offset;
         key_position = offset + entry.key_offset;
         loop_position = offset + entry.loop_offset;
+        result.visited = result.count;
         if (offset >= PARSE_BYTES) return result;
+
+        // a header whose fields fail is still a step of its own, unless eight are recorded
+        result.visited = min2(result.count + 1, MAX_RECORDS);
+        result.stop_offset = offset;
         if (entry.length_mask != 0 && length_position >= limit) return result;
         if (!entry.leaf && key_position + 1 >= limit) return result;
         if (!entry.leaf && entry.loop_enable && loop_position + 1 >= limit) return result;
@@ -803,6 +811,7 @@ package hme_bench_pkg;
         result.offset[result.count] = offset;
         result.kind[result.count] = entry.kind;
         result.count++;
+        result.visited = result.count;
 
         // length
         length_byte = entry.length_mask != 0 ? data[length_position] : 8'h00;
@@ -1018,9 +1027,9 @@ package hme_bench_pkg;
       window_start = frame.sop_cycle;
       window_end = frame.sop_cycle + LATENCY_CYCLES;
       frame.alternatives = '{};
-      if (frame.rule_drop) begin
+      if (frame.rule_drop || (frame.at_risk && frame.scheduled && frame.schedule_drop != DROP_NONE)) begin
         outcome dropped = new();
-        dropped.drop = DROP_CONTEXT;
+        dropped.drop = frame.rule_drop ? DROP_CONTEXT : frame.schedule_drop;
         dropped.strip_error = 0;
         dropped.length = 0;
         frame.alternatives.push_back(dropped);
@@ -1053,13 +1062,217 @@ package hme_bench_pkg;
           end
         end
       end
+    endfunction
+  endclass
 
-      if (frame.at_risk) begin
-        outcome dropped = new();
-        dropped.drop = DROP_EITHER;
-        dropped.strip_error = 0;
-        dropped.length = 0;
-        frame.alternatives.push_back(dropped);
+  // the parse units' schedule, cycle by cycle
+  class scheduled_frame;
+    frame_record frame;
+    longint sop;
+    int unit;
+    int slot;
+    bit prepared;
+    bit second_beat;
+    int steps;
+    int offset[MAX_RECORDS];
+    int issued;
+    bit waiting;
+    longint step_end;
+  endclass
+
+  class parse_schedule;
+    localparam int UNITS = 4;
+    localparam int CONTEXTS = 4;
+    localparam int LAST_GRANT = 29;
+    localparam int LAST_CONTINUE = 26;
+    localparam int DEADLINE = 31;
+
+    scheduled_frame slots[UNITS][CONTEXTS];
+    bit held_valid[UNITS];
+    int held_slot[UNITS];
+    scheduled_frame arrivals[$];
+    longint next_cycle;
+    int claimed;
+    int no_context;
+    int missed;
+
+    function new();
+      clear();
+      next_cycle = 0;
+      claimed = 0;
+      no_context = 0;
+      missed = 0;
+    endfunction
+
+    function void clear();
+      for (int u = 0; u < UNITS; u++) begin
+        for (int c = 0; c < CONTEXTS; c++) slots[u][c] = null;
+        held_valid[u] = 0;
+        held_slot[u] = 0;
+      end
+      arrivals = '{};
+    endfunction
+
+    function void arrive(frame_record frame);
+      scheduled_frame item = new();
+      item.frame = frame;
+      item.sop = frame.sop_cycle;
+      item.prepared = 0;
+      item.issued = 0;
+      item.waiting = 0;
+      item.step_end = -1;
+      frame.scheduled = 0;
+      frame.schedule_drop = DROP_NONE;
+      arrivals.push_back(item);
+    endfunction
+
+    function void finish(scheduled_frame item, int drop);
+      item.frame.scheduled = 1;
+      item.frame.schedule_drop = drop;
+      if (drop == DROP_CONTEXT) no_context++;
+      if (drop == DROP_PARSE) missed++;
+    endfunction
+
+    // fewest busy contexts, ties to the lowest unit, then the lowest free context
+    function void claim(scheduled_frame item);
+      int best = -1;
+      int best_busy = CONTEXTS;
+      for (int u = 0; u < UNITS; u++) begin
+        int busy = 0;
+        for (int c = 0; c < CONTEXTS; c++) if (slots[u][c] != null) busy++;
+        if (busy < best_busy) begin
+          best = u;
+          best_busy = busy;
+        end
+      end
+      if (best < 0) begin
+        finish(item, DROP_CONTEXT);
+        return;
+      end
+      for (int c = CONTEXTS - 1; c >= 0; c--) if (slots[best][c] == null) item.slot = c;
+      item.unit = best;
+      slots[best][item.slot] = item;
+      claimed++;
+    endfunction
+
+    function void run(longint cycle);
+      while (arrivals.size() > 0 && arrivals[0].sop < cycle) void'(arrivals.pop_front());
+      if (arrivals.size() > 0 && arrivals[0].sop == cycle) claim(arrivals.pop_front());
+      for (int u = 0; u < UNITS; u++) unit_cycle(u, cycle);
+      next_cycle = cycle + 1;
+    endfunction
+
+    // one bank operation of a unit, and the results of the edge that ends the cycle
+    function void unit_cycle(int u, longint cycle);
+      scheduled_frame second_beat;
+      bit first_here;
+      bit second_here;
+      bit ready[CONTEXTS];
+      bit needs[CONTEXTS];
+      bit freed[CONTEXTS];
+      bit late[CONTEXTS];
+      bit resume[CONTEXTS];
+      bit any_ready;
+      bit held_needed;
+      bit step;
+      bit held_write;
+      bit direct_write;
+      int grant;
+
+      // set here and not at the declarations, whose values the simulator kept from one call to the next
+      second_beat = null;
+      first_here = 0;
+      second_here = 0;
+      any_ready = 0;
+      held_needed = 0;
+      grant = -1;
+
+      for (int c = 0; c < CONTEXTS; c++) begin
+        scheduled_frame item = slots[u][c];
+        ready[c] = 0;
+        needs[c] = 0;
+        freed[c] = 0;
+        late[c] = 0;
+        resume[c] = 0;
+        if (item == null) continue;
+        if (item.sop == cycle - 1) first_here = 1;
+        if (item.sop == cycle - 2 && item.second_beat) begin
+          second_beat = item;
+          second_here = 1;
+        end
+        if (item.sop > cycle - 2 || !item.waiting) continue;
+        needs[c] = item.offset[item.issued + 1] >= 32;
+        if (needs[c] && held_valid[u] && held_slot[u] == c) held_needed = 1;
+        else if (cycle - item.sop <= LAST_GRANT) ready[c] = 1;
+        any_ready |= ready[c];
+      end
+
+      // bank slot: beat 0, a held beat pushed out by a new beat 1, a held beat that a step waits for, a step,
+      // a held beat, an arriving beat 1
+      step = !first_here && !(second_here && held_valid[u]) && !held_needed && any_ready;
+      held_write = held_valid[u] && !first_here && (second_here || held_needed || !any_ready);
+      direct_write = second_here && !held_valid[u] && !any_ready;
+
+      // a context at its last grant first, then the least slack, then the older frame
+      if (step) begin
+        for (int c = 0; c < CONTEXTS; c++) if (ready[c] && cycle - slots[u][c].sop == LAST_GRANT) grant = c;
+        if (grant < 0) begin
+          for (int c = 0; c < CONTEXTS; c++) begin
+            if (!ready[c]) continue;
+            if (grant < 0) grant = c;
+            else begin
+              longint slack = 3 * (1 + slots[u][c].issued) + slots[u][c].sop;
+              longint best = 3 * (1 + slots[u][grant].issued) + slots[u][grant].sop;
+              if (slack < best || (slack == best && slots[u][c].sop < slots[u][grant].sop)) grant = c;
+            end
+          end
+        end
+      end
+
+      // step ends, deadlines and root results
+      for (int c = 0; c < CONTEXTS; c++) begin
+        scheduled_frame item = slots[u][c];
+        longint age;
+        if (item == null || item.sop > cycle - 2) continue;
+        age = cycle - item.sop;
+        if (item.step_end == cycle) begin
+          if (item.issued == item.steps) freed[c] = 1;
+          else if (age - 2 > LAST_CONTINUE) begin
+            freed[c] = 1;
+            late[c] = 1;
+          end
+          else resume[c] = 1;
+        end
+        else if (age == DEADLINE) begin
+          freed[c] = 1;
+          late[c] = 1;
+        end
+        if (item.sop == cycle - 2) begin
+          if (item.steps == 0) freed[c] = 1;
+          else resume[c] = 1;
+        end
+      end
+
+      // holding register
+      if (second_here && !direct_write) begin
+        held_valid[u] = !freed[second_beat.slot];
+        held_slot[u] = second_beat.slot;
+      end
+      else begin
+        held_valid[u] = held_valid[u] && !held_write && !freed[held_slot[u]];
+      end
+
+      if (grant >= 0) begin
+        slots[u][grant].issued++;
+        slots[u][grant].waiting = 0;
+        slots[u][grant].step_end = cycle + 2;
+      end
+      for (int c = 0; c < CONTEXTS; c++) begin
+        if (resume[c]) slots[u][c].waiting = 1;
+        if (freed[c]) begin
+          finish(slots[u][c], late[c] ? DROP_PARSE : DROP_NONE);
+          slots[u][c] = null;
+        end
       end
     endfunction
   endclass

@@ -229,29 +229,19 @@ package hme_bench_tests_pkg;
 
     // table commands under line-rate traffic
 
-    // a counter read in traffic lies between the events 64 cycles before the access and those up to its end
+    // a read counts the events up to the third clk edge after the setup phase, and none of those at the last
+    // edges before the transfer completes, which span three pclk cycles
     task counter_bounds(int number);
-      bit [31:0] value;
+      counter_read read = new();
       bit error;
-      longint start;
-      longint low = 0;
-      longint high = 0;
-      read_counter(number, value, error);
-      start = apb_start_cycle;
-      if (number == COUNTER_RX) begin
-        foreach (rx_events[i]) begin
-          if (rx_events[i] + 64 <= start) low++;
-          if (rx_events[i] <= apb_end_cycle) high++;
-        end
-      end
-      else begin
-        foreach (tx_events[i]) begin
-          if (tx_events[i] + 64 <= start) low++;
-          if (tx_events[i] <= apb_end_cycle) high++;
-        end
-      end
+      int response_edges = int'($ceil(15.0 / period_ns));
+      read_counter(number, read.value, error);
+      read.number = number;
+      read.first_edge = apb_setup_edges + 3;
+      read.last_edge = apb_complete_edges - response_edges;
+      read.where = $sformatf("%s, read in cycles %0d to %0d", phase, apb_start_cycle, apb_end_cycle);
       if (error) fail($sformatf("counter %0d read under traffic ended with pslverr", number));
-      else if (value < 32'(low) || value > 32'(high)) fail($sformatf("counter %0d reads %0d under traffic, expected %0d to %0d", number, value, low, high));
+      else counter_reads.push_back(read);
     endtask
 
     virtual task test_tables_traffic();
@@ -310,6 +300,7 @@ package hme_bench_tests_pkg;
           table_check(TABLE_PROFILE, PROFILE_ADDRESSES, profile);
           counter_bounds(COUNTER_RX);
           counter_bounds(COUNTER_TX);
+          counter_bounds(COUNTER_STRIP);
           for (int i = 0; i < 6 && !done; i++) begin
             value = source.wide();
             entry = state_entry_t'(graph.entry[graph.state(H_MPLS)]);
@@ -317,6 +308,7 @@ package hme_bench_tests_pkg;
             table_write(TABLE_STATE, graph.state(H_MPLS), entry);
             program_policy(POLICY_SLICE_64, make_policy(PROFILE_INNER, source.next(), 1, source.between(0, 200)));
             counter_bounds(COUNTER_RX);
+            counter_bounds(i % 2 == 0 ? COUNTER_TX : COUNTER_STRIP);
           end
         end
       join
@@ -669,6 +661,14 @@ package hme_bench_tests_pkg;
       read_counter(COUNTER_NO_CONTEXT, later, error);
       if (later - earlier < 10) fail($sformatf("48 frames in 48 cycles dropped %0d for lack of a context", later - earlier));
 
+      // two-beat frames with eight records, one every two cycles, miss their deadline
+      phase = "missed parse deadline";
+      drop_burst(80, 68, 68, 8, 8, 10, 0);
+      phase = "two-beat frames of 65 bytes";
+      drop_burst(80, 65, 65, 8, 8, 10, 0);
+      phase = "mixed frames of 64 to 68 bytes";
+      drop_burst(160, 64, 68, 5, 8, 1, 1);
+
       // a ninth header, and eight as the control
       phase = "ninth header";
       pace_restart();
@@ -839,6 +839,30 @@ package hme_bench_tests_pkg;
         push_idle(source.between(0, 6));
       end
       check_counters("errors");
+    endtask
+
+    // frames with no idle cycle between them, whose drops the schedule names frame by frame, with the drop
+    // counters read while they are parsed
+    task drop_burst(int count, int shortest, int longest, int fewest, int most, int parse_floor, int context_floor);
+      beat_t beats[$];
+      int parse_before = schedule.missed;
+      int context_before = schedule.no_context;
+      int parse_drops;
+      int context_drops;
+      while (ingress.size() > 0) @(posedge bus.clk);
+      traffic_risk = 1;
+      for (int i = 0; i < count; i++) begin
+        builder_beats(stack_frame(source.between(fewest, most), source.between(shortest, longest)), pick_policy(), beats);
+        push_beats(beats);
+      end
+      traffic_risk = 0;
+      for (int i = 0; i < 8; i++) counter_bounds(i % 2 == 0 ? COUNTER_PARSE : COUNTER_NO_CONTEXT);
+      check_counters(phase);
+      parse_drops = schedule.missed - parse_before;
+      context_drops = schedule.no_context - context_before;
+      $display("%s: %0d frames, %0d dropped for a missed deadline, %0d for lack of a context", phase, count, parse_drops, context_drops);
+      if (parse_drops < parse_floor || context_drops < context_floor)
+        fail($sformatf("bench: %0d deadline and %0d context drops, meant at least %0d and %0d", parse_drops, context_drops, parse_floor, context_floor));
     endtask
 
     // ip headers at offsets 24 to 30 mod 32 behind tag and label stacks

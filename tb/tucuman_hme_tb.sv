@@ -65,7 +65,10 @@ module tucuman_hme_tb;
   end
 
   always @(posedge bus.clk) begin
-    if (bench != null) bench.cycle++;
+    if (bench != null) begin
+      bench.cycle++;
+      bench.edge_time = $realtime;
+    end
   end
 
   // outputs reach the bench as sampled values: the bench reads no output through the interface

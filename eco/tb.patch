@@ -1,6 +1,6 @@
 --- a/tb/hme_bench_env.sv
 +++ b/tb/hme_bench_env.sv
-@@ -96,6 +96,13 @@
+@@ -115,6 +115,13 @@
      // policy pool of the current traffic
      int policy_pool[$];
  
@@ -14,7 +14,7 @@
    
      // inputs as the bench wants them; the top module copies them to the pins
      logic pin_rst_n;
-@@ -173,7 +180,9 @@
+@@ -192,7 +199,9 @@
        if (egress_empty !== empty) return $sformatf("beat %0d empty %0d, expected %0d", index, egress_empty, empty);
        for (int i = 0; i < BEAT_BYTES; i++) begin
          if (mask[8*i] && egress_data[8*i +: 8] !== value[8*i +: 8]) begin
@@ -25,8 +25,8 @@
          end
        end
        return "";
-@@ -237,9 +246,21 @@
-       active = null;
+@@ -286,10 +295,22 @@
+       counter_reads = '{};
      endfunction
  
 +    // the first carried result of each frame stands for what the frame offers
@@ -41,13 +41,14 @@
 +    endfunction
 +
      function void start_frame();
+       if (active.at_risk && !active.rule_drop && !active.scheduled) fail($sformatf("bench: no schedule result for %s", frame_text(active)));
        model.prune(cycle);
        model.process(active);
 +      if (active.alternatives.size() > 0) note_roles(active.alternatives[0]);
        live = active.alternatives;
        active_beat = 0;
        active_failed = 0;
-@@ -265,9 +286,9 @@
+@@ -315,9 +336,9 @@
          for (int i = 0; i < expected.parsed.count; i++) records = {records, $sformatf(" (%0d,%0d,%0d)", expected.parsed.state[i], expected.parsed.offset[i], expected.parsed.kind[i])};
          $display("  parse complete %0b, leaf end %0d, records (state,offset,kind):%s", expected.parsed.complete, expected.parsed.leaf_end, records);
          policy = policy_entry_t'(expected.policy);
@@ -59,7 +60,7 @@
          if (policy.mask_enable) $display("  profile %064h", expected.profile);
        end
        $display("  result: drop %0d, strip error %0b, %0d bytes", expected.drop, expected.strip_error, expected.length);
-@@ -303,6 +324,7 @@
+@@ -353,6 +374,7 @@
        end
        foreach (live[i]) if (beat_matches(live[i], active_beat)) kept.push_back(live[i]);
        if (kept.size() == 0) begin
@@ -67,7 +68,7 @@
          fail($sformatf("%s: %s", frame_text(active), beat_difference(live[0], active_beat)));
          explain(active, live[0], active_beat);
          if (active_beat == 0 && !egress_valid) missed.push_back(active);
-@@ -951,6 +973,12 @@
+@@ -1061,6 +1083,12 @@
        return policy;
      endfunction
  
@@ -80,7 +81,7 @@
      function policy_entry_t with_strip(policy_entry_t policy, int state, bit last, int start, int length);
        policy_entry_t result = policy;
        result.strip_enable = 1;
-@@ -1067,6 +1095,7 @@
+@@ -1179,6 +1207,7 @@
        context_max = 0;
        strip_min = 0;
        strip_max = 0;
@@ -88,7 +89,7 @@
        for (int i = 0; i < 8; i++) staging[i] = 0;
  
        pin_rst_n = 0;
-@@ -1087,11 +1116,15 @@
+@@ -1199,11 +1228,15 @@
        pin_scan_en = 0;
        pin_scan_in = 0;
  
@@ -109,7 +110,7 @@
        fork
          begin
            #(watchdog_us * 1us);
-@@ -1116,8 +1149,31 @@
+@@ -1228,8 +1261,31 @@
        finish_run(1);
      endtask
  
@@ -142,7 +143,7 @@
          "workload": test_workload();
          "latency": test_latency();
          "tables": test_tables();
-@@ -1130,9 +1186,13 @@
+@@ -1242,9 +1298,13 @@
          "truncation": test_truncation();
          "contexts": test_contexts();
          "random": test_random();
@@ -158,7 +159,7 @@
      endtask
  
      task finish_run(bit drain);
-@@ -1204,6 +1264,26 @@
+@@ -1316,6 +1376,26 @@
        fail("test random is not built into this bench");
      endtask
  
@@ -187,7 +188,7 @@
  endpackage
 --- a/tb/hme_bench_pkg.sv
 +++ b/tb/hme_bench_pkg.sv
-@@ -25,6 +25,15 @@
+@@ -24,6 +24,15 @@
  
    localparam longint NEVER = 64'h3fff_ffff_ffff_ffff;
  
@@ -203,7 +204,7 @@
    // register map
    localparam bit [11:0] REG_ID = 12'h000;
    localparam bit [11:0] REG_STATUS = 12'h004;
-@@ -73,8 +82,8 @@
+@@ -72,8 +81,8 @@
    } state_entry_t;
  
    typedef struct packed {
@@ -214,7 +215,7 @@
      bit [9:0]  truncate_length;
      bit [1:0]  truncate_mode;
      bit [5:0]  strip_length;
-@@ -628,6 +637,8 @@
+@@ -629,6 +638,8 @@
      bit [255:0] profile;
      int length;
      byte unsigned data[];
@@ -223,7 +224,7 @@
  
      function bit same(outcome other);
        if (drop != other.drop || strip_error != other.strip_error || length != other.length) return 0;
-@@ -637,6 +648,24 @@
+@@ -638,6 +649,24 @@
        return 1;
      endfunction
  
@@ -248,7 +249,7 @@
      // a frame left with no byte leaves no beat
      function int beats();
        if (drop != DROP_NONE) return 0;
-@@ -845,6 +874,15 @@
+@@ -854,6 +883,15 @@
        if (position >= 0 && position < data.size()) data[position] = value;
      endfunction
  
@@ -264,7 +265,7 @@
      function outcome apply(ref byte unsigned data[], input int length, input parse_result parsed, input policy_entry_t policy, input profile_t profile);
        outcome result = new();
        int strip_start = 0;
-@@ -907,6 +945,7 @@
+@@ -916,6 +954,7 @@
        // mask
        masked = new[length];
        foreach (masked[i]) masked[i] = 0;
@@ -272,7 +273,7 @@
        if (policy.mask_enable) begin
          for (int r = 0; r < 8; r++) begin
            rule_t item = profile[r];
-@@ -914,17 +953,21 @@
+@@ -923,17 +962,21 @@
            if (!item.enable) continue;
            header = parsed.find(item.state, item.last);
            if (header < 0) continue;
@@ -296,7 +297,7 @@
        end
  
        // length and checksum patches
-@@ -976,13 +1019,25 @@
+@@ -985,13 +1028,25 @@
          if (write_length) begin
            put(result.data, field, 8'(written >> 8));
            put(result.data, field + 1, 8'(written));
@@ -327,7 +328,7 @@
          // end of the output frame, which is the truncation point when the frame is cut inside the header
          if (kind == KIND_IPV4) begin
            bit [31:0] sum = 0;
-@@ -996,6 +1051,8 @@
+@@ -1005,6 +1060,8 @@
            while (sum[31:16] != 0) sum = sum[15:0] + sum[31:16];
            put(result.data, position + 10, 8'(~sum[15:8]));
            put(result.data, position + 11, 8'(~sum[7:0]));
@@ -336,7 +337,7 @@
          end
  
          if (kind != KIND_UDP) nearest_ip = kind;
-@@ -1005,6 +1062,7 @@
+@@ -1014,6 +1071,7 @@
        result.length = truncation;
        if (truncation < stripped_length) begin
          result.data = new[truncation](result.data);
@@ -346,7 +347,7 @@
      endfunction
 --- a/tb/hme_bench_tests.sv
 +++ b/tb/hme_bench_tests.sv
-@@ -1358,6 +1358,394 @@
+@@ -1382,6 +1382,394 @@
        end
        check_counters("random");
      endtask

@@ -31,7 +31,9 @@ The check of the floorplan itself was run once on a layout with planted
 faults, in `floorplan_check`_. The scan shift, clock and cell share checks of
 the routed layout, with their runs on planted faults, are in
 `target_checks`_. The ECO testbench's runs against the frozen RTL, and its
-checks on planted reference faults, are in `eco_bench_frozen`_. The `power_grid`_ and
+checks on planted reference faults, are in `eco_bench_frozen`_. The counter reads under
+traffic, the drops outside the envelope and the seeds of the traffic run are in
+`counter_reads`_. The `power_grid`_ and
 `eco_layout`_ rows give the flow's own extraction after the fix stage, since no whole
 sign-off run was made on those layouts alone. The clock trials are in `clock_margin`_
 and the hold buffer counts in `hold_buffers`_. The runs of ``make signoff`` in fresh
@@ -44,6 +46,7 @@ timing models, and the read-back on planted faults, are in `views_readback`_.
 .. _target_checks: target_checks.rst
 .. _floorplan_check: floorplan_check.rst
 .. _eco_bench_frozen: eco_bench_frozen.rst
+.. _counter_reads: counter_reads.rst
 .. _views_readback: views_readback.rst
 .. _channel_trials: channel_trials.rst
 .. _closure_frozen: closure_frozen.rst

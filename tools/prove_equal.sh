@@ -1,5 +1,6 @@
 #!/bin/bash
 # tools/prove_equal.sh WORK_DIR NETLIST RTL... proves a flow netlist equal to the RTL
+# HINTS names the synthesis stages of the netlist (default: the frozen synthesis)
 set -euo pipefail
 work=$1
 netlist=$2
@@ -40,7 +41,8 @@ text = text[:start] + header + text[end:]
 open(sys.argv[2], "w").write(text)
 PYTHON
 
-cp -r "$root/build/flow/synth/stages" "$work/inputs/stages"
+hints=$(realpath "${HINTS:-$root/build/flow/synth/stages}")
+cp -r "$hints" "$work/inputs/stages"
 lib_list=$(for lib in $libs; do printf "'%s', " "$lib"; done)
 cat > "$work/job.yaml" <<JOB
 input_paths:

@@ -35,11 +35,11 @@ eco-synth: $(ECO_NETLIST)
 
 # the synthesized copy against the patched RTL, on the same terms as the frozen netlist's proof
 eco-equivalence: $(ECO_NETLIST)
-	$(call prove_equal,$(ECO)/equivalence,$(ECO_NETLIST),$(ECO_SRC)/rtl/*.sv)
+	HINTS=$(ECO_SYNTH)/stages $(call prove_equal,$(ECO)/equivalence,$(ECO_NETLIST),$(ECO_SRC)/rtl/*.sv)
 
 # the ECO's final netlist against the patched RTL
 eco-equivalence-final: $(ECO_FINAL_NETLIST)
-	$(call prove_equal,$(ECO)/equivalence_final,$(ECO_FINAL_NETLIST),$(ECO_SRC)/rtl/*.sv)
+	HINTS=$(ECO_SYNTH)/stages $(call prove_equal,$(ECO)/equivalence_final,$(ECO_FINAL_NETLIST),$(ECO_SRC)/rtl/*.sv)
 
 # the ECO testbench on the patched copy, with the runs that eco/design.json lists
 eco-bench: $(ECO_SRC)/patched

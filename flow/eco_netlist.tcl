@@ -98,7 +98,9 @@ dict for {latch entry} $latches {
   [$inst findITerm Q] connect [odb::dbNet_create $block ${latch}_q]
 }
 
-# new flops open the last chain
+# new flops close the last chain
+# They join chain 7 ahead of its scan output, so that the link from the scan input keeps the padding that the frozen
+# flow gave it for hold in mode shift.
 set added {}
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]] && ![dict exists $links [$inst getName]]} {
@@ -106,23 +108,17 @@ foreach inst [$block getInsts] {
   }
 }
 set added [lsort -dictionary $added]
-set last_chain "scan_in\[7\]"
+set last_output "scan_out\[7\]"
 if {[llength $added]} {
-  set old_head [dict get $heads $last_chain]
-  set previous [list port $last_chain]
+  set previous [dict get $outputs $last_output]
   foreach name $added {
-    dict set links $name $previous
-    set previous [list flop $name]
+    dict set links $name [list flop $previous]
+    dict set next $previous $name
+    set previous $name
   }
-  dict set links $old_head $previous
-  dict set heads $last_chain [lindex $added 0]
-  set chain_next [list {*}$added $old_head]
-  dict set next $last_chain [lindex $added 0]
-  foreach name $added following [lrange $chain_next 1 end] {
-    dict set next $name $following
-  }
+  dict set outputs $last_output $previous
 }
-puts "eco: [llength $added] new flops open chain 7"
+puts "eco: [llength $added] new flops close chain 7"
 
 dict for {flop link} $links {
   link_to [source_net {*}$link] [find $flop] SI

@@ -235,7 +235,7 @@ testbench with ``eco/tb.patch``), and cross-check frames by their name in
      - The 56 new flops were outside the scan plan, so the ECO database would not
        have full scan in eight chains.
      - medium
-     - The ECO's netlist takes the frozen chains and puts the new flops at the head of
+     - The ECO's netlist takes the frozen chains and puts the new flops at the end of
        chain 7 (``flow/eco_netlist.tcl``), which then has 2,210 flops.
      - ``make eco-scan-shift`` on the ECO's final netlist, with the chain file
        that the ECO writes.

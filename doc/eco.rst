@@ -194,46 +194,49 @@ module of the registers that it feeds.
      - Change
    * - ``u_datapath``
      - 28,625
-     - 29,272
-     - +647
+     - 29,021
+     - +396
    * - ``u_resolver``
      - 17,999
-     - 18,066
-     - +67
+     - 18,034
+     - +35
    * - ``u_ingress``
      - 2,712
-     - 2,781
-     - +69
+     - 2,814
+     - +102
    * - ``u_core_registers``
      - 2,004
-     - 2,033
-     - +29
+     - 2,037
+     - +33
    * - ``gen_unit[0]`` to ``gen_unit[3]``
      - 20,749
-     - 20,659
-     - -90
+     - 20,660
+     - -89
    * - other and shared
      - 3,551
-     - 3,492
-     - -59
+     - 3,521
+     - -30
    * - all
      - 75,640
-     - 76,303
-     - +663
+     - 76,087
+     - +447
 
-Registers grow from 17,228 to 17,284, and no frozen register is missing. The synthesis
-estimate of the layout meets the 888.9 ps clock with 2 ps to spare on the frozen RTL and
-with 4 ps on the patched copy.
+Registers grow from 17,228 to 17,284, and no frozen register is missing.
 
 The synthesis draws the whole flat netlist anew on any change of the text, so the two
 netlists cannot be matched cell by cell, and modules that the patch does not touch move
-by up to 70 cells each. The cones of the changed registers hold 56 flip-flops, 512
-multiplexers on ``fine_data``, the thermometer ``u_inside_lanes`` (about 70 cells), 32
-length-term gates, 512 gates in front of ``masked_data`` and 128 in front of
-``fine_sum_lanes`` whose inputs change, and buffers for the bits of the fill byte and
-for the mask lanes, about 1,460 instances in all. The layout adds hold buffers and
-repair on the changed paths, so the count that the budget is held to is the one that
-sign-off's frozen check gives on the final layout (section Layout).
+by up to 100 cells each. The layout update does not take those cells: it keeps every
+frozen net that it proves equal to a net of the changed netlist, and brings only the
+cells that the changed registers need. The patched RTL keeps ``shifted_fine`` and
+``mask_lanes`` as nets (a ``keep`` attribute), because without them synthesis merges
+the fill multiplexer into the last levels of the shifter, and the update then replaced
+616 frozen gates of the ``fine_data`` cones by 1,122 new ones and left setup 548 ps
+short. With both nets kept, the frozen shifter and lane logic stay in place, and each
+``fine_data`` bit gains one multiplexer. Each ``masked_data`` bit keeps its frozen
+gate, whose lane input moves from the union of masked and outside lanes to the lanes
+inside the frame.
+
+The count that the budget is held to is that of the final layout (section Layout).
 
 Verification
 ------------
@@ -292,23 +295,32 @@ The ECO is made on the frozen routed database after its fix stage
 
 #. ``flow/eco_chains.tcl`` lists every scan link of the frozen layout, traced back
    through the hold buffers and inverter pairs on it to the flop, lockup latch or port
-   that feeds it.
+   that feeds it, and every tie cell with the pin that it drives.
 #. ``flow/eco_netlist.tcl`` swaps the flops of the ECO's synthesized netlist for their
    scan twins and connects the frozen chains, the lockup latches and the scan outputs,
    so that the netlist differs from the frozen layout in its function alone. The 56 new
-   flops open chain 7, which grows from 2,154 to 2,210 flops, and the chain file for
-   the shift simulation is written beside it. On the frozen synthesis the same steps
-   give a netlist that pairs with the frozen layout with no cell, net or pin changed.
+   flops close chain 7 ahead of ``scan_out[7]``, so the link from ``scan_in[7]`` keeps
+   the padding that the frozen flow gave it for hold in mode ``shift``. Chain 7 grows
+   from 2,154 to 2,210 flops, and the chain file for the shift simulation is written
+   beside it. Each constant register or macro pin gets its frozen tie cell back. On the
+   frozen synthesis the same steps give a netlist that pairs with the frozen layout
+   with no cell, net or pin changed.
 #. ``flow/eco.tcl`` updates the routed layout to that netlist. Cells and wires that
    still serve stay, and every placed cell is locked meanwhile, so that only new cells
-   take places. Hold is then repaired on the changed paths, the rows are filled again,
-   the changed nets are routed, and the fix stage's repair of the last violations runs
-   as in the frozen flow.
+   take places. The update joins equal constant nets, so the pins that it gives new
+   tie cells go back to their frozen ones. Hold is then repaired with a margin just
+   under zero, so that only real misses get buffers (the frozen endpoints met hold at
+   sign-off with the buffers they have). The rows are filled again, the changed nets
+   are routed, and the fix stage's repair of the last violations runs as in the frozen
+   flow, with its hold margin of 5 ps on extracted wires.
 #. The frozen flow's final stage and GDS merge write the hand-off files under
    ``build/eco/flow/final``.
 
-The changed instances are counted by sign-off's frozen check, which compares the ECO's
-final layout with the frozen one: cells added, removed, resized and moved. The ECO's
-sign-off configuration holds their sum to 3% of the frozen database's instances, fill
-cells and taps included, as the goal ``eco_changed_share``. The figures of the run that
-decided it are in runs/eco_layout.rst.
+Changed cells are counted by sign-off's frozen check, which compares the ECO's final
+layout with the frozen one: standard cells added, removed, resized (another master on
+the same instance) and moved. Fill, decap and tap cells and the macros count on neither
+side. The goal ``eco_changed_share`` of the ECO's sign-off configuration divides that
+sum by the frozen layout's standard cells and holds it to 3%, as the requirements
+allow. The frozen layout's count is derived in the same run as the ECO layout's placed
+cells less those added plus those removed, which gives the 101,710 placed cells of the
+frozen level's own run. The attempts that decided the count are in runs/eco_budget.rst.

@@ -216,8 +216,9 @@ The figures are the chain reports of the scan stitching stage
 passes through the 316 ``pclk`` flops between two lockup latches,
 ``scan_lockup_core`` and ``scan_lockup_apb``, so both of its ports meet
 ``clk`` flops as the other chains' do. The ECO keeps every frozen chain and
-puts its 56 new flops at the head of chain 7, from ``scan_in[7]``, starting at
-``u_datapath.coarse_fill[0]`` (``flow/eco_netlist.tcl``). The shift
+puts its 56 new flops at the end of chain 7, ahead of ``scan_out[7]``, from
+``u_datapath.coarse_fill[0]`` to ``u_resolver.select_fill[7]``
+(``flow/eco_netlist.tcl``). The shift
 simulation passed on the chains of the second sign-off run's layout
 (``runs/target_checks.rst``). No record in ``runs/`` gives one on the present
 frozen layout or on the ECO's chains, which ``make scan-shift`` and

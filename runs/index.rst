@@ -25,6 +25,7 @@ RTL at f2bd653, 75,640 cells    placement     +44.1    0        -14.9     0     
 `eco_layout`_, ECO, old grid    GDS           +11.7    0        +8.7      0         not run not run
 `signoff_final`_, frozen        GDS           +40.9    0        +6.1      0         0       14,747
 `signoff_final`_, ECO           GDS           +22.7    0        +4.5      0         0       15,010
+`eco_budget`_, ECO attempt 3    GDS           +31.0    0        +5.8      0         0       14,886
 =============================== ============= ======== ======== ========= ========= ======= ============
 
 The check of the floorplan itself was run once on a layout with planted
@@ -33,7 +34,9 @@ the routed layout, with their runs on planted faults, are in
 `target_checks`_. The ECO testbench's runs against the frozen RTL, and its
 checks on planted reference faults, are in `eco_bench_frozen`_. The counter reads under
 traffic, the drops outside the envelope and the seeds of the traffic run are in
-`counter_reads`_. The `power_grid`_ and
+`counter_reads`_. The attempts that brought the ECO's changed cells within
+its budget are in `eco_budget`_, whose row gives sign-off's slack and electrical checks
+alone. The `power_grid`_ and
 `eco_layout`_ rows give the flow's own extraction after the fix stage, since no whole
 sign-off run was made on those layouts alone. The clock trials are in `clock_margin`_
 and the hold buffer counts in `hold_buffers`_. The runs of ``make signoff`` in fresh
@@ -54,5 +57,6 @@ timing models, and the read-back on planted faults, are in `views_readback`_.
 .. _clean_clone: clean_clone.rst
 .. _power_grid: power_grid.rst
 .. _eco_layout: eco_layout.rst
+.. _eco_budget: eco_budget.rst
 .. _clock_margin: clock_margin.rst
 .. _hold_buffers: hold_buffers.rst

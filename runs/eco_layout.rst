@@ -75,3 +75,7 @@ passed every check (runs/signoff_final.rst). The frozen check counted 3,982 cell
 added, 957 removed, 124 resized and 15 moved, 1.90% of the frozen database's 266,877
 instances. Of the 104,952 standard cells and taps of the ECO's layout that is 4.8%,
 most of it hold buffers and repair on the changed paths.
+
+The goal above divided by every instance of the frozen database, fill and taps included,
+while the frozen check counts no fill cell among the changes. The count was put on like
+terms, and the ECO layout was made again within the budget, in runs/eco_budget.rst.

@@ -9,8 +9,9 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # core grid
-# M8 and M9 are as wide and as close as their rules allow, because each bump feeds the mesh at a single crossing
-# and the spreading from it is most of the drop. With M8 that dense, an M7 strap carries current for 3 um at most.
+# M8 and M9 are as wide and as close as their rules allow, because the current of each bump spreads from its 16 um
+# pad through the mesh, and that spreading is most of the drop. With M8 that dense, an M7 strap carries current for
+# 3 um at most.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -pitch $rail_pitch -offset 0 -followpins

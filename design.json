@@ -79,13 +79,13 @@
       "+test=latency",
       "+test=tables",
       "+test=tables_traffic",
-      "+test=core_reset",
+      "+test=core_reset,short_reset",
       "+test=apb_reset",
-      "+test=errors",
-      "+test=offsets",
+      "+test=errors,rate_drop",
+      "+test=offsets,key_window",
       "+test=checksum",
-      "+test=truncation",
-      "+test=contexts",
+      "+test=truncation,patch_slots",
+      "+test=contexts,step_limit",
       "+test=random +seed=1"
     ]
   },

@@ -79,13 +79,13 @@
       "+test=latency,fill_policies",
       "+test=tables",
       "+test=tables_traffic",
-      "+test=core_reset",
+      "+test=core_reset,short_reset",
       "+test=apb_reset",
-      "+test=errors,fill_apb",
-      "+test=offsets",
+      "+test=errors,fill_apb,rate_drop",
+      "+test=offsets,key_window",
       "+test=checksum,fill_checksum",
-      "+test=truncation,fill_patches,fill_last_beat",
-      "+test=contexts",
+      "+test=truncation,fill_patches,fill_last_beat,patch_slots",
+      "+test=contexts,step_limit",
       "+test=random +seed=1"
     ]
   },

@@ -88,78 +88,20 @@
        for (int i = 0; i < 8; i++) staging[i] = 0;
  
        pin_rst_n = 0;
-@@ -1087,11 +1116,15 @@
-       pin_scan_en = 0;
-       pin_scan_in = 0;
- 
--      case (test_name)
--        "tables": watchdog_us = 400;
--        "workload": watchdog_us = 200;
--        default: watchdog_us = 150;
--      endcase
-+      split_tests();
-+      watchdog_us = 0;
-+      foreach (test_names[k]) begin
-+        case (test_names[k])
-+          "tables": watchdog_us += 400;
-+          "workload": watchdog_us += 200;
-+          default: watchdog_us += 150;
-+        endcase
-+      end
-       fork
-         begin
-           #(watchdog_us * 1us);
-@@ -1116,8 +1149,31 @@
-       finish_run(1);
-     endtask
- 
-+    // a run may name several tests with commas between them, which then follow one another
-+    string test_names[$];
-+
-+    function void split_tests();
-+      int start = 0;
-+      test_names.delete();
-+      for (int k = 0; k <= test_name.len(); k++) begin
-+        if (k == test_name.len() || test_name[k] == ",") begin
-+          test_names.push_back(test_name.substr(start, k - 1));
-+          start = k + 1;
-+        end
-+      end
-+    endfunction
-+
-     virtual task run_test();
--      case (test_name)
-+      foreach (test_names[k]) begin
-+        phase = test_names[k];
-+        if (k > 0) wait_drain();
-+        run_one_test(test_names[k]);
-+      end
-+      finish_run(1);
-+    endtask
-+
-+    virtual task run_one_test(string name);
-+      case (name)
-         "workload": test_workload();
-         "latency": test_latency();
-         "tables": test_tables();
-@@ -1130,9 +1186,13 @@
-         "truncation": test_truncation();
-         "contexts": test_contexts();
-         "random": test_random();
--        default: fail($sformatf("unknown test %s", test_name));
+@@ -1162,6 +1191,11 @@
+         "step_limit": test_step_limit();
+         "rate_drop": test_rate_drop();
+         "short_reset": test_short_reset();
 +        "fill_policies": test_fill_policies();
 +        "fill_checksum": test_fill_checksum();
 +        "fill_patches": test_fill_patches();
 +        "fill_last_beat": test_fill_last_beat();
 +        "fill_apb": test_fill_apb();
-+        default: fail($sformatf("unknown test %s", name));
+         default: fail($sformatf("unknown test %s", name));
        endcase
--      finish_run(1);
      endtask
- 
-     task finish_run(bit drain);
-@@ -1204,6 +1264,26 @@
-       fail("test random is not built into this bench");
+@@ -1255,6 +1289,26 @@
+       fail("test short_reset is not built into this bench");
      endtask
  
 +    virtual task test_fill_policies();
@@ -346,9 +288,9 @@
      endfunction
 --- a/tb/hme_bench_tests.sv
 +++ b/tb/hme_bench_tests.sv
-@@ -1358,6 +1358,394 @@
+@@ -1540,6 +1540,394 @@
+         check_counters(phase);
        end
-       check_counters("random");
      endtask
 +
 +    // fill byte: what a run offered to the check

@@ -1087,11 +1087,15 @@ package hme_bench_env_pkg;
       pin_scan_en = 0;
       pin_scan_in = 0;
 
-      case (test_name)
-        "tables": watchdog_us = 400;
-        "workload": watchdog_us = 200;
-        default: watchdog_us = 150;
-      endcase
+      split_tests();
+      watchdog_us = 0;
+      foreach (test_names[k]) begin
+        case (test_names[k])
+          "tables": watchdog_us += 400;
+          "workload": watchdog_us += 200;
+          default: watchdog_us += 150;
+        endcase
+      end
       fork
         begin
           #(watchdog_us * 1us);
@@ -1116,8 +1120,31 @@ package hme_bench_env_pkg;
       finish_run(1);
     endtask
 
+    // a run may name several tests with commas between them, which then follow one another
+    string test_names[$];
+
+    function void split_tests();
+      int start = 0;
+      test_names.delete();
+      for (int k = 0; k <= test_name.len(); k++) begin
+        if (k == test_name.len() || test_name[k] == ",") begin
+          test_names.push_back(test_name.substr(start, k - 1));
+          start = k + 1;
+        end
+      end
+    endfunction
+
     virtual task run_test();
-      case (test_name)
+      foreach (test_names[k]) begin
+        phase = test_names[k];
+        if (k > 0) wait_drain();
+        run_one_test(test_names[k]);
+      end
+      finish_run(1);
+    endtask
+
+    virtual task run_one_test(string name);
+      case (name)
         "workload": test_workload();
         "latency": test_latency();
         "tables": test_tables();
@@ -1130,9 +1157,13 @@ package hme_bench_env_pkg;
         "truncation": test_truncation();
         "contexts": test_contexts();
         "random": test_random();
-        default: fail($sformatf("unknown test %s", test_name));
+        "patch_slots": test_patch_slots();
+        "key_window": test_key_window();
+        "step_limit": test_step_limit();
+        "rate_drop": test_rate_drop();
+        "short_reset": test_short_reset();
+        default: fail($sformatf("unknown test %s", name));
       endcase
-      finish_run(1);
     endtask
 
     task finish_run(bit drain);
@@ -1202,6 +1233,26 @@ package hme_bench_env_pkg;
 
     virtual task test_random();
       fail("test random is not built into this bench");
+    endtask
+
+    virtual task test_patch_slots();
+      fail("test patch_slots is not built into this bench");
+    endtask
+
+    virtual task test_key_window();
+      fail("test key_window is not built into this bench");
+    endtask
+
+    virtual task test_step_limit();
+      fail("test step_limit is not built into this bench");
+    endtask
+
+    virtual task test_rate_drop();
+      fail("test rate_drop is not built into this bench");
+    endtask
+
+    virtual task test_short_reset();
+      fail("test short_reset is not built into this bench");
     endtask
 
     endclass

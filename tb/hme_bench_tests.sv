@@ -1358,6 +1358,188 @@ package hme_bench_tests_pkg;
       end
       check_counters("random");
     endtask
+
+    // the third patch slot: an inner ipv4 cut inside its header, and an inner ipv6 length above 255
+
+    task slot_frame(header_e headers[$], int words[$], int length, int policy, int records, string what);
+      frame_builder builder = new();
+      builder.length = length;
+      foreach (headers[i]) builder.add(headers[i], i < words.size() ? words[i] : 0);
+      send_checked(builder, policy, records, what);
+    endtask
+
+    virtual task test_patch_slots();
+      int points[$] = '{68, 72, 80, 84, 96};
+      standard_setup();
+      foreach (points[i]) program_policy(400 + i, make_policy(0, 0, 1, points[i]));
+      for (int i = 0; i < 4; i++) program_policy(410 + i, make_policy(PROFILE_ADDRESSES, i % 2, 1, 380 + 60 * i));
+      pace_restart();
+
+      // T - 4 - 64 is below the inner header's extent, so its total length stays as it was
+      phase = "inner ipv4 cut inside its header";
+      foreach (points[i]) begin
+        slot_frame('{H_ETH, H_IPV4, H_UDP, H_VXLAN, H_ETH, H_IPV4, H_UDP, H_PAYLOAD}, '{}, 200, 400 + i, 8, "inner ipv4 at byte 64");
+        slot_frame('{H_ETH, H_IPV4, H_UDP, H_VXLAN, H_ETH, H_IPV4, H_UDP, H_PAYLOAD}, '{0, 0, 0, 0, 0, 8}, 220, 400 + i, 8, "inner ipv4 of 32 bytes at byte 64");
+        slot_frame('{H_ETH, H_IPV4, H_UDP, H_VXLAN, H_ETH, H_IPV4, H_TCP}, '{}, 300, 400 + i, 7, "inner ipv4 and tcp at byte 64");
+      end
+
+      // outer ipv4 of 28 bytes puts the inner ipv6 at byte 72 and its payload length at bytes 76 and 77
+      phase = "inner ipv6 length over 255";
+      for (int i = 0; i < 4; i++) begin
+        slot_frame('{H_ETH, H_IPV4, H_UDP, H_VXLAN, H_ETH, H_IPV6, H_TCP}, '{0, 7}, 600 + 40 * i, 410 + i, 7, "inner ipv6 at byte 72");
+        slot_frame('{H_ETH, H_IPV4, H_UDP, H_VXLAN, H_ETH, H_IPV6, H_UDP, H_PAYLOAD}, '{0, 7}, 700, 410 + i, 8, "inner ipv6 and udp at byte 72");
+      end
+      check_counters("patch_slots");
+    endtask
+
+    // keys in the sixth eight-byte group of the parse window, in every parse unit
+
+    // the same frame several times at line rate after an idle port, so the copies take every unit
+    function void burst_send(byte unsigned data[], int length, int policy, int copies);
+      for (int i = 0; i < copies; i++) send_bytes(data, length, policy);
+    endfunction
+
+    function void checked_bytes(ref byte unsigned data[], input int length, input int records, input string what);
+      parse_result parsed;
+      int used;
+      graph_model.window_start = NEVER - 8;
+      graph_model.window_end = NEVER - 8;
+      parsed = graph_model.parse(data, length, 0, used);
+      if (records > 0 && !(parsed.complete && parsed.count == records))
+        fail($sformatf("bench: %s parses to %0d records (complete %0b), meant %0d", what, parsed.count, parsed.complete, records));
+      if (records == 0 && parsed.complete) fail($sformatf("bench: %s parses to its leaf, meant to stop short", what));
+    endfunction
+
+    virtual task test_key_window();
+      frame_builder builder;
+      byte unsigned data[];
+      standard_setup();
+      program_policy(420, make_policy(0, 0, 2, 40));
+      program_policy(421, make_policy(PROFILE_INNER, 1, 2, 8));
+
+      for (int round = 0; round < 6; round++) begin
+        wait_drain();
+        pace_restart();
+
+        // an inner ethertype of 86dd at bytes 106 and 107: ipv6 at 108 ends past byte 128
+        phase = "inner ethertype at window byte 42";
+        builder = new();
+        builder.length = 128 + 8 * round;
+        builder.add(H_ETH);
+        builder.add(H_VLAN);
+        builder.add(H_IPV4, 15);
+        builder.add(H_UDP);
+        builder.add(H_VXLAN);
+        builder.add(H_ETH);
+        builder.add(H_IPV6);
+        builder.build(source, data);
+        checked_bytes(data, builder.length, 0, "inner ipv6 at byte 108");
+        burst_send(data, builder.length, 420 + round % 2, 3 + round);
+
+        // udp port 1235 at bytes 40 and 41, with bit 7 set in byte 43
+        phase = "udp port at window byte 40";
+        builder = new();
+        builder.length = 128 + 8 * round;
+        builder.add(H_ETH);
+        builder.add(H_IPV4, 6);
+        builder.add(H_UDP);
+        builder.add(H_PAYLOAD);
+        builder.build(source, data);
+        data[40] = 8'h12;
+        data[41] = 8'h35;
+        data[43] = data[43] | 8'h80;
+        data[46] = 8'h08;
+        checked_bytes(data, builder.length, 4, "udp on port 1235 at byte 38");
+        burst_send(data, builder.length, 420 + round % 2, 3 + round);
+      end
+      check_counters("key_window");
+    endtask
+
+    // frame limits of every parse context: a field at byte 126 of a long frame, one at byte 66 of a 64-byte frame
+
+    virtual task test_step_limit();
+      frame_builder builder;
+      byte unsigned long_data[];
+      byte unsigned short_data[];
+      standard_setup();
+
+      builder = new();
+      builder.length = 256;
+      builder.add(H_ETH);
+      builder.add(H_IPV4, 15);
+      builder.add(H_IPV4, 10);
+      builder.add(H_TCP);
+      builder.build(source, long_data);
+      checked_bytes(long_data, 256, 4, "tcp length byte at 126");
+
+      builder = new();
+      builder.length = 64;
+      builder.add(H_ETH);
+      builder.add(H_IPV4, 10);
+      builder.add(H_TCP);
+      builder.build(source, short_data);
+      checked_bytes(short_data, 64, 0, "tcp length byte at 66 of 64");
+
+      // deep fillers keep the contexts taken in dispatch order, so the probe after k of them takes the context after theirs
+      phase = "probes behind deep frames";
+      for (int fillers = 0; fillers < 16; fillers++) begin
+        for (int probe = 0; probe < 2; probe++) begin
+          wait_drain();
+          pace_restart();
+          for (int i = 0; i < fillers; i++) send_stack(8, 128, POLICY_PASS);
+          if (probe == 0) send_bytes(long_data, 256, POLICY_MASK_ADDRESSES);
+          else send_bytes(short_data, 64, POLICY_PASS);
+        end
+      end
+      check_counters("step_limit");
+    endtask
+
+    // frames of several beats dropped by the rule of 20 frames in 32 cycles
+
+    virtual task test_rate_drop();
+      beat_t beats[$];
+      int lengths[$] = '{65, 150, 300};
+      standard_setup();
+      phase = "several beats after twenty frames";
+      foreach (lengths[i]) begin
+        wait_drain();
+        for (int k = 0; k < 20; k++) begin
+          builder_beats(stack('{H_ETH, H_PAYLOAD}, 64), POLICY_PASS, beats);
+          push_beats(beats);
+        end
+        builder_beats(stack_frame(3, lengths[i]), POLICY_MASK_ADDRESSES, beats);
+        push_beats(beats);
+        builder_beats(stack_frame(2, 200), POLICY_PASS, beats);
+        push_beats(beats);
+      end
+      check_counters("rate_drop");
+    endtask
+
+    // core resets of a single cycle, with frames on the pins and strip errors in flight
+
+    virtual task test_short_reset();
+      beat_t beats[$];
+      int start;
+      int releases;
+      standard_setup();
+      program_policy(430, with_strip(policy_pass(0), graph.state(H_ETH), 0, -4, 4));
+      program_policy(431, with_strip(make_policy(PROFILE_ADDRESSES, 1, 0, 0), graph.state(H_ETH), 0, 60, 8));
+      policy_pool = '{430, 431};
+      for (int offset = 0; offset < 8; offset++) begin
+        phase = $sformatf("single-cycle core reset, offset %0d", offset);
+        wait_drain();
+        pace_restart();
+        start = ingress.size();
+        for (int i = 0; i < 40; i++) send_stack(source.between(2, 5), 64, pick_policy());
+        ingress[start + 40 + offset].action = ACTION_ASSERT;
+        ingress[start + 41 + offset].action = ACTION_RELEASE;
+        releases = core_releases;
+        wait (core_releases > releases);
+        wait_core_ready();
+        for (int i = 0; i < 10; i++) send_stack(source.between(2, 5), 64, pick_policy());
+        check_counters(phase);
+      end
+    endtask
   
   endclass
 

@@ -288,7 +288,7 @@
      endfunction
 --- a/tb/hme_bench_tests.sv
 +++ b/tb/hme_bench_tests.sv
-@@ -1540,6 +1540,394 @@
+@@ -1544,6 +1544,394 @@
          check_counters(phase);
        end
      endtask

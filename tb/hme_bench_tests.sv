@@ -1359,7 +1359,7 @@ package hme_bench_tests_pkg;
       check_counters("random");
     endtask
 
-    // the third patch slot: an inner ipv4 cut inside its header, and an inner ipv6 length above 255
+    // the third patch slot: an inner ipv4 cut inside its header or with an IHL of 4, and an inner ipv6 length above 255
 
     task slot_frame(header_e headers[$], int words[$], int length, int policy, int records, string what);
       frame_builder builder = new();
@@ -1369,21 +1369,23 @@ package hme_bench_tests_pkg;
     endtask
 
     virtual task test_patch_slots();
-      int points[$] = '{68, 72, 80, 84, 96};
+      int points[$] = '{68, 72, 80, 84, 96, 120};
       standard_setup();
       foreach (points[i]) program_policy(400 + i, make_policy(0, 0, 1, points[i]));
       for (int i = 0; i < 4; i++) program_policy(410 + i, make_policy(PROFILE_ADDRESSES, i % 2, 1, 380 + 60 * i));
       pace_restart();
 
-      // T - 4 - 64 is below the inner header's extent, so its total length stays as it was
+      // inner total lengths that stay as they were: T - 4 - 64 below the header's extent, or a header of 16 bytes
       phase = "inner ipv4 cut inside its header";
       foreach (points[i]) begin
+        slot_frame('{H_ETH, H_IPV4, H_UDP, H_VXLAN, H_ETH, H_IPV4, H_UDP, H_PAYLOAD}, '{0, 0, 0, 0, 0, 4}, 200, 400 + i, 8, "inner ipv4 of 16 bytes at byte 64");
         slot_frame('{H_ETH, H_IPV4, H_UDP, H_VXLAN, H_ETH, H_IPV4, H_UDP, H_PAYLOAD}, '{}, 200, 400 + i, 8, "inner ipv4 at byte 64");
         slot_frame('{H_ETH, H_IPV4, H_UDP, H_VXLAN, H_ETH, H_IPV4, H_UDP, H_PAYLOAD}, '{0, 0, 0, 0, 0, 8}, 220, 400 + i, 8, "inner ipv4 of 32 bytes at byte 64");
         slot_frame('{H_ETH, H_IPV4, H_UDP, H_VXLAN, H_ETH, H_IPV4, H_TCP}, '{}, 300, 400 + i, 7, "inner ipv4 and tcp at byte 64");
       end
 
       // outer ipv4 of 28 bytes puts the inner ipv6 at byte 72 and its payload length at bytes 76 and 77
+      wait_drain();
       phase = "inner ipv6 length over 255";
       for (int i = 0; i < 4; i++) begin
         slot_frame('{H_ETH, H_IPV4, H_UDP, H_VXLAN, H_ETH, H_IPV6, H_TCP}, '{0, 7}, 600 + 40 * i, 410 + i, 7, "inner ipv6 at byte 72");
@@ -1437,6 +1439,8 @@ package hme_bench_tests_pkg;
         burst_send(data, builder.length, 420 + round % 2, 3 + round);
 
         // udp port 1235 at bytes 40 and 41, with bit 7 set in byte 43
+        wait_drain();
+        pace_restart();
         phase = "udp port at window byte 40";
         builder = new();
         builder.length = 128 + 8 * round;

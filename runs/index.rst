@@ -25,6 +25,7 @@ RTL at f2bd653, 75,640 cells    placement     +44.1    0        -14.9     0     
 `eco_layout`_, ECO, old grid    GDS           +11.7    0        +8.7      0         not run not run
 `signoff_final`_, frozen        GDS           +40.9    0        +6.1      0         0       14,747
 `signoff_final`_, ECO           GDS           +22.7    0        +4.5      0         0       15,010
+`mutants`_, both levels         RTL           not run  not run  not run   not run   not run not run
 =============================== ============= ======== ======== ========= ========= ======= ============
 
 The check of the floorplan itself was run once on a layout with planted
@@ -35,7 +36,8 @@ checks on planted reference faults, are in `eco_bench_frozen`_. The `power_grid`
 `eco_layout`_ rows give the flow's own extraction after the fix stage, since no whole
 sign-off run was made on those layouts alone. The clock trials are in `clock_margin`_
 and the hold buffer counts in `hold_buffers`_. The runs of ``make signoff`` in fresh
-clones are in `clean_clone`_. The hand-off
+clones are in `clean_clone`_. The mutant survivors of both levels, the tests that now
+catch them and the mutant figures before and after are in `mutants`_. The hand-off
 views of both levels, read back into a parent with the block's abstract and
 timing models, and the read-back on planted faults, are in `views_readback`_.
 
@@ -53,3 +55,4 @@ timing models, and the read-back on planted faults, are in `views_readback`_.
 .. _eco_layout: eco_layout.rst
 .. _clock_margin: clock_margin.rst
 .. _hold_buffers: hold_buffers.rst
+.. _mutants: mutants.rst

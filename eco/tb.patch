@@ -89,78 +89,20 @@
        for (int i = 0; i < 8; i++) staging[i] = 0;
  
        pin_rst_n = 0;
-@@ -1199,11 +1228,15 @@
-       pin_scan_en = 0;
-       pin_scan_in = 0;
- 
--      case (test_name)
--        "tables": watchdog_us = 400;
--        "workload": watchdog_us = 200;
--        default: watchdog_us = 150;
--      endcase
-+      split_tests();
-+      watchdog_us = 0;
-+      foreach (test_names[k]) begin
-+        case (test_names[k])
-+          "tables": watchdog_us += 400;
-+          "workload": watchdog_us += 200;
-+          default: watchdog_us += 150;
-+        endcase
-+      end
-       fork
-         begin
-           #(watchdog_us * 1us);
-@@ -1228,8 +1261,31 @@
-       finish_run(1);
-     endtask
- 
-+    // a run may name several tests with commas between them, which then follow one another
-+    string test_names[$];
-+
-+    function void split_tests();
-+      int start = 0;
-+      test_names.delete();
-+      for (int k = 0; k <= test_name.len(); k++) begin
-+        if (k == test_name.len() || test_name[k] == ",") begin
-+          test_names.push_back(test_name.substr(start, k - 1));
-+          start = k + 1;
-+        end
-+      end
-+    endfunction
-+
-     virtual task run_test();
--      case (test_name)
-+      foreach (test_names[k]) begin
-+        phase = test_names[k];
-+        if (k > 0) wait_drain();
-+        run_one_test(test_names[k]);
-+      end
-+      finish_run(1);
-+    endtask
-+
-+    virtual task run_one_test(string name);
-+      case (name)
-         "workload": test_workload();
-         "latency": test_latency();
-         "tables": test_tables();
-@@ -1242,9 +1298,13 @@
-         "truncation": test_truncation();
-         "contexts": test_contexts();
-         "random": test_random();
--        default: fail($sformatf("unknown test %s", test_name));
+@@ -1274,6 +1303,11 @@
+         "step_limit": test_step_limit();
+         "rate_drop": test_rate_drop();
+         "short_reset": test_short_reset();
 +        "fill_policies": test_fill_policies();
 +        "fill_checksum": test_fill_checksum();
 +        "fill_patches": test_fill_patches();
 +        "fill_last_beat": test_fill_last_beat();
 +        "fill_apb": test_fill_apb();
-+        default: fail($sformatf("unknown test %s", name));
+         default: fail($sformatf("unknown test %s", name));
        endcase
--      finish_run(1);
      endtask
- 
-     task finish_run(bit drain);
-@@ -1316,6 +1376,26 @@
-       fail("test random is not built into this bench");
+@@ -1367,6 +1401,26 @@
+       fail("test short_reset is not built into this bench");
      endtask
  
 +    virtual task test_fill_policies();
@@ -347,9 +289,9 @@
      endfunction
 --- a/tb/hme_bench_tests.sv
 +++ b/tb/hme_bench_tests.sv
-@@ -1382,6 +1382,394 @@
+@@ -1568,6 +1568,394 @@
+         check_counters(phase);
        end
-       check_counters("random");
      endtask
 +
 +    // fill byte: what a run offered to the check

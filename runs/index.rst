@@ -27,6 +27,8 @@ RTL at f2bd653, 75,640 cells    placement     +44.1    0        -14.9     0     
 `signoff_final`_, ECO           GDS           +22.7    0        +4.5      0         0       15,010
 `eco_budget`_, ECO attempt 3    GDS           +31.0    0        +5.8      0         0       14,886
 `mutants`_, both levels         RTL           not run  not run  not run   not run   not run not run
+`release`_, frozen              GDS           +40.9    0        +6.1      0         0       14,747
+`release`_, ECO                 GDS           +31.0    0        +5.8      0         0       14,886
 =============================== ============= ======== ======== ========= ========= ======= ============
 
 The check of the floorplan itself was run once on a layout with planted
@@ -41,7 +43,8 @@ alone. The `power_grid`_ and
 `eco_layout`_ rows give the flow's own extraction after the fix stage, since no whole
 sign-off run was made on those layouts alone. The clock trials are in `clock_margin`_
 and the hold buffer counts in `hold_buffers`_. The runs of ``make signoff`` in fresh
-clones are in `clean_clone`_. The mutant survivors of both levels, the tests that now
+clones are in `clean_clone`_ and, for release 1.0, with the release runs and the DRC
+draws of other seeds, in `release`_. The mutant survivors of both levels, the tests that now
 catch them and the mutant figures before and after are in `mutants`_. The hand-off
 views of both levels, read back into a parent with the block's abstract and
 timing models, and the read-back on planted faults, are in `views_readback`_.
@@ -60,6 +63,7 @@ timing models, and the read-back on planted faults, are in `views_readback`_.
 .. _power_grid: power_grid.rst
 .. _eco_layout: eco_layout.rst
 .. _eco_budget: eco_budget.rst
+.. _release: release.rst
 .. _clock_margin: clock_margin.rst
 .. _hold_buffers: hold_buffers.rst
 .. _mutants: mutants.rst

@@ -1,0 +1,121 @@
+Release 1.0
+===========
+
+Release 1.0 is the layouts of commit a907c63. ``make signoff SIGNOFF_FLAGS=--record``
+ran in a fresh clone of main at that commit (``/work/clone``, build folder empty,
+nothing else running), and ``signoff run --release`` followed on each configuration in
+the same clone, one after the other, with ``--out build/release/NAME`` so that the
+first run's reports stayed.
+
+make signoff
+------------
+
+The call took 74 minutes (4,427 s) and ended with exit status 0::
+
+    SIGNOFF PASS tucuman_hme: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS tucuman_hme_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+``record`` is not applicable because the run wrote its figures to runs/signoff.csv,
+which is committed with this record.
+
+=================================== ============================= =============================
+Item                                Frozen                        ECO
+=================================== ============================= =============================
+setup, func, SS                     +40.9 ps                      +31.0 ps, into ``u_datapath.patch[24]``
+hold, worst over modes and corners  +6.1 ps at FF                 +5.8 ps at FF, scan link
+                                                                  ``u_resolver.line_policy[20][1]``
+                                                                  to ``[21][1]``
+shift setup, SS                     +812 ps                       +812 ps
+port skew, clk at SS                39.7 ps                       39.6 ps
+static IR drop                      2.01% VDD, 2.24% VSS          2.01% VDD, 2.24% VSS
+power                               178.3 mW (clock 7.3,          178.6 mW (clock 7.3,
+                                    registers 15.0, logic 12.1,   registers 15.0, logic 12.4,
+                                    macros 143.9)                 macros 143.9)
+routing, LVS                        pass                          pass
+DRC, 143 of 714 windows             0 markers                     0 markers
+coverage                            99.7% lines, 98.9% branches   99.7% lines, 98.9% branches
+mutants                             29 of 30, 20 of 20            29 of 30, 20 of 20
+rtl, compare points on random       126 of 57,130                 115 of 57,298
+cycles only
+frozen check                        not applicable                ports, pins, pin order and
+                                                                  outline unchanged; 1,290
+                                                                  added, 92 removed, 0 resized,
+                                                                  0 moved
+goal ``eco_changed_share``                                        0.01359 (at most 0.03)
+=================================== ============================= =============================
+
+The project's target checks, in the same make call after each sign-off run:
+
+=================================== ============================= =============================
+Script                              Frozen                        ECO
+=================================== ============================= =============================
+``scripts/scan_shift``              8 chains, 17,228 flops, pass  8 chains, 17,284 flops, pass
+``scripts/clock_targets.tcl``       insertion 344.5 ps, skew      insertion 344.5 ps, skew
+(sign-off's SS extraction)          73.6 ps, pass                 73.5 ps, over 16,968 flops and
+                                                                  33 macro clock pins, pass
+``scripts/cell_share.tcl``          101,710 cells, SLVT 9.9%,     102,908 cells, SLVT 10.1%,
+                                    utilization 57.5%, pass       utilization 57.7%, pass
+``equivalence-final``               equivalent                    equivalent
+``scripts/check_floorplan.tcl``                                   pass
+``scripts/compare_pins.py``                                       1,162 pins equal
+=================================== ============================= =============================
+
+The final DEF files of the clone have the same SHA-256 sums as those built in the
+working tree from which the DRC draws below were run (542aac1b... frozen, eab8c02e...
+ECO), so the draws judged the released layouts.
+
+DRC draws
+---------
+
+Sign-off's drc check runs the kit's deck on 143 of the die's 714 windows, drawn by its
+seed. It ran with ``--only drc --seed N`` for seeds 2 to 5 on both layouts, beside the
+whole run's own draw. ``scripts/drc_windows.py`` tells the windows apart by their
+contents and counts them::
+
+    $PYTHON_EXE scripts/drc_windows.py 714 CLONE/build/signoff/tucuman_hme build/so_drc_frozen_s{2,3,4,5}
+
+=========== ========================= ========================= =========
+Draw        Frozen, new windows       ECO, new windows          Markers
+=========== ========================= ========================= =========
+whole run   143                       143                       0
+seed 2      85                        85                        0
+seed 3      47                        47                        0
+seed 4      34                        33                        0
+seed 5      13                        13                        0
+all         322 of 714                321 of 714                0
+=========== ========================= ========================= =========
+
+The draws overlap more with each seed, so the deck has not run on 392 windows of the
+frozen layout and 393 of the ECO's. Every draw also gave about 167,000 to 171,000
+markers in the 14 rules that stock blocks break too, which sign-off does not judge.
+The router's own check after detailed routing and sign-off's routing check cover the
+whole die.
+
+Release runs
+------------
+
+``signoff run signoff/tucuman_hme.toml --release -j 8 --out build/release/tucuman_hme``
+took 33 minutes and ended::
+
+    SIGNOFF PASS tucuman_hme: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its ``record`` check compared 19 figures with the runs/signoff.csv that the make call
+had just written, and all were within their bounds. Its figures equal those of the
+make call but for the RTL simulation time, and its DRC drew the same 143 windows.
+
+``signoff run signoff/tucuman_hme_eco.toml --release -j 8 --out build/release/tucuman_hme_eco``
+took 30 minutes and ended::
+
+    SIGNOFF PASS tucuman_hme_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Its ``record`` check compared 20 figures with runs/signoff.csv, all within their
+bounds. Its figures also equal those of the make call but for the RTL simulation
+time, and its DRC drew the same 143 windows. Neither release run found an open item,
+and signoff/pending stayed empty.
+
+Not run
+-------
+
+The random testbench run and the listed runs were not repeated with other seeds in
+these runs (runs/counter_reads.rst gives the traffic run's seeds 1 to 20). The views of
+release 1.0 are in runs/views_readback.rst.

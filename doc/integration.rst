@@ -83,9 +83,9 @@ and M9 straps under it, so the sign-off configuration's ``[power]`` table holds 
 points a bump and 180 a net, which ``scripts/bump_points.py`` writes from the
 layout's straps. The bump sites are listed in that script.
 
-The whole sign-off runs in runs/ give the drop of each level. On the frozen layout of
-commit 79a41d9 it is 2.01% (14.0 mV) on VDD and 2.24% (15.7 mV) on VSS, against 3% a
-rail (runs/signoff_final.rst). The figures are estimates, because the sign-off power
+The whole sign-off runs in runs/ give the drop of each level. On both layouts of
+release 1.0 (commit a907c63) it is 2.01% (14.0 mV) on VDD and 2.24% (15.7 mV) on VSS,
+against 3% a rail (runs/release.rst). The figures are estimates, because the sign-off power
 check adds the assumed macro power of 2.0 mW for each 64x256, 1.5 mW for each 256x64
 and 1.0 mW for each 64x64 macro to what the macros' typical-only views give on the
 workload (105.6 mW in all, runs/closure_frozen.rst). The block's limit counts its own
@@ -105,12 +105,11 @@ mode ``func``. In mode ``shift`` both run at 5.0 ns in phase from the tester.
 =============================================== ================ ================ ================================
 Figure                                          Frozen           ECO              Run
 =============================================== ================ ================ ================================
-Insertion delay, worst flop or macro clock      344.5 ps         344.2 ps         ``scripts/clock_targets.tcl``;
-pin, at SS                                                                        frozen on sign-off's extraction
-                                                                                  (``runs/signoff_final.rst``),
-                                                                                  ECO on the flow's
-                                                                                  (``runs/eco_layout.rst``)
-Skew over the same pins                         73.6 ps          73.8 ps          same
+Insertion delay, worst flop or macro clock      344.5 ps         344.5 ps         ``scripts/clock_targets.tcl``
+pin, at SS                                                                        on sign-off's extraction,
+                                                                                  release 1.0
+                                                                                  (``runs/release.rst``)
+Skew over the same pins                         73.6 ps          73.5 ps          same
 Mean register arrival of ``clk``, SS and FF     259.8, 177.0 ps  260.2, 177.2 ps  ``make views``
 Mean register arrival of ``pclk``, SS and FF    250.1, 149.7 ps  250.1, 149.7 ps  ``make views``
 =============================================== ================ ================ ================================

@@ -22,44 +22,49 @@ policy macros at the south-east.
 Status
 ------
 
-**Both levels are signed off.** `make signoff` in a fresh clone of commit 79a41d9
-gave `SIGNOFF PASS tucuman_hme` (28 checks passed) for the frozen design and
-`SIGNOFF PASS tucuman_hme_eco` (29 passed) for the ECO made on its routed database,
-and the project's scan shift, clock, cell share, floorplan and pin comparison checks
-passed after each (runs/signoff_final.rst). Both runs' figures are recorded in
-runs/signoff.csv, and signoff/pending is empty.
+**Release 1.0.** `make signoff SIGNOFF_FLAGS=--record` in a fresh clone of commit
+a907c63, with an empty build folder and nothing else running, gave
+`SIGNOFF PASS tucuman_hme` (28 checks passed) for the frozen design and
+`SIGNOFF PASS tucuman_hme_eco` (29 passed) for the ECO made on its routed
+database, and the project's target checks passed after each. It took 74 minutes.
+`signoff run --release` then gave `SIGNOFF PASS tucuman_hme` (29 passed, with the
+record) and `SIGNOFF PASS tucuman_hme_eco` (30 passed) on that clone's layouts
+(runs/release.rst). signoff/pending is empty.
 
-Release 1.0 is the layout of commit 79a41d9, with the documents of the commit that
-lands it. `signoff run --release` has not been run on either configuration.
+Release 1.0 is the layouts of commit a907c63, with the documents of the commit that
+lands this text.
 
 Targets
 -------
 
 Each figure names its run. SRAM-based timing and power figures rest on the macros'
-typical-only views and are estimates.
+typical-only views and are estimates. "Release" below is the `make signoff` run of
+runs/release.rst.
 
 | Target | Limit | Frozen | ECO | Run |
 |---|---|---|---|---|
-| Core clock, setup at SS, 5% OCV, 25 ps uncertainty | 1.125 GHz | +40.9 ps | +22.7 ps | sign-off slack (runs/signoff_final.rst) |
-| Hold at SS and FF, 8 ps uncertainty | >= 0 | +6.1 ps | +4.5 ps | sign-off slack, both modes (runs/signoff_final.rst) |
-| Insertion delay to every flop and macro clock pin, SS | <= 350 ps | 344.5 ps | 344.8 ps | scripts/clock_targets.tcl on sign-off's SS extraction (runs/signoff_final.rst) |
-| Skew over the same pins | <= 80 ps | 73.6 ps | 73.7 ps | as above |
-| SLVT share of cells | <= 25% | 9.9% | 10.5% | scripts/cell_share.tcl (runs/signoff_final.rst) |
-| Starting utilization | 52% | 51.9% (57.5% routed) | outline unchanged, 57.9% routed | flow floorplan, scripts/cell_share.tcl |
-| Outline 1.6 to 1 | 68,500 to 70,500 um2, 1.595 to 1.605 | 335.232 x 209.520 um, 70,238 um2, 1.6000 | unchanged, 1,162 pins equal | sign-off goals and frozen, scripts/compare_pins.py (runs/signoff_final.rst) |
-| Static IR drop per rail | <= 3% | 2.01% VDD, 2.24% VSS | 2.01% VDD, 2.24% VSS | sign-off ir (runs/signoff_final.rst) |
-| Routing rules, opens, shorts, DRC, LVS | none | 0 | 0 | sign-off routing, drc, lvs (runs/signoff_final.rst) |
+| Core clock, setup at SS, 5% OCV, 25 ps uncertainty | 1.125 GHz | +40.9 ps | +31.0 ps | sign-off slack, release |
+| Hold at SS and FF, 8 ps uncertainty | >= 0 | +6.1 ps | +5.8 ps | sign-off slack, both modes, release |
+| Insertion delay to every flop and macro clock pin, SS | <= 350 ps | 344.5 ps | 344.5 ps | scripts/clock_targets.tcl on sign-off's SS extraction, release |
+| Skew over the same pins | <= 80 ps | 73.6 ps | 73.5 ps | as above |
+| SLVT share of cells | <= 25% | 9.9% | 10.1% | scripts/cell_share.tcl, release |
+| Starting utilization | 52% | 51.9% (57.5% routed) | outline unchanged, 57.7% routed | flow floorplan, scripts/cell_share.tcl, release |
+| Outline 1.6 to 1 | 68,500 to 70,500 um2, 1.595 to 1.605 | 335.232 x 209.520 um, 70,238 um2, 1.6000 | unchanged, 1,162 pins equal | sign-off goals and frozen, scripts/compare_pins.py, release |
+| Static IR drop per rail | <= 3% | 2.01% VDD, 2.24% VSS | 2.01% VDD, 2.24% VSS | sign-off ir, release |
+| Routing rules, opens and shorts, whole die | none | 0 | 0 | sign-off routing, release; the router's own check after detailed routing |
+| DRC with the kit's deck | no class beyond a stock block's | 0 markers in 143 of 714 windows, 0 in 322 windows over five draws | 0 in 143, 0 in 321 over five draws | sign-off drc (a sample), release and runs/release.rst |
+| LVS | every pin and port on its net | pass | pass | sign-off lvs, release (the kit has no LVS deck, so the GDS's metal is traced to the cells' pins) |
 | Fixed latency, first beat in to first beat out | <= 40 cycles, same for all | 40, spread 0 | 40, spread 0 | bench, all twelve runs of each level |
 | Throughput within the envelope | 100% carried | 100% | 100% | bench workload |
-| Full scan, eight chains | 8 chains | 2,153 or 2,154 flops, shift passes | chain 7 of 2,210, shift passes | scripts/scan_shift (runs/signoff_final.rst) |
-| ECO changed instances | <= 3% | | 5,078, 1.90% of 266,877 | sign-off frozen and goal (runs/signoff_final.rst) |
-| Power at the workload, TT | no limit | 178.3 mW, of it 143.9 mW macros | 178.7 mW | sign-off power (runs/signoff_final.rst) |
+| Full scan, eight chains | 8 chains | 2,153 or 2,154 flops, shift passes | chain 7 of 2,210, shift passes | scripts/scan_shift, release |
+| ECO changed standard cells | <= 3% | | 1,382 (1,290 added, 92 removed), 1.36% | sign-off frozen, placement and goal, release |
+| Power at the workload, TT | no limit | 178.3 mW, of it 143.9 mW macros | 178.6 mW, of it 143.9 mW macros | sign-off power, release |
 
-The macro power of the table is about 106 mW from the kit's SRAM views plus the 38.0 mW
+Changed standard cells are cells added, removed, resized and moved, against the frozen
+layout's 101,710 standard cells, with fill, decap and tap cells and macros counted on
+neither side (doc/eco.rst, Layout). The macro power of the table includes the 38.0 mW
 that the limits assume (2.0, 1.5 and 1.0 mW a macro), which sign-off adds to each
-instance. The standard cells draw 34.4 mW: 7.3 mW clock network, 15.0 mW registers and
-12.1 mW combinational logic (runs/signoff_final.rst). An earlier statement here that
-144 mW were assumed macro power was wrong.
+instance's own power from the kit's SRAM views (runs/closure_frozen.rst).
 
 Using the repository
 --------------------
@@ -73,18 +78,19 @@ ECO level's bench through sign-off, the flow through scan stitching (which fails
 unconstrained endpoint, a constraint that matches nothing, an illegal macro or an
 unconnected supply), the equivalence proof of the stitched netlist against the RTL,
 the early sign-off check on the stitched layout, and the project's floorplan check. It
-took 12.5 minutes on a clean clone of commit 1909f3f, 14.5 minutes on one of 9416173
-and 11.9 minutes on one of c17b6b9, each ending with exit status 0.
+took 8.9 minutes through `.ci/run` on a clean clone of commit a907c63, with exit
+status 0.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, the frozen design and
 the ECO made on its routed database (`make eco`), and runs the whole sign-off of each
 (signoff/tucuman_hme.toml, signoff/tucuman_hme_eco.toml) with the project's own target
-checks after it. `SIGNOFF_FLAGS=--record` renews runs/signoff.csv. `make views` writes the hand-off views
-of the frozen and the ECO level (GDS, LEF abstract, Liberty and SPEF per corner,
-netlist, SDC per mode) under build/views/frozen and build/views/eco, and
-`make views-check` reads them back into a parent (runs/views_readback.rst, run on the
-signed-off layouts of both levels). The
-integration notes are in doc/integration.rst.
+checks after it: scan shift, insertion delay and skew, SLVT share and utilization, and
+the proof of the final netlist against the RTL, and for the ECO also the floorplan
+check and the pin comparison. `SIGNOFF_FLAGS=--record` renews runs/signoff.csv.
+`make views` writes the hand-off views of the frozen and the ECO level (GDS, LEF
+abstract, Liberty and SPEF per corner, netlist, SDC per mode) under build/views/frozen
+and build/views/eco, and `make views-check` reads them back into a parent
+(runs/views_readback.rst). The integration notes are in doc/integration.rst.
 
 The project needs the machine's `signoff` command (the project's sign-off; only its
 SIGNOFF PASS signs a design off), the ASAP7 platform of the open flow
@@ -96,7 +102,7 @@ versions and steps.
 |---|---|
 | rtl/ | SystemVerilog RTL, one module per file, top `tucuman_hme` |
 | macros/ | behavioural models of the SRAM macros and the clock gate cell |
-| tb/ | self-checking top-level testbench (twelve runs) and the four-state check; eco/tb.patch gives the ECO's |
+| tb/ | self-checking top-level testbench (twelve runs, some of several tests) and the four-state check; eco/tb.patch gives the ECO's |
 | tb/unit/ | unit-level benches of the parse side, the data path and the APB crossing |
 | model/ | Python reference model, parse-scheduling cycle model and test vectors |
 | doc/ | specification: interface, micro-architecture, plan, floorplan, design review; ECO and integration notes |
@@ -112,42 +118,62 @@ versions and steps.
 Open items and known weaknesses
 -------------------------------
 
-- The changed instances of the ECO are 1.90% of the frozen database's instances, fill
-  and taps included, as the goal counts them, and 4.8% of its standard cells and taps
-  (runs/signoff_final.rst, runs/eco_layout.rst).
 - Clock margin: the dense M8 mesh that brought the IR drop within 3% doubled the load
-  of the clock trunk, and insertion delay rose from 313.1 to about 344 ps, 6 ps under
-  the limit (runs/clock_margin.rst). Moving the trunk to M4 and M5 or adding a trunk
-  buffer of its own did not help.
-- The ECO's layout update left a setup miss of 41.6 ps on the fill multiplexer's
-  paths, which the fix stage repaired (+22.7 ps at sign-off).
+  of the clock trunk, and insertion delay is about 344 ps, 6 ps under the limit
+  (runs/clock_margin.rst). Moving the trunk to M4 and M5 or adding a trunk buffer of
+  its own did not help.
 - About 6,600 hold buffers sit on scan links between flops of different clock leaves.
   Restitching the chains by leaf after the tree was not done (runs/hold_buffers.rst).
-- The testbench's counter bound under traffic is stricter than the specification:
-  `+test=tables_traffic` fails with `+seed=4` and `+seed=9` on the frozen RTL, where
-  `TX_FRAMES` reads one frame more than the testbench saw leave
-  (runs/eco_bench_frozen.rst). The listed runs use other seeds and pass.
+- `TX_FRAMES` counts a frame at the edge that ends the cycle of its first egress beat
+  (edge 41 of the frame), so a frame of more than one beat is counted before its last
+  beat has left, a 9,600-byte frame 149 cycles early. The interface specification
+  (APB registers) states this, and the RTL was not changed (runs/counter_reads.rst).
+- Counter reads under traffic are checked against windows of two or three clk edges
+  from the specification. A `TX_FRAMES` edge planted one cycle early failed 5 of 20
+  seeds of the traffic run, and one planted a cycle late failed none, so the later
+  bound is checked weakly. `INTERFACE_ERRORS` is never read under traffic
+  (runs/counter_reads.rst).
+- Drops outside the envelope are checked frame by frame against the testbench's cycle
+  model of the parse schedule (interface specification, Parse schedule), and 32 of 80
+  back-to-back eight-record frames of 65 or 68 bytes miss the parse deadline. The model
+  assumes that no table changes during a burst of drops, and the beat-1 holding
+  register, which decides some drops, is not visible at the ports.
+- An APB access in the first cycle after a core release may see PSLVERR or the right
+  value, as the specification allows, and the testbench accepts both.
+- One of the 30 general mutants survives at each level, and none of the 20 control
+  mutants (29 of 30 and 20 of 20 at both levels, runs/mutants.rst). It inverts the
+  clock of one record register's clock gate in a parse unit. That register then loads
+  the same value half a cycle early, and no read of it falls in that half cycle, so no
+  input at the ports can expose it. The logic behind it is the record gates of
+  `hme_parse_unit` (`hme_clock_gate`).
+- Sign-off's rtl check proves the final netlists equal to the RTL point by point except
+  for 126 of 57,130 of the frozen level's compare points and 115 of 57,298 of the ECO's (register
+  bits such as `u_datapath.checksum_held[19]`), which it checks over 20,000 random
+  cycles. The project's own proof (`make equivalence-final`, `make
+  eco-equivalence-final`) shows each final netlist equal to its RTL at the ports from
+  reset, with registers not paired and the RTL's unknowns taken as any value, so it
+  covers what those registers do at the outputs. The points themselves are not proved
+  one by one and stay listed here as not proved.
+- DRC: sign-off's routing check and the router's own check after detailed routing
+  cover the whole die. The kit's DRC deck runs on a sample of the die's 714 windows,
+  143 in a run. Four more draws (`--seed 2` to `5`) on each released layout found no
+  marker, and with the release run's draw they covered 322 windows of the frozen
+  layout and 321 of the ECO's (`scripts/drc_windows.py`, runs/release.rst). The
+  rest of the die was not checked with the deck.
+- The ECO joins the fill byte to the data at two points, the fine register and the
+  mask stage. Joining it at the mask stage alone would need a correction of the
+  checksum sums by the fill byte times the count of masked header lanes, which was not
+  tried since the two-point form fits the budget (runs/eco_budget.rst).
 - The design has 75,616 synthesized cells against the plan's estimate of about 50,000,
   mostly in the resolver's five-port hand-off buffer and in inverters behind the
   library's QN-only flip-flops (runs/first_netlist.rst).
-- Bench items not checked exactly: which frames are dropped when all sixteen contexts
-  are busy outside the envelope (only the counter totals are checked), a missed parse
-  deadline (never provoked), the beat-1 holding register (not visible at the ports;
-  traffic is aimed at it), counter reads under traffic (checked against bounds), and an
-  APB access in the first cycle after a core release (PSLVERR or the right value are
-  both accepted, as the specification allows).
-- Four of the 30 general mutants and four of the 20 control mutants survive at each
-  level; both bars pass. At the ECO level the draw reached the changed modules
-  (``hme_datapath``, ``hme_resolver``, ``hme_mask_lanes``), and its survivors are a
-  patch-kind compare in ``hme_datapath``, a select bit of ``hme_parse_select``, the
-  ``!taken`` term of ``hme_patch_lanes``, a record clock gate's clock, two reset terms
-  and the ingress drop term, and a parse unit's limit update. None has a test that
-  catches it yet.
-- Static IR drop passes with each bump fed over its 16 um pad. With one feed point a
+- Sign-off leaves out glitch power (its activity has no cell delays), extracts the
+  slow and fast corners with one set of RC rules, searches clock-domain crossings in
+  mode `func` only, and lists the lockup latches' crossing without verifying it
+  (doc/integration.rst, Estimates).
+- Static IR drop and power rest on the assumed macro power and the macros'
+  typical-only views, and the drop assumes 16 um bumps at a 43.2 um pitch over the
+  block (doc/integration.rst), so those figures are estimates. With one feed point a
   bump, three grids missed 3% (best 3.13% and 3.56%, runs/power_grid.rst).
 - The CI equivalence proof takes the RTL's unknowns (default arms of wide
   multiplexers) as don't-care; sign-off's own rtl and equiv checks pass without that.
-- Static IR drop and power rest on the assumed macro power and the macros'
-  typical-only views, and the drop assumes 16 um bumps at a 43.2 um pitch over the block
-  (doc/integration.rst), so those figures are estimates.
-- `signoff run --release` was not run on either configuration.

@@ -110,14 +110,14 @@ pin, at SS                                                                      
                                                                                   release 1.0
                                                                                   (``runs/release.rst``)
 Skew over the same pins                         73.6 ps          73.5 ps          same
-Mean register arrival of ``clk``, SS and FF     259.8, 177.0 ps  260.2, 177.2 ps  ``make views``
+Mean register arrival of ``clk``, SS and FF     259.8, 177.0 ps  260.0, 177.1 ps  ``make views``
 Mean register arrival of ``pclk``, SS and FF    250.1, 149.7 ps  250.1, 149.7 ps  ``make views``
 =============================================== ================ ================ ================================
 
 The limits are 350 ps of insertion delay and 80 ps of skew (the requirements,
 section 3). ``make signoff`` runs the script on sign-off's SS extraction at both
 levels. The mean register arrivals in the table were measured by ``make views`` on the
-signed-off layouts of commit 79a41d9 (runs/views_readback.rst).
+layouts of release 1.0, commit a907c63 (runs/views_readback.rst).
 
 The mean register arrivals are measured on the flow's extraction with no
 driving cell at the clock ports, as the timing models are written, and they

@@ -176,3 +176,30 @@ Reset, setup     +1046.6    +988.3     +1046.6    +988.3
 The mean register arrival of ``clk`` that the views give is 259.8 ps at SS and 177.0 ps
 at FF on the frozen level, and 260.2 ps and 177.2 ps on the ECO level. That of ``pclk``
 is 250.1 ps and 149.7 ps on both.
+
+Views of release 1.0
+--------------------
+
+``make views`` and ``make views-check`` ran in the clone of release 1.0 (commit
+a907c63) after its release runs, on the layouts that those runs passed
+(runs/release.rst), and ended with exit status 0 after 50 s. Both floorplan checks
+pass (1,162 of 1,162 pins as in the DEF), and no timing check fails. The frozen
+level's figures equal those of commit 79a41d9 above, since its layout is the same. The
+ECO level's worst slack at the parent, in ps:
+
+================ ========== ==========
+Ports, check     ECO SS     ECO FF
+================ ========== ==========
+Ingress, setup   +81.6      +291.0
+Ingress, hold    +37.4      +24.9
+Egress, setup    +211.6     +312.9
+Egress, hold     +54.5      +18.4
+APB in, setup    +2395.4    +2659.1
+APB in, hold     +64.0      +34.6
+APB out, setup   +2679.2    +2813.2
+APB out, hold    +147.1     +77.2
+Reset, setup     +1046.6    +988.3
+================ ========== ==========
+
+The mean register arrival of ``clk`` on the ECO level is 260.0 ps at SS and 177.1 ps at
+FF, and that of ``pclk`` 250.1 ps and 149.7 ps. The planted faults were not run again.

@@ -211,17 +211,15 @@ All    17,228                    17,284
 
 The figures are the chain reports of the scan stitching stage
 (``build/flow/6_stitch.chains``) and of the ECO's netlist step
-(``build/eco/flow/eco.chains``) in the builds of commit f54acb2. Chain 0 starts with one ``clk`` flop and then
+(``build/eco/flow/eco.chains``) in the build of release 1.0 (commit a907c63). Chain 0 starts with one ``clk`` flop and then
 passes through the 316 ``pclk`` flops between two lockup latches,
 ``scan_lockup_core`` and ``scan_lockup_apb``, so both of its ports meet
 ``clk`` flops as the other chains' do. The ECO keeps every frozen chain and
 puts its 56 new flops at the end of chain 7, ahead of ``scan_out[7]``, from
 ``u_datapath.coarse_fill[0]`` to ``u_resolver.select_fill[7]``
-(``flow/eco_netlist.tcl``). The shift
-simulation passed on the chains of the second sign-off run's layout
-(``runs/target_checks.rst``). No record in ``runs/`` gives one on the present
-frozen layout or on the ECO's chains, which ``make scan-shift`` and
-``make eco-scan-shift`` simulate.
+(``flow/eco_netlist.tcl``). ``make scan-shift`` and ``make eco-scan-shift``
+simulate a shift through every chain of each level's final netlist, and both passed
+in the ``make signoff`` run of release 1.0 (runs/release.rst).
 
 Views
 -----

@@ -78,8 +78,8 @@ ECO level's bench through sign-off, the flow through scan stitching (which fails
 unconstrained endpoint, a constraint that matches nothing, an illegal macro or an
 unconnected supply), the equivalence proof of the stitched netlist against the RTL,
 the early sign-off check on the stitched layout, and the project's floorplan check. It
-took 8.9 minutes through `.ci/run` on a clean clone of commit a907c63, with exit
-status 0.
+took 8.9 minutes through `.ci/run` on a clean clone of commit a907c63 and 6.8 minutes
+on one of 8eec82d, each with exit status 0.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, the frozen design and
 the ECO made on its routed database (`make eco`), and runs the whole sign-off of each

@@ -26,21 +26,6 @@ proc net_driver {net} {
 # buffers for delay that the routed tree does not have.
 set_wire_rc -clock -layer M5
 
-# macro clock pins
-# The SRAM clock pins leave the core clock while the tree is built, and are joined to the register tree's leaves
-# after it, so that they are clocked with the registers that feed them rather than on a separate macro branch.
-set core_clock [[$block findBTerm clk] getNet]
-set macro_pins {}
-foreach iterm [$core_clock getITerms] {
-  if {[[[$iterm getInst] getMaster] isBlock]} {
-    lappend macro_pins $iterm
-  }
-}
-foreach iterm $macro_pins {
-  $iterm disconnect
-}
-puts "cts: [llength $macro_pins] macro clock pins held off the tree"
-
 # planned trunk
 # The root stands at the north end of the clock channel between units 1 and 2. The trunk runs south through that
 # channel and across to three branch buffers: the west branch serves the delay FIFO, the ingress and units 0 and 1,
@@ -81,6 +66,7 @@ foreach {name x y} $branches {
 }
 
 # sinks to branches by the column edges
+set core_clock [[$block findBTerm clk] getNet]
 set moved 0
 foreach iterm [$core_clock getITerms] {
   lassign [$iterm getAvgXY] found x y
@@ -139,22 +125,6 @@ foreach iterm [$port_net getITerms] {
   puts "cts: $name taken out between the clock port and the trunk root"
 }
 
-# a clock net that reaches the core clock port through buffers alone, with no clock gate on the way
-proc ungated {net} {
-  set port [[ord::get_db_block] findBTerm clk]
-  while {$net ne "NULL"} {
-    if {$net eq [$port getNet]} {
-      return 1
-    }
-    set driver [net_driver $net]
-    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-      return 0
-    }
-    set net [[[$driver getInst] findITerm A] getNet]
-  }
-  return 0
-}
-
 # trunk nets
 # The builder buffers the trunk between the root and the branch buffers, so the rule and the layers go on every net
 # from the root down to the branches once the tree stands.
@@ -178,60 +148,65 @@ set ::trunk_nets $trunk_nets
 run_hook cts_trunk
 puts "cts: [llength $trunk_nets] trunk nets from the root to the branches"
 
-# macro clock pins
-# Each macro clock pin gets a buffer of its own, driven from a net one level above the leaves of the ungated tree,
-# so that the pin sees about the leaves' arrival. Of those nets the one whose driver is nearest to the pin is taken,
-# to keep the added branch short. A 25 fF macro pin hung on a leaf directly came 70 ps later than its registers.
-set parents {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} continue
-  set driver [net_driver $net]
-  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
-  if {![ungated $net]} continue
-  foreach iterm [$net getITerms] {
-    if {[string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
-      set parent [[[$driver getInst] findITerm A] getNet]
-      set parent_driver [net_driver $parent]
-      if {$parent_driver ne "NULL"} {
-        lassign [$parent_driver getAvgXY] found x y
-        dict set parents [$parent getName] [list $x $y $parent]
-      }
-      break
-    }
-  }
-}
-set macro_buffer [$db findMaster BUFx8_ASAP7_75t_SL]
-set count 0
-foreach iterm $macro_pins {
-  lassign [$iterm getAvgXY] found x y
-  set best {}
-  dict for {name entry} $parents {
-    lassign $entry parent_x parent_y parent
-    set distance [expr {abs($parent_x - $x) + abs($parent_y - $y)}]
-    if {$best eq "" || $distance < [lindex $best 0]} {
-      set best [list $distance $parent]
-    }
-  }
-  set parent [lindex $best 1]
-  set box [[$iterm getInst] getBBox]
-  set side [expr {$x > ([$box xMin] + [$box xMax]) / 2 ? 1 : -1}]
-  set buffer [odb::dbInst_create $block $macro_buffer clock_macro_buffer_$count]
-  $buffer setLocation [expr {$x + $side * [ord::microns_to_dbu 2.5]}] $y
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect $parent
-  set net [odb::dbNet_create $block clock_macro_$count]
-  $net setSigType CLOCK
-  [$buffer findITerm Y] connect $net
-  $iterm connect $net
-  incr count
-}
-puts "cts: $count macro clock pins buffered from [dict size $parents] nets above the leaves"
-detailed_placement
-
 # timing with the tree
 set ::clock_tree_built 1
 load_constraints
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# macro clock pins
+# The SRAM clock pins are sinks of the tree, which clocks them about 20 ps ahead of the registers. Each pin that the
+# estimate puts ahead of the earliest register of clk gets a buffer in front, which brings it into the registers'
+# spread. Early SRAM clocks need fewer hold buffers at the SRAM inputs, so the rest stay as the tree left them.
+proc core_clocked {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    foreach port [$net getBTerms] {
+      return [expr {[$port getName] eq "clk"}]
+    }
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set inst [$driver getInst]
+    set next [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+    if {$next eq "NULL"} {
+      return 0
+    }
+    set net [$next getNet]
+  }
+  return 0
+}
+
+set register_arrivals {}
+set macro_sinks {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[string match SDFH* [$master getName]]} {
+    if {[core_clocked [$inst findITerm CLK]]} {
+      lappend register_arrivals [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+    }
+  } elseif {[$master isBlock]} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "CLOCK" && [$iterm isInputSignal]} {
+        lappend macro_sinks $iterm
+      }
+    }
+  }
+}
+set earliest [tcl::mathfunc::min {*}$register_arrivals]
+set delayed 0
+foreach iterm $macro_sinks {
+  set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  if {[get_property $pin arrival_max_rise] >= $earliest} continue
+  lassign [$iterm getAvgXY] found x y
+  insert_buffer -buffer_cell BUFx4f_ASAP7_75t_SL -load_pins $pin \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name clock_macro_delay -net_name clock_macro_delay
+  incr delayed
+}
+puts [format "cts: %d of %d macro clock pins delayed, earliest register at %.1f ps" $delayed [llength $macro_sinks] $earliest]
+detailed_placement
 estimate_parasitics -placement
 
 # pclk latency

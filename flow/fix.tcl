@@ -23,8 +23,9 @@ report_checks -path_delay min -group_path_count 20 -format end > $report_dir/8_f
 report_checks -path_delay max -group_path_count 20 -format end > $report_dir/8_fix_setup_before.rpt
 
 # The last setup, hold, slew and capacitance violations are repaired on the routed design, with new and resized
-# cells placed and routed incrementally around the standing wires.
-set ::fix_setup_margin 10
+# cells placed and routed incrementally around the standing wires. The setup margin keeps 25 ps in hand at SS, which
+# the block's release targets ask of sign-off.
+set ::fix_setup_margin 25
 set ::fix_hold_margin 5
 allow_delay_cells
 run_hook fix

@@ -30,7 +30,7 @@ export FLOW_DIR := $(FLOW)
 
 .PHONY: all synth floorplan place check-floorplan check-floorplan-faults equivalence equivalence-final early bench mutants ci signoff pictures clean FORCE \
   stitch cts route fix final gds views scan-shift scan-shift-faults check-clock check-clock-faults check-cells check-cells-faults \
-  check-targets layout-picture views-check views-check-faults
+  check-targets layout-picture views-check views-check-faults check-pins check-pins-faults
 
 all: place
 
@@ -160,7 +160,7 @@ signoff: $(FINAL_GDS) $(FINAL_NETLIST) eco
 	signoff run $(ECO_CONFIG) -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k eco-check-targets ECO_SPEF=build/signoff/$(TOP)_eco/parasitics/SS.spef || status=1; exit $$status
 
-check-targets: scan-shift check-clock check-cells equivalence-final
+check-targets: scan-shift check-clock check-cells check-pins equivalence-final
 
 # the final netlist against the RTL, from reset at the ports, beside sign-off's rtl check
 equivalence-final: $(FINAL_NETLIST)
@@ -184,6 +184,17 @@ check-cells: $(FINAL)/$(TOP).odb
 
 check-cells-faults: $(FINAL)/$(TOP).odb
 	! CELLS_DB=$(FINAL)/$(TOP).odb CELLS_FAULTS=tests/cases/cell_share_slvt.tcl $(call layout_script,scripts/cell_share.tcl)
+
+# pins of the final layout against release 1.0's list, and against two faulty copies of that list
+RELEASE_PINS := tests/cases/release_1_0_pins.txt
+
+check-pins: $(FINAL_DEF)
+	python3 scripts/compare_pins.py $(RELEASE_PINS) $(FINAL_DEF)
+
+check-pins-faults: $(FINAL_DEF)
+	python3 tests/cases/pin_list_faults.py $(RELEASE_PINS) $(FLOW)/pins_moved.txt $(FLOW)/pins_swapped.txt
+	! python3 scripts/compare_pins.py $(FLOW)/pins_moved.txt $(FINAL_DEF)
+	! python3 scripts/compare_pins.py $(FLOW)/pins_swapped.txt $(FINAL_DEF)
 
 clean:
 	rm -rf $(FLOW)

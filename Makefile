@@ -30,7 +30,7 @@ export FLOW_DIR := $(FLOW)
 
 .PHONY: all synth floorplan place check-floorplan check-floorplan-faults equivalence equivalence-final early bench mutants ci signoff pictures clean FORCE \
   stitch cts route fix final gds views scan-shift scan-shift-faults check-clock check-clock-faults check-cells check-cells-faults \
-  check-targets layout-picture views-check views-check-faults check-pins check-pins-faults
+  check-targets layout-picture views-check views-check-faults check-pins check-pins-faults check-clock-target-faults
 
 all: place
 
@@ -176,6 +176,11 @@ check-clock: $(FINAL)/$(TOP).spef
 
 check-clock-faults: $(FINAL)/$(TOP).spef
 	! CLOCK_DB=$(FINAL)/$(TOP).odb CLOCK_SPEF=$(SPEF) CLOCK_FAULTS=tests/cases/clock_late_macro.tcl \
+	  $(call layout_script,scripts/clock_targets.tcl)
+
+# a pin that meets the limits and misses the targets, which must fail too
+check-clock-target-faults: $(FINAL)/$(TOP).spef
+	! CLOCK_DB=$(FINAL)/$(TOP).odb CLOCK_SPEF=$(SPEF) CLOCK_FAULTS=tests/cases/clock_target_macro.tcl \
 	  $(call layout_script,scripts/clock_targets.tcl)
 
 # SLVT share and utilization of the final layout

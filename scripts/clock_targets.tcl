@@ -4,6 +4,11 @@ source [file join [file dirname [info script]] .. flow settings.tcl]
 
 set insertion_limit 350.0
 set skew_limit 80.0
+
+# the block's own targets for release 1.1, tighter than the limits
+set insertion_target 320.0
+set skew_target 55.0
+
 set macro_pin_count 33
 
 proc stop {text} {
@@ -103,16 +108,27 @@ lassign $latest late late_pin
 lassign $earliest early early_pin
 set skew [expr {$late - $early}]
 puts [format "flops %d, macro clock pins %d" $flops [llength $macros]]
-puts [format "insertion delay %.1f ps at %s (limit %.0f)" $late $late_pin $insertion_limit]
+puts [format "latest arrival %.1f ps at %s" $late $late_pin]
 puts [format "earliest arrival %.1f ps at %s" $early $early_pin]
-puts [format "skew %.1f ps (limit %.0f)" $skew $skew_limit]
-if {$late > $insertion_limit} {
-  puts "FAIL insertion delay above the limit"
-  incr failures
+
+proc verdict {value bound} {
+  expr {$value > $bound ? "missed" : "met"}
 }
-if {$skew > $skew_limit} {
-  puts "FAIL skew above the limit"
-  incr failures
+set rows [list "insertion delay" $late $insertion_limit $insertion_target skew $skew $skew_limit $skew_target]
+puts [format "%-18s %7s   %-12s %s" "clock at SS (ps)" value limit target]
+foreach {name value limit target} $rows {
+  puts [format "%-18s %7.1f   %-12s %s" $name $value "[format %.0f $limit] [verdict $value $limit]" \
+    "[format %.0f $target] [verdict $value $target]"]
+}
+foreach {name value limit target} $rows {
+  if {$value > $limit} {
+    puts "FAIL $name above the limit"
+    incr failures
+  }
+  if {$value > $target} {
+    puts "FAIL $name above the target"
+    incr failures
+  }
 }
 if {$failures} {
   puts "clock_targets: FAIL"

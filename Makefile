@@ -30,7 +30,8 @@ export FLOW_DIR := $(FLOW)
 
 .PHONY: all synth floorplan place check-floorplan check-floorplan-faults equivalence equivalence-final early bench mutants ci signoff pictures clean FORCE \
   stitch cts route fix final gds views scan-shift scan-shift-faults check-clock check-clock-faults check-cells check-cells-faults \
-  check-targets layout-picture views-check views-check-faults check-pins check-pins-faults check-clock-target-faults
+  check-targets layout-picture views-check views-check-faults check-pins check-pins-faults check-clock-target-faults \
+  check-hold check-hold-faults
 
 all: place
 
@@ -160,7 +161,7 @@ signoff: $(FINAL_GDS) $(FINAL_NETLIST) eco
 	signoff run $(ECO_CONFIG) -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k eco-check-targets ECO_SPEF=build/signoff/$(TOP)_eco/parasitics/SS.spef || status=1; exit $$status
 
-check-targets: scan-shift check-clock check-cells check-pins equivalence-final
+check-targets: scan-shift check-clock check-cells check-hold check-pins equivalence-final
 
 # the final netlist against the RTL, from reset at the ports, beside sign-off's rtl check
 equivalence-final: $(FINAL_NETLIST)
@@ -189,6 +190,18 @@ check-cells: $(FINAL)/$(TOP).odb
 
 check-cells-faults: $(FINAL)/$(TOP).odb
 	! CELLS_DB=$(FINAL)/$(TOP).odb CELLS_FAULTS=tests/cases/cell_share_slvt.tcl $(call layout_script,scripts/cell_share.tcl)
+
+# hold buffers of the final layout against the release's targets: half of release 1.0's 16,764, which
+# scripts/hold_buffers.tcl counts on the final layouts of commit a907c63 at both levels, and 1,000 on scan links
+HOLD_LIMITS := HOLD_TOTAL_LIMIT=8382 HOLD_SCAN_LIMIT=1000
+
+check-hold: $(FINAL)/$(TOP).odb
+	HOLD_DB=$(FINAL)/$(TOP).odb $(HOLD_LIMITS) $(call layout_script,scripts/hold_buffers.tcl) \
+	  > $(FLOW)/check_hold.log 2>&1; status=$$?; grep -v '^\[\|^read\|^generated' $(FLOW)/check_hold.log; exit $$status
+
+check-hold-faults: $(FINAL)/$(TOP).odb
+	! HOLD_DB=$(FINAL)/$(TOP).odb HOLD_FAULTS=tests/cases/hold_scan_links.tcl $(HOLD_LIMITS) \
+	  $(call layout_script,scripts/hold_buffers.tcl)
 
 # pins of the final layout against release 1.0's list, and against two faulty copies of that list
 RELEASE_PINS := tests/cases/release_1_0_pins.txt

@@ -103,7 +103,7 @@ $(ECO_FINAL_GDS): $(ECO_FINAL_DEF) flow/stream.py
 	  -rd lefs="$(ALL_LEFS)" -rd cells="$(CELL_GDS)" > $(ECO_FLOW)/9_stream.log 2>&1 || { tail -20 $(ECO_FLOW)/9_stream.log; exit 1; }
 
 .PHONY: eco eco-target eco-scan-shift eco-check-clock eco-check-cells eco-check-floorplan eco-compare-pins \
-  eco-compare-pins-fault eco-check-pins eco-check-targets
+  eco-compare-pins-fault eco-check-pins eco-check-hold eco-check-targets
 
 eco-target: $(ECO_FLOW)/target.v
 eco: $(ECO_FINAL_GDS) $(ECO_FINAL_NETLIST)
@@ -131,9 +131,13 @@ eco-compare-pins-fault: $(FINAL_DEF) $(ECO_FINAL_DEF)
 	python3 tests/cases/pin_moved.py $(ECO_FINAL_DEF) $(ECO_FLOW)/pin_moved.def
 	! python3 scripts/compare_pins.py $(FINAL_DEF) $(ECO_FLOW)/pin_moved.def
 
+eco-check-hold: $(ECO_FINAL)/$(TOP).odb
+	HOLD_DB=$(ECO_FINAL)/$(TOP).odb $(HOLD_LIMITS) $(call layout_script,scripts/hold_buffers.tcl) \
+	  > $(ECO_FLOW)/check_hold.log 2>&1; status=$$?; grep -v '^\[\|^read\|^generated' $(ECO_FLOW)/check_hold.log; exit $$status
+
 # pins of the ECO against release 1.0's list
 eco-check-pins: $(ECO_FINAL_DEF)
 	python3 scripts/compare_pins.py $(RELEASE_PINS) $(ECO_FINAL_DEF)
 
-eco-check-targets: eco-scan-shift eco-check-clock eco-check-cells eco-check-floorplan eco-compare-pins eco-check-pins \
-  eco-equivalence-final
+eco-check-targets: eco-scan-shift eco-check-clock eco-check-cells eco-check-hold eco-check-floorplan eco-compare-pins \
+  eco-check-pins eco-equivalence-final

@@ -1,4 +1,4 @@
-# openroad -no_init -exit scripts/hold_buffers.tcl, with HOLD_DB naming a saved layout
+# scripts/hold_buffers.tcl, on a saved layout with HOLD_DB, optionally HOLD_TOTAL_LIMIT, HOLD_SCAN_LIMIT and HOLD_FAULTS
 source [file join [file dirname [info script]] .. flow settings.tcl]
 
 foreach lef $lef_files {
@@ -6,6 +6,9 @@ foreach lef $lef_files {
 }
 read_db $::env(HOLD_DB)
 set block [ord::get_db_block]
+if {[info exists ::env(HOLD_FAULTS)]} {
+  source $::env(HOLD_FAULTS)
+}
 
 proc is_hold_buffer {inst} {
   string match hold* [$inst getName]
@@ -67,4 +70,25 @@ puts [format "  %-12s %6d  (%.1f um2)" total $total $area]
 puts "hold buffers by cell"
 foreach {master count} [lsort -stride 2 -index 1 -integer -decreasing [dict get $masters]] {
   puts [format "  %-22s %6d" $master $count]
+}
+
+# counts against limits, where given
+set checked 0
+set failures 0
+foreach {name count variable} [list total $total HOLD_TOTAL_LIMIT "scan links" [dict get $counts scan] HOLD_SCAN_LIMIT] {
+  if {![info exists ::env($variable)]} continue
+  incr checked
+  set limit $::env($variable)
+  puts [format "%s %d (limit %d)" $name $count $limit]
+  if {$count > $limit} {
+    puts "FAIL $name above the limit"
+    incr failures
+  }
+}
+if {$failures} {
+  puts "hold_buffers: FAIL"
+  exit 1
+}
+if {$checked} {
+  puts "hold_buffers: PASS"
 }

@@ -26,3 +26,10 @@ reason = "the ECO changes logic, placement, wiring and clock sinks, and must lea
 figure = "eco_changed_share"
 value = "(cells_added + cells_removed + cells_resized + cells_moved) / (placed_cells - cells_added + cells_removed)"
 max = 0.03
+
+# Release 1.1 targets of the block's own, each at least 5% below release 1.0 (the layouts of commit a907c63).
+# Standard-cell area: 0.95 x 14,886.2 um2, the ECO level's cell_area_um2 in the release run of that commit
+# (runs/signoff.csv).
+[[goal]]
+figure = "cell_area_um2"
+max = 14141.89

@@ -14,3 +14,11 @@ gds = "build/flow/final/tucuman_hme.gds"
 [[goal]]
 figure = "cell_area_um2"
 max = 14009.745
+
+# Standard-cell power, the block's total less the macros' on the sign-off workload: 0.95 x 34.442 mW, which is
+# power_mw 178.325 less macro_power_mw 143.883 in a sign-off run on the frozen final layout of commit a907c63
+# (--only parasitics,slack,clocks,power,placement).
+[[goal]]
+figure = "cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 32.720

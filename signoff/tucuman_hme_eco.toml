@@ -33,3 +33,11 @@ max = 0.03
 [[goal]]
 figure = "cell_area_um2"
 max = 14141.89
+
+# Standard-cell power, the block's total less the macros' on the sign-off workload: 0.95 x 34.744 mW, which is
+# power_mw 178.626 less macro_power_mw 143.883 in a sign-off run on the ECO's final layout of commit a907c63
+# (--only parasitics,slack,clocks,power,placement).
+[[goal]]
+figure = "cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 33.006

@@ -27,17 +27,17 @@ proc net_driver {net} {
 set_wire_rc -clock -layer M5
 
 # planned trunk
-# The root stands at the north end of the clock channel between units 1 and 2. The trunk runs south through that
-# channel and across to three branch buffers: the west branch serves the delay FIFO, the ingress and units 0 and 1,
-# the middle branch units 2 and 3, and the east branch the resolver and the egress. The south band goes with the
-# branch above it.
+# The root stands right below the clock port at the middle of the north edge, and the trunk runs south from it to
+# three branch buffers: the west branch serves the delay FIFO, the ingress and units 0 and 1, the middle branch
+# units 2 and 3, and the east branch the resolver and the egress. The south band goes with the branch above it. A
+# root 36 um west of the port, in the channel between units 1 and 2, gave 23 ps more insertion delay on the routed
+# layout.
 set core [$block getCoreArea]
 set unit1 [macro_column 1 u_state_table]
 set unit2 [macro_column 2 u_state_table]
 set unit0 [macro_column 0 u_state_table]
 set unit3 [macro_column 3 u_state_table]
 set middle_y [expr {([$core yMin] + [$core yMax]) / 2}]
-set channel_x [expr {([$unit1 xMax] + [$unit2 xMin]) / 2}]
 set west_edge [$unit1 xMax]
 set east_edge [$unit3 xMax]
 set branches [list \
@@ -47,7 +47,8 @@ set branches [list \
 set trunk_master [$db findMaster BUFx16f_ASAP7_75t_SL]
 
 set root [odb::dbInst_create $block $trunk_master clock_trunk_root]
-$root setLocation $channel_x [expr {[$core yMax] - [ord::microns_to_dbu 6.0]}]
+set port_box [[$block findBTerm clk] getBBox]
+$root setLocation [expr {([$port_box xMin] + [$port_box xMax]) / 2}] [expr {[$core yMax] - [ord::microns_to_dbu 6.0]}]
 $root setPlacementStatus PLACED
 set trunk [odb::dbNet_create $block clock_trunk]
 $trunk setSigType CLOCK

@@ -12,12 +12,13 @@ file mkdir $report_dir
 global_route -congestion_iterations 100 -congestion_report_file $report_dir/8_route_congestion.rpt -verbose
 
 # repair on global routes
+# Hold waits for the fix stage and extracted wires. On the global routes the clock arrivals stood up to 40 ps off
+# the extracted ones, and of the 1,076 hold buffers that release 1.0 put at clock-gated registers, 866 came from a
+# repair here and were not needed on the extracted layout.
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 repair_timing -setup
-allow_delay_cells
-repair_timing -hold -hold_margin 5
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/8_route_congestion_repair.rpt
 estimate_parasitics -global_routing

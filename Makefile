@@ -21,7 +21,7 @@ FINAL := $(FLOW)/final
 FINAL_DEF := $(FINAL)/$(TOP).def
 FINAL_NETLIST := $(FINAL)/$(TOP).v
 FINAL_GDS := $(FINAL)/$(TOP).gds
-CHAINS := $(FLOW)/6_stitch.chains
+CHAINS := $(FLOW)/7_restitch.chains
 VIEWS := build/views
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 
@@ -29,7 +29,7 @@ export FLOW_NETLIST := $(NETLIST)
 export FLOW_DIR := $(FLOW)
 
 .PHONY: all synth floorplan place check-floorplan check-floorplan-faults equivalence equivalence-final early bench mutants ci signoff pictures clean FORCE \
-  stitch cts route fix final gds views scan-shift scan-shift-faults check-clock check-clock-faults check-cells check-cells-faults \
+  stitch cts restitch route fix final gds views scan-shift scan-shift-faults check-clock check-clock-faults check-cells check-cells-faults \
   check-targets layout-picture views-check views-check-faults
 
 all: place
@@ -60,11 +60,13 @@ $(eval $(call stage_rules,4_place,place,$(FLOW)/3_grid.key,$(FLOW)/3_grid.odb))
 $(eval $(call stage_rules,5_repair,repair,$(FLOW)/4_place.key,$(FLOW)/4_place.odb))
 $(eval $(call stage_rules,6_stitch,stitch,$(FLOW)/5_repair.key,$(FLOW)/5_repair.odb))
 $(eval $(call stage_rules,7_cts,cts,$(FLOW)/6_stitch.key,$(FLOW)/6_stitch.odb))
-$(eval $(call stage_rules,7_shift,shift_hold,$(FLOW)/7_cts.key,$(FLOW)/7_cts.odb))
+$(eval $(call stage_rules,7_restitch,restitch,$(FLOW)/7_cts.key,$(FLOW)/7_cts.odb))
+$(eval $(call stage_rules,7_shift,shift_hold,$(FLOW)/7_restitch.key,$(FLOW)/7_restitch.odb))
 $(eval $(call stage_rules,8_route,route,$(FLOW)/7_shift.key,$(FLOW)/7_shift.odb))
 
 $(PLACED_DEF) $(PLACED_NETLIST): $(FLOW)/5_repair.odb
-$(CHAINS) $(STITCHED_DEF) $(STITCHED_NETLIST): $(FLOW)/6_stitch.odb
+$(STITCHED_DEF) $(STITCHED_NETLIST): $(FLOW)/6_stitch.odb
+$(CHAINS): $(FLOW)/7_restitch.odb
 
 $(eval $(call stage_rules,8_fix,fix,$(FLOW)/8_route.key,$(FLOW)/8_route.odb))
 
@@ -90,6 +92,7 @@ floorplan: $(FLOW)/1_floorplan.odb
 place: $(FLOW)/5_repair.odb
 stitch: $(FLOW)/6_stitch.odb
 cts: $(FLOW)/7_cts.odb
+restitch: $(FLOW)/7_restitch.odb
 route: $(FLOW)/8_route.odb
 fix: $(FLOW)/8_fix.odb
 final: $(FINAL_DEF)

@@ -6,7 +6,7 @@ source [file join [file dirname [info script]] settings.tcl]
 # clk and pclk trees need hold repair against the shift constraints.
 set_thread_count $thread_count
 load_libraries
-read_db $stage_dir/7_cts.odb
+read_db $stage_dir/7_restitch.odb
 set_dont_use $dont_use_cells
 set ::clock_tree_built 1
 read_sdc $design_root/constraints/shift.sdc

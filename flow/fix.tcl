@@ -26,7 +26,7 @@ report_checks -path_delay max -group_path_count 20 -format end > $report_dir/8_f
 # cells placed and routed incrementally around the standing wires. The setup margin keeps 25 ps in hand at SS, which
 # the block's release targets ask of sign-off.
 set ::fix_setup_margin 25
-set ::fix_hold_margin 5
+set ::fix_hold_margin 7
 allow_delay_cells
 run_hook fix
 

@@ -578,8 +578,10 @@ puts "restitch: $dropped buffers of the old links taken out, $dropped_hold of th
 global_connect
 
 # repair and legal places for the new scan nets and the latches
+# A link can now hang a long wire on a register output that also drives logic, so setup is repaired once more.
 estimate_parasitics -placement
 repair_design
+repair_timing -setup
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

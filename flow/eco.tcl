@@ -69,8 +69,8 @@ check_placement -verbose
 check_antennas
 
 # the last violations, as in the frozen flow
-set ::fix_setup_margin 10
-set ::fix_hold_margin 5
+set ::fix_setup_margin 25
+set ::fix_hold_margin 7
 run_hook fix
 
 report_design_area

@@ -19,7 +19,8 @@ name = "fakeregfile_64x64"
 model = ["macros/fakeregfile_64x64.sv"]
 
 # Scan ports are declared in the RTL with scan_out tied low. The flow swaps every flop for its scan twin, stitches
-# eight chains by placement and puts a lockup latch at each of the two places where chain 0 changes clock.
+# eight chains by placement, orders them again by clock leaf once the tree stands, and puts a lockup latch at each of
+# the two places where chain 0 changes clock.
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

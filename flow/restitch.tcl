@@ -381,6 +381,13 @@ foreach sector $sectors {
   set point_x(@here) $point_x(@in)
   set point_y(@here) $point_y(@in)
   set order [path_through $sector @in @out]
+  # the pclk group never opens or closes chain 0, so that both scan ports meet clk flops
+  set apb_index [lsearch -exact $order @apb]
+  if {$apb_index == 0 && [llength $order] > 1} {
+    set order [lreplace $order 0 1 [lindex $order 1] @apb]
+  } elseif {$apb_index >= 0 && $apb_index == [llength $order] - 1 && [llength $order] > 1} {
+    set order [lreplace $order end-1 end @apb [lindex $order end-1]]
+  }
   set sequence {}
   set index 0
   foreach group $order {

@@ -438,6 +438,12 @@ foreach chain $chains {
         set length [expr {abs($x - $previous_x) + abs($y - $previous_y)}]
         set link_length [expr {$link_length + $length}]
         set longest [expr {max($longest, $length)}]
+        # a second stage may sit alone on a leaf that no group is named after
+        foreach clock_net [list [[$previous_inst findITerm CLK] getNet] [[$inst findITerm CLK] getNet]] {
+          if {![info exists lineage([$clock_net getName])]} {
+            set lineage([$clock_net getName]) [clock_path $clock_net]
+          }
+        }
         set level [common_level [[[$previous_inst findITerm CLK] getNet] getName] [[[$inst findITerm CLK] getNet] getName]]
         dict incr link_counts [expr {$level < 3 ? [lindex {leaf sibling cousin} $level] : "other"}]
       }

@@ -23,6 +23,9 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# enable registers outside the RTL's own gates get inferred gates of the same cell, with a test enable
+set_clock_gating -cells ICGx1_ASAP7_75t_L -not_behind_gates
+
 read_sdc -read_dir /opt/signoff $sdc
 
 file mkdir $out_dir

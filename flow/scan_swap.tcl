@@ -30,6 +30,19 @@ proc swap_scan_flops {block scan_enable} {
     incr swapped
   }
 
+  # Synthesis ties the test enable of the clock gates that it infers low. They take scan_en as the RTL's own gates
+  # do, so that the flops behind them shift.
+  set test_enables 0
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set test_enable [$inst findITerm SE]
+    if {[$test_enable getNet] eq $scan_enable} continue
+    $test_enable disconnect
+    $test_enable connect $scan_enable
+    incr test_enables
+  }
+  puts "scan: $test_enables clock gates take scan_en"
+
   set plain 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]

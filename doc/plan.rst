@@ -842,8 +842,10 @@ whole runs in runs/ record.
 Test
 ----
 
-The block has full scan in eight balanced chains, stitched in placement order. Every
-flop is an ``SDFH`` scan flop, and every clock gate is an ``ICG`` cell whose test
+The block has full scan in eight balanced chains, stitched in placement order and
+ordered again by clock leaf once the clock tree stands, so that most links join flops
+of one leaf. Every flop is an ``SDFH`` scan flop, and every clock gate, those of the
+RTL and those that synthesis infers on enable registers, is an ``ICG`` cell whose test
 enable is driven by ``scan_en``, so gated flops shift. In mode ``shift`` both clocks
 run at 5.0 ns in phase. Where a chain passes between ``pclk`` and ``clk`` flops, a
 lockup latch that is transparent while the clock is low follows the last flop of the

@@ -176,11 +176,19 @@ place_pin -pin_name clk -layer $edge_pin_layer -location [list [expr {$middle + 
 place_pin -pin_name rst_n -layer $edge_pin_layer -location [list [expr {$middle + 1.932}] $die_top] -force_to_die_boundary
 
 # apb and scan on the south edge, clear of the profile and policy macros
-set south_end [snap [expr {$x - 10.0}] 1.0]
-set apb_pins [lsearch -all -inline -glob [lmap port [$block getBTerms] { $port getName }] apb_*]
-set scan_pins [lsearch -all -inline -glob [lmap port [$block getBTerms] { $port getName }] scan_*]
-set_io_pin_constraint -pin_names [concat pclk presetn $apb_pins] -region "bottom:10-[expr {$south_end / 2}]"
-set_io_pin_constraint -pin_names $scan_pins -region "bottom:[expr {$south_end / 2}]-$south_end"
-place_pins -hor_layers $stream_pin_layer -ver_layers $edge_pin_layer
+# Release 1.0 let the pin placer order these pins within their regions. The order follows the netlist, so the pins
+# now stand where release 1.0 put them, from its pin list.
+source [file join [file dirname [info script]] south_pins.tcl]
+foreach port [$block getBTerms] {
+  if {[regexp {^(apb_|scan_|pclk$|presetn$)} [$port getName]]} {
+    foreach pin [$port getBPins] {
+      $pin setPlacementStatus PLACED
+    }
+  }
+}
+set unplaced [lmap port [$block getBTerms] { expr {[$port getFirstPinPlacementStatus] eq "NONE" && [$port getSigType] ni {POWER GROUND} ? [$port getName] : [continue]} }]
+if {[llength $unplaced]} {
+  error "floorplan: pins without a place: $unplaced"
+}
 
 close_stage 1_floorplan

@@ -149,6 +149,25 @@ set ::trunk_nets $trunk_nets
 run_hook cts_trunk
 puts "cts: [llength $trunk_nets] trunk nets from the root to the branches"
 
+# branch delays
+# On every routed trial the west branch came 15 to 31 ps after the east one, while the builder's estimate had them
+# level. The west branch's first net runs round the macro columns of units 0 and 1, which the estimate does not see.
+# Buffers ahead of the middle and east branch buffers, put in after the tree is built, make up for it: one for the
+# middle branch and two for the east one, whose sinks came earliest, about 15 ps a buffer.
+foreach {name count} {middle 1 east 2} {
+  set branch [$block findInst clock_branch_$name]
+  lassign [$branch getLocation] x y
+  $branch setDoNotTouch 0
+  for {set index 0} {$index < $count} {incr index} {
+    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -load_pins [get_pins clock_branch_$name/A] \
+      -location [list [ord::dbu_to_microns $x] [expr {[ord::dbu_to_microns $y] + 3.0 + 2.0 * $index}]] \
+      -buffer_name clock_delay_$name -net_name clock_delay_$name
+  }
+  $branch setDoNotTouch 1
+  set_dont_touch [get_cells clock_delay_$name*]
+}
+detailed_placement
+
 # timing with the tree
 set ::clock_tree_built 1
 load_constraints
@@ -157,8 +176,9 @@ estimate_parasitics -placement
 
 # macro clock pins
 # The SRAM clock pins are sinks of the tree, which clocks them about 20 ps ahead of the registers. Each pin that the
-# estimate puts ahead of the earliest register of clk gets a buffer in front, which brings it into the registers'
-# spread. Early SRAM clocks need fewer hold buffers at the SRAM inputs, so the rest stay as the tree left them.
+# estimate puts less than 10 ps after the earliest register of clk gets a buffer in front, which brings it into the
+# registers' spread. Early SRAM clocks need fewer hold buffers at the SRAM inputs, so the rest stay as the tree left
+# them.
 proc core_clocked {iterm} {
   set net [$iterm getNet]
   while {$net ne "NULL"} {
@@ -200,7 +220,7 @@ set earliest [tcl::mathfunc::min {*}$register_arrivals]
 set delayed 0
 foreach iterm $macro_sinks {
   set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-  if {[get_property $pin arrival_max_rise] >= $earliest} continue
+  if {[get_property $pin arrival_max_rise] >= $earliest + 10.0} continue
   lassign [$iterm getAvgXY] found x y
   insert_buffer -buffer_cell BUFx4f_ASAP7_75t_SL -load_pins $pin \
     -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name clock_macro_delay -net_name clock_macro_delay

@@ -287,3 +287,194 @@ Only the five checks named above were run, so these runs sign off nothing. Routi
 DRC, LVS, IR drop, the electrical check and the simulation checks were not repeated on
 the released layouts (runs/release.rst has them). The stage tables and the branch
 outputs are given for the frozen level only.
+
+Clock tree
+----------
+
+The trials below start from the stitched placement of release 1.0 (the flow's
+``6_stitch`` database, unchanged through this work) and run the clock tree, routing, fix
+and final stages in folders of their own, with four threads. Their figures are on the
+flow's own extraction at SS, which read 0.6 ps below sign-off's on release 1.0
+(343.9 ps against 344.5 ps), and count all flops and the 33 macro clock pins. Trials
+judged on the tree builder's estimate alone are marked.
+
+Causes
+~~~~~~
+
+Two findings in the baseline set the work. The macro clock pins, each on a buffer of its
+own hung below the tree, arrived 26 ps after the flops on average and held the latest
+sink, and the west branch arrived 31 ps after the east one. The builder's estimate put
+the branches within 3 ps of each other. On the routed layout, ``clock_west`` runs north
+from the branch buffer, west to the channel at x 63 um and back south round the macro
+columns of units 0 and 1 to reach ``clkbuf_2_0__f_clock_west``, about 150 um for a 76 um
+span, and that one stage came 25 ps later than estimated (35 ps against 60 ps). The
+estimate of the other stages was within a few ps on average (13.4 ps of standard
+deviation over the 1,090 tree cells, 11.5 ps on the global routes' estimate, which
+was 20 ps pessimistic on average).
+
+Trials
+~~~~~~
+
+=== ====================================================== =========== ========= ====== ======
+Run Trial                                                  Sinks (ps)  Insertion Skew   Setup
+                                                                       (ps)      (ps)   (ps)
+=== ====================================================== =========== ========= ====== ======
+T0  release 1.0 flow, tree unchanged                       270.1-343.9 343.9     73.8   +32.1
+T1  T0 routed, router's own tree repair, skew bound 30 ps  not read    not read  65.2 * +19.2
+T2  as T1, bound 35 ps, six rounds                         not read    not read  64.2 * +19.8
+T3  no non-default rule on the tree's upper nets           268.6-341.9 341.9     73.3   +17.8
+T4  macro clock pins as sinks of the tree                  252.7-324.9 324.9     72.2   +11.0
+T5  T4, slew aim 5/3, fix stage setup margin 25 ps         252.1-314.8 314.8     62.7   +38.4
+T6  T5, buffer before macro pins ahead of the registers    269.9-314.7 314.7     44.8   +31.6
+T7  T6, root right below the clock port                    251.8-292.0 292.0     40.2   +32.7
+T8  T7, no hold repair on global routes, chains restitched 253.1-295.0 295.0     41.9   +29.2
+T9  T8 with clock gates inferred by synthesis              241.6-301.0 301.0     59.4   +27.9
+T10 T9, tree's skew bound 30 ps (50 before)                247.7-309.3 309.3     61.6   +36.8
+T11 T9, tree's skew bound 20 ps                            294.6-336.4 336.4     41.8   +31.1
+T12 T9, one buffer ahead of the east branch buffer         247.3-300.0 300.0     52.7   +38.9
+T13 T9, one buffer each ahead of the middle and east       252.1-302.9 302.9     50.8   +27.1
+    branch buffers
+T14 T9, two buffers ahead of the east and one ahead of the 267.1-311.3 311.3     44.2   +32.4
+    middle branch buffer, macro pin threshold 10 ps (the
+    flow as it stands, eight threads)
+=== ====================================================== =========== ========= ====== ======
+
+Starred skews are the router's own figure for its repair, which judges ports and
+derates too. Both runs of that repair lost 12 ps of setup and broke hold, and a third
+one tuned by skew alone was undone by the router as worse, so it was not taken up.
+Without the non-default rule the detour of ``clock_west`` stayed. On the builder's
+estimate, larger leaf clusters (40 sinks) and a longer distance between buffers (120 um)
+each made the tree 8 to 10 ps later, and an H from the port with the builder kept off
+the trunk nets (``set_cts_config -skip_nets``) left 42 ps of skew, because the builder
+then balances each quadrant alone. Hanging the macro buffers on nets higher up, chosen by
+arrival, loaded those nets and made their other sinks later (369 ps).
+
+The flow now keeps the macro clock pins on the tree. The builder clocks them about 20 ps
+ahead of the flops, which halves the hold buffers at the SRAM inputs, and a
+``BUFx4f`` before each pin that the estimate puts ahead of the earliest register of
+``clk`` brings it back within the registers' spread. The builder aims at 5/3 of the
+libraries' slew (55 ps at the registers on its estimate), which took a level out of the
+tree and about 10 ps of insertion delay. The root now stands right below the clock port
+at the middle of the north edge. Placed 36 um west of it, in the channel between units 1
+and 2, the root's net ran back east to the builder's first trunk buffer at the centre,
+and the routed tree came 23 ps later.
+
+The clock gates that synthesis now infers (see Power and area) put 293 small gated
+branches into the tree, and the routed skew rose to 59.4 ps (T9). The west branch was
+again the latest, 22 ps after the east on average, while the builder had the branches
+level. A tighter skew bound for the builder made the early sinks later but not the west
+branch earlier: 61.6 ps at 30 ps (T10), and at 20 ps the builder delayed the whole tree
+to 336 ps (T11). Since the west branch's lateness comes from its routing, which the
+builder's estimate does not see, the flow now adds the difference after the tree is
+built: two ``BUFx12f`` ahead of the east branch buffer and one ahead of the middle
+branch buffer, about 15 ps each on the routed layout, and a delay buffer for every SRAM
+clock pin that the estimate puts less than 10 ps after the earliest register (T14).
+
+Scan chains by clock leaf
+-------------------------
+
+The chains are still stitched by placement before the tree (``flow/stitch.tcl``), which
+fixes each chain's scan ports and gives the tree builder's clusters their sinks. A new
+stage, ``flow/restitch.tcl`` between the tree and the shift-mode hold repair, then
+orders the flops again by the clock net at their ``CLK`` pin. Each chain runs out from
+its scan input and back to its scan output through whole leaves, and a link between two
+leaves costs more the higher up their clock paths meet. Within a leaf the flops follow
+their places. Chain lengths stay at 2,153 and 2,154 flops, the 316 ``pclk`` flops stay
+in one run of chain 0 between the two lockup latches, each synchronizer's stages stay
+adjacent, and chain 7 still ends where the ECO puts its 56 flops. The stage takes out
+the buffers that the rewiring leaves without loads, most of them hold buffers of the old
+links, and repairs the new scan nets. Because a link can hang a long wire on a register
+output that also drives logic, it repairs setup once more. No lockup latch was added.
+
+In the flow as it stands the stage reports::
+
+    restitch: 17228 scan flops on 696 clock leaves, 5 synchronizers
+    restitch: links leaf 16524 sibling 561 cousin 65 other 70
+    restitch: 40399 um of links, the longest 150.9 um
+    restitch: 3017 buffers of the old links taken out, 2985 of them hold buffers
+
+so 696 links cross leaves, against 8,261 in release 1.0. On the release 1.0 tree alone
+(its stitched placement and clock tree with only this stage added), the hold buffers on
+scan links fell from 6,195 to 106, but the worst setup slack of the final stage fell from
++32.1 ps to +12.3 ps and the functional and port hold buffers rose by about 2,400, since
+the routing stage's repair then worked harder. The setup repair at the end of the stage
+answers the first. The second went with the route stage's hold repair (next section).
+The chain file is now ``build/flow/7_restitch.chains``, which the scan shift simulation
+and the ECO's chain step read.
+
+Functional hold buffers
+-----------------------
+
+``scripts/hold_pairs.tcl`` sorts the functional hold buffers of a final layout by the
+register pair at the worst hold path through each chain of them, at FF in mode ``func``
+on the flow's extraction. Each buffer counts once. A spare buffer pads a path that would
+meet hold without its hold cells. The classes are: (a) launch and capture on one clock
+leaf, (b) on sibling leaves, (c) in other subtrees of the ungated tree, (d) one or both
+behind a clock gate, (e) SRAM output to register, (f) register to SRAM input, (g) an
+input port or no check in mode ``func``.
+
+========================== ========== ========== ========== ========== ==========
+Class                      Release    Spare      T6         Flow as it Spare
+                           1.0                              stands
+========================== ========== ========== ========== ========== ==========
+a  same leaf               156        156        179        131        131
+b  sibling leaves          0          0          1          6          6
+c  other subtree           72         72         39         42         42
+d  clock gate              1,076      1,054      628        148        148
+e  SRAM to register        0          0          0          0          0
+f  register to SRAM        6,882      135        3,157      3,193      434
+g  port or no check        2,238      5          2,575      1,118      56
+all functional             10,424                6,579      4,638
+========================== ========== ========== ========== ========== ==========
+
+Two causes hold almost all of them. The SRAM views ask 50 ps of hold at every input, and
+a register that feeds an SRAM through little logic needs padding whenever the SRAM's
+clock comes later than its own (class f). With the SRAM pins on the tree and about
+3 ps ahead of the registers on average, class f halved. The input ports have a
+minimum input delay of 0 ps at the registers' mean clock arrival, and registers such as
+``u_ingress.beat_data`` that capture them clock later than the mean (class g). Classes a,
+c and d were all but spare: 866 of the 1,076 gated-register buffers of release 1.0 came
+from the hold repair on the global routes, whose clock estimate stood up to 40 ps off
+the extracted one. The flow now repairs hold after routing only in the fix stage, on
+extracted wires, which took class d to 148. Class a is padding that mode ``shift``
+needs between ``pclk`` and ``clk`` registers. Making the SRAM clocks earlier still
+would halve class f again (a median of 16 ps more at FF) but would take the skew over
+the 55 ps target, so it was not done.
+
+Power and area
+--------------
+
+Standard-cell power is the sign-off power check's total at TT on the workload less the
+macros' share, from partial runs (``--only parasitics,power,placement``) on each trial's
+final layout. The split by group comes from the check's list of instances.
+
+=============================================== ========= ======== ======== ======= ======= ========= =========
+Layout                                          Std-cell  Flops    Clock    Hold    Other   Area      Skew
+                                                (mW)      (mW)     buffers  buffers (mW)    (um2)     (ps)
+                                                                   (mW)     (mW)
+=============================================== ========= ======== ======== ======= ======= ========= =========
+release 1.0                                     34.44     15.03    7.07     1.27    11.07   14,747.1  73.8
+T6 (macro pins on the tree, delay buffers)      33.63     15.20    \-       \-      \-      14,375.9  44.8
+T8 (the flow before clock gating)               33.21     15.13    6.37     0.67    11.04   13,827.4  41.9
+T8, flops barred from upsizing                  33.65     \-       \-       \-      \-      13,930.5  46.4
+T8 with inferred clock gates                    31.84     13.36    5.76     \-      \-      13,812.0  59.4
+=============================================== ========= ======== ======== ======= ======= ========= =========
+
+The tree and hold work took 1.2 mW, most of it from the clock buffers (0.70 mW) and the
+hold buffers (0.60 mW), which was short of the 5% target (32.72 mW). The flops drew
+15.1 mW, 13.6 mW of it in their clock pins' internal power, and 970 of them had been
+sized up or moved to SLVT by the repairs, at about twice the power of an
+``SDFHx1`` in LVT. Barring those sizes from the repairs after the scan swap moved the
+setup repair to buffers and a different tree and cost 0.44 mW instead. A setup-slack
+recovery pass after the clock tree (``repair_timing -recover_power``) sized 2,767 cells
+up and added 94 um2, and was dropped unmeasured.
+
+Synthesis now infers clock gates (the kit's ``ICGx1`` with a test enable) on enable
+registers that no clock gate of the RTL covers: 293 gates over 1,615 register bits,
+such as the length table, the APB entry and counter registers and the parse units'
+limits, offsets and states, with 1,216 fewer cells in the netlist, since each gated
+register loses its hold multiplexer. The scan swap ties each inferred gate's test
+enable to ``scan_en`` as the RTL's own gates are, so that the flops behind them shift.
+The RTL is unchanged, and register names and polarity are kept. The gates took 1.4 mW
+(flops 1.77 mW less, clock buffers 0.61 mW less) but the deeper gated branches left
+59.4 ps of skew.

@@ -17,7 +17,9 @@ global_route -congestion_iterations 100 -congestion_report_file $report_dir/8_ro
 # repair here and were not needed on the extracted layout.
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design
+# Sign-off read a scan enable pin of release 1.1's first run at 0.337 ns, over the 0.32 ns limit, where the flow's
+# extraction saw none, so slews keep a fifth of their limit in hand.
+repair_design -slew_margin 20
 repair_timing -setup
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/8_route_congestion_repair.rpt

@@ -20,6 +20,11 @@ estimate_parasitics -placement
 # constraints allow, which pads those eight paths alone. A margin of 20 ps on every end took 14,785 buffers, most of
 # them on chain links.
 set_input_delay {*}[at_mean_arrival clk] -min -40 [get_ports scan_in*]
+# The handshake paths between the two trees missed hold by up to 28 ps at FF on sign-off's extraction in release
+# 1.1's first run, after 5 ps of margin on this estimate, because the clk branches that they end on came later once
+# routed. They are repaired here with 40 ps more of uncertainty.
+set_clock_uncertainty -hold -from [get_clocks pclk] -to [get_clocks clk] 48
+set_clock_uncertainty -hold -from [get_clocks clk] -to [get_clocks pclk] 48
 report_worst_slack -min
 allow_delay_cells
 repair_timing -hold -hold_margin 5

@@ -97,8 +97,9 @@ Clocks
 ------
 
 ``clk`` comes from the spine at the middle of the north edge and drives the
-block's own tree, whose trunk runs south through the clock channel between
-the two pairs of parse units. ``pclk`` enters on the south edge and clocks only
+block's own tree, whose root stands right below the pin and whose trunk runs
+south to three branch buffers at the die's mid-height. The SRAM clock pins are
+sinks of that tree. ``pclk`` enters on the south edge and clocks only
 the APB bridge and its synchronizers. The two clocks are asynchronous in
 mode ``func``. In mode ``shift`` both run at 5.0 ns in phase from the tester.
 
@@ -210,7 +211,8 @@ All    17,228                    17,284
 ====== ============ ============ ============ ============
 
 The figures are the chain reports of the scan stitching stage
-(``build/flow/6_stitch.chains``) and of the ECO's netlist step
+(``build/flow/6_stitch.chains``; since release 1.1 the chains are ordered again by
+clock leaf after the tree, and the report is ``build/flow/7_restitch.chains``) and of the ECO's netlist step
 (``build/eco/flow/eco.chains``) in the build of release 1.0 (commit a907c63). Chain 0 starts with one ``clk`` flop and then
 passes through the 316 ``pclk`` flops between two lockup latches,
 ``scan_lockup_core`` and ``scan_lockup_apb``, so both of its ports meet

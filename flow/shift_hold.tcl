@@ -20,14 +20,31 @@ estimate_parasitics -placement
 # constraints allow, which pads those eight paths alone. A margin of 20 ps on every end took 14,785 buffers, most of
 # them on chain links.
 set_input_delay {*}[at_mean_arrival clk] -min -40 [get_ports scan_in*]
-# The handshake paths between the two trees missed hold by up to 28 ps at FF on sign-off's extraction in release
-# 1.1's first run, after 5 ps of margin on this estimate, because the clk branches that they end on came later once
-# routed. They are repaired here with 40 ps more of uncertainty.
-set_clock_uncertainty -hold -from [get_clocks pclk] -to [get_clocks clk] 48
-set_clock_uncertainty -hold -from [get_clocks clk] -to [get_clocks pclk] 48
+# With scan_en held at 1, the timer passes no clock edge through a clock gate whose test enable is 1, so the flops
+# behind the gates, the APB bridge's data words among them, went untimed here, and sign-off (which times them)
+# read hold -30.4 ps at FF on the handshake from u_apb_bridge.data_words to u_core_registers.entry_data in release
+# 1.1's second run. scan_en stays free in this session: it has no input delay, so it starts no path of its own.
+unset_case_analysis [get_ports scan_en]
+# Nothing repairs the paths between the two trees after this estimate, since the fix stage times mode func, where
+# the two clocks are asynchronous. They get 12 ps more of uncertainty than the constraints give.
+set_clock_uncertainty -hold -from [get_clocks pclk] -to [get_clocks clk] 20
+set_clock_uncertainty -hold -from [get_clocks clk] -to [get_clocks pclk] 20
 report_worst_slack -min
+set block [ord::get_db_block]
+set present [dict create]
+foreach inst [$block getInsts] { dict set present [$inst getName] 1 }
 allow_delay_cells
 repair_timing -hold -hold_margin 5
+# The later stages time mode func alone, and their setup repair took out the two hold buffers of each handshake bit
+# where they sat after the multiplexer at the register's input, so sign-off read hold -29.5 ps at FF in
+# release 1.1's third run. The buffers of this repair are kept from later repairs.
+set kept 0
+foreach inst [$block getInsts] {
+  if {[dict exists $present [$inst getName]]} continue
+  $inst setDoNotTouch 1
+  incr kept
+}
+puts "shift hold: $kept new cells kept from later repairs"
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -29,6 +29,7 @@ RTL at f2bd653, 75,640 cells    placement     +44.1    0        -14.9     0     
 `mutants`_, both levels         RTL           not run  not run  not run   not run   not run not run
 `release`_, frozen              GDS           +40.9    0        +6.1      0         0       14,747
 `release`_, ECO                 GDS           +31.0    0        +5.8      0         0       14,886
+`recovery`_, 1.1 at 1b7ccaf     GDS           +39.8    0        -30.4     0         0       13,815
 =============================== ============= ======== ======== ========= ========= ======= ============
 
 The check of the floorplan itself was run once on a layout with planted
@@ -47,7 +48,9 @@ clones are in `clean_clone`_ and, for release 1.0, with the release runs and the
 draws of other seeds, in `release`_. The mutant survivors of both levels, the tests that now
 catch them and the mutant figures before and after are in `mutants`_. The hand-off
 views of both levels, read back into a parent with the block's abstract and
-timing models, and the read-back on planted faults, are in `views_readback`_.
+timing models, and the read-back on planted faults, are in `views_readback`_. The baseline of
+release 1.0, the clock tree, scan and hold trials toward release 1.1 and its sign-off runs so
+far are in `recovery`_.
 
 .. _first_netlist: first_netlist.rst
 .. _first_signoff: first_signoff.rst
@@ -67,3 +70,4 @@ timing models, and the read-back on planted faults, are in `views_readback`_.
 .. _clock_margin: clock_margin.rst
 .. _hold_buffers: hold_buffers.rst
 .. _mutants: mutants.rst
+.. _recovery: recovery.rst

@@ -478,3 +478,73 @@ enable to ``scan_en`` as the RTL's own gates are, so that the flops behind them 
 The RTL is unchanged, and register names and polarity are kept. The gates took 1.4 mW
 (flops 1.77 mW less, clock buffers 0.61 mW less) but the deeper gated branches left
 59.4 ps of skew.
+
+Release 1.1 runs
+----------------
+
+First run, commit bde4f8c
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone was stopped once the frozen level
+had failed. Its ``electrical`` check read a scan enable pin in
+``gen_unit[1]`` at 0.337 ns against the 0.32 ns slew limit at SS, and its ``slack``
+check read hold in mode ``shift`` at -16.7 ps (TT) and -28.5 ps (FF) from
+``u_apb_bridge.data_words`` (``pclk``) to ``u_core_registers.entry_data`` (``clk``).
+Commit 3059ce4 then gave the route stage's slew repair a margin of 20% and the shift
+hold repair 40 ps more of uncertainty between the two clocks.
+
+Second run, commit 1b7ccaf
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone with an empty build folder and
+nothing beside it took 68 minutes and ended::
+
+    SIGNOFF FAIL tucuman_hme (not signed off): 27 passed; failed: slack; not applicable: frozen, antenna, rebuilt, levels, faults, record
+      fail hold/shift/TT: -0.016961 ns ... 91 of 38815 endpoints miss
+      fail hold/shift/FF: -0.030368 ns ... 126 of 38815 endpoints miss
+    SIGNOFF FAIL tucuman_hme_eco (not signed off): 28 passed; failed: slack; not applicable: antenna, rebuilt, levels, faults, record
+      fail hold/shift/SS: -0.000168 ns, TT: -0.01731 ns, FF: -0.030619 ns (126 of 38927 endpoints)
+
+The electrical check passed at both levels, as did lock, goals (area and power goals
+included), ir, drc, lvs, routing, clocks, gatesim and the rest. The project's target
+checks after each run gave insertion delay 317.5 ps at both levels (limit 350 ps,
+target 320 ps), scan-link hold buffers 56 (frozen) and 62 (ECO), both levels'
+``hold_buffers`` check passing, and 1,162 pins equal to release 1.0's at the ECO level.
+From the frozen level's ``report.json``:
+
+=================================== ==============
+Figure                              Frozen
+=================================== ==============
+placed cells                        88,884
+synthesized cells                   74,400
+standard-cell area (um2)            13,815.4
+utilization                         56.1%
+power, total (mW)                   175.77
+macros (mW)                         144.09
+standard-cell power (mW)            31.68
+setup, func, SS (ps)                +39.8
+hold, func, SS / TT / FF (ps)       +11.5 / +12.2 / +3.8
+hold, shift, SS / TT / FF (ps)      +0.4 / -17.0 / -30.4
+IR drop                             2.04%
+DRC markers (143 windows)           0
+=================================== ==============
+
+The area is 6.3% and the standard-cell power 8.0% below release 1.0's (14,747.1 um2,
+34.44 mW). Func hold at FF, +3.8 ps, is under the +5 ps target.
+
+The worst shift path runs from ``data_words[233]`` behind the inferred clock gate
+``clockgate$_288`` to ``entry_data[233]``, with no hold buffer on it. The flow's shift
+hold stage holds ``scan_en`` at 1 by the shift constraints, and the timer passes no clock
+edge through a clock gate whose test enable is 1, so the flops behind every gate went
+untimed there; sign-off times them. With ``scan_en`` left free in that stage (it has no
+input delay, so it starts no path), the repair padded these paths with two ``HB4xp67``
+each, but a partial run (``--only parasitics,slack``, ``build/so_slack_frozen`` and
+``so_slack_eco`` in the working tree) still read -29.5 ps at FF on 46 endpoints
+(``data_words[82]`` to ``entry_data[82]``): the route stage's setup repair had taken out
+the two buffers, which sat after the multiplexer at the register's input (220 to 363
+buffers removed in that repair). Commit 3dcb10c keeps the cells of the shift hold repair
+from later repairs (``setDoNotTouch``, 1,190 cells). In the flow's build of 3dcb10c the
+buffers stand in the routed database, the fix stage reads setup +44.2 ps and hold
++7.1 ps, ``scripts/hold_buffers.tcl`` counts 5,429 hold buffers (58 on scan links),
+and ``scripts/compare_pins.py`` finds the frozen layout's 1,162 pins equal to release
+1.0's. No sign-off run was made on that layout.

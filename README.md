@@ -32,7 +32,18 @@ record) and `SIGNOFF PASS tucuman_hme_eco` (30 passed) on that clone's layouts
 (runs/release.rst). signoff/pending is empty.
 
 Release 1.0 is the layouts of commit a907c63, with the documents of the commit that
-lands this text.
+lands this text. It is rebuilt with `git checkout a907c63` and `make signoff` in a clean
+clone.
+
+**Release 1.1 (clock tree and hold recovery) is not released.** The flow of main
+rebuilds the layouts with the recovery work of runs/recovery.rst: macro clock pins on
+the tree, the root below the clock port, branch delays after the tree, chains
+restitched by clock leaf, hold repair on extracted wires only, and clock gates inferred
+by synthesis. `make signoff` in a fresh clone of commit 1b7ccaf passed every check but
+`slack` at both levels (frozen 27 passed, ECO 28 passed): hold in mode `shift` missed by
+17.0 ps at TT and 30.4 ps at FF on 126 handshake endpoints from `u_apb_bridge.data_words`
+to `u_core_registers.entry_data` (runs/recovery.rst, Release 1.1 runs). Commit 3dcb10c
+addresses the cause in the shift-mode hold repair; its layouts have not been signed off.
 
 Targets
 -------
@@ -118,12 +129,25 @@ versions and steps.
 Open items and known weaknesses
 -------------------------------
 
-- Clock margin: the dense M8 mesh that brought the IR drop within 3% doubled the load
-  of the clock trunk, and insertion delay is about 344 ps, 6 ps under the limit
-  (runs/clock_margin.rst). Moving the trunk to M4 and M5 or adding a trunk buffer of
-  its own did not help.
-- About 6,600 hold buffers sit on scan links between flops of different clock leaves.
-  Restitching the chains by leaf after the tree was not done (runs/hold_buffers.rst).
+- Release 1.1 is not signed off. Its last whole run (commit 1b7ccaf) failed shift-mode
+  hold on the APB-to-core handshake; the fix of commit 3dcb10c has had no sign-off run.
+  The release runs, the views of release 1.1, and the DRC draws of other seeds on its
+  layouts were not run.
+- Release 1.1's hold target of +5 ps is missed at both levels on the figures so far:
+  func hold at FF read +3.8 ps on sign-off's extraction of the frozen layout of
+  1b7ccaf, and the flow's extraction of the ECO read +2.0 ps at
+  `u_ingress.beat_data[350]/D` after three attempts (fix-stage hold margin 7 ps, exact
+  extraction in the repair, a second fix round), since the repair's own estimate then
+  read 7.0 ps (runs/recovery.rst).
+- Release 1.0's clock margin: insertion delay 344.5 ps, 5.5 ps under the limit, and about
+  6,200 hold buffers on scan links (runs/clock_margin.rst, runs/hold_buffers.rst). The
+  flow of main gives 317.5 ps in the run of 1b7ccaf and 58 scan-link hold buffers of
+  5,429 in the flow's build of 3dcb10c (runs/recovery.rst).
+- The branch delays that the clock stage adds ahead of the middle and east branch
+  buffers (one and two `BUFx12f`) make up for the routing of the west branch in this
+  floorplan; a changed floorplan needs them measured again.
+- About 3,200 functional hold buffers pad register-to-SRAM paths, since the SRAM views
+  ask 50 ps of hold at every input (runs/recovery.rst, Functional hold buffers).
 - `TX_FRAMES` counts a frame at the edge that ends the cycle of its first egress beat
   (edge 41 of the frame), so a frame of more than one beat is counted before its last
   beat has left, a 9,600-byte frame 149 cycles early. The interface specification

@@ -541,7 +541,7 @@ input delay, so it starts no path), the repair padded these paths with two ``HB4
 each, but a partial run (``--only parasitics,slack``, ``build/so_slack_frozen`` and
 ``so_slack_eco`` in the working tree) still read -29.5 ps at FF on 46 endpoints
 (``data_words[82]`` to ``entry_data[82]``): the route stage's setup repair had taken out
-the two buffers, which sat after the multiplexer at the register's input (220 to 363
+the two buffers, which sat after the multiplexer at the register's input (363
 buffers removed in that repair). Commit 3dcb10c keeps the cells of the shift hold repair
 from later repairs (``setDoNotTouch``, 1,190 cells). In the flow's build of 3dcb10c the
 buffers stand in the routed database, the fix stage reads setup +44.2 ps and hold

@@ -548,3 +548,14 @@ buffers stand in the routed database, the fix stage reads setup +44.2 ps and hol
 +7.1 ps, ``scripts/hold_buffers.tcl`` counts 5,429 hold buffers (58 on scan links),
 and ``scripts/compare_pins.py`` finds the frozen layout's 1,162 pins equal to release
 1.0's. No sign-off run was made on that layout.
+
+A partial run on that frozen layout in the working tree,
+``signoff run signoff/tucuman_hme.toml --only parasitics,slack --out build/so_slack_frozen2 -j 12``,
+took 5 minutes and ended::
+
+    PASS  slack        36 of 36 items passed, 304 s
+    SIGNOFF PARTIAL tucuman_hme (not signed off): 2 passed; not run: lock, design, ...
+
+with setup +51.6 ps in mode ``func`` at SS and hold +4.3 ps at FF in both modes (+11.9 ps
+at SS, +12.0 ps at TT). The ECO level of 3dcb10c was not built or run, and no other
+check ran on this layout.

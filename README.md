@@ -43,7 +43,9 @@ by synthesis. `make signoff` in a fresh clone of commit 1b7ccaf passed every che
 `slack` at both levels (frozen 27 passed, ECO 28 passed): hold in mode `shift` missed by
 17.0 ps at TT and 30.4 ps at FF on 126 handshake endpoints from `u_apb_bridge.data_words`
 to `u_core_registers.entry_data` (runs/recovery.rst, Release 1.1 runs). Commit 3dcb10c
-addresses the cause in the shift-mode hold repair; its layouts have not been signed off.
+addresses the cause in the shift-mode hold repair. A partial sign-off run of its frozen
+layout (parasitics and slack alone) passed slack, with hold +4.3 ps at FF in both modes;
+no whole sign-off run has been made on it, and its ECO level was not run.
 
 Targets
 -------
@@ -130,12 +132,13 @@ Open items and known weaknesses
 -------------------------------
 
 - Release 1.1 is not signed off. Its last whole run (commit 1b7ccaf) failed shift-mode
-  hold on the APB-to-core handshake; the fix of commit 3dcb10c has had no sign-off run.
+  hold on the APB-to-core handshake; with the fix of commit 3dcb10c, only a partial run
+  (parasitics, slack) of the frozen level was made, and it passed slack.
   The release runs, the views of release 1.1, and the DRC draws of other seeds on its
   layouts were not run.
 - Release 1.1's hold target of +5 ps is missed at both levels on the figures so far:
   func hold at FF read +3.8 ps on sign-off's extraction of the frozen layout of
-  1b7ccaf, and the flow's extraction of the ECO read +2.0 ps at
+  1b7ccaf and +4.3 ps on that of 3dcb10c, and the flow's extraction of the ECO read +2.0 ps at
   `u_ingress.beat_data[350]/D` after three attempts (fix-stage hold margin 7 ps, exact
   extraction in the repair, a second fix round), since the repair's own estimate then
   read 7.0 ps (runs/recovery.rst).

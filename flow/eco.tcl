@@ -70,7 +70,7 @@ check_antennas
 
 # the last violations, as in the frozen flow
 set ::fix_setup_margin 25
-set ::fix_hold_margin 7
+set ::fix_hold_margin 10
 run_hook fix
 
 report_design_area

@@ -24,9 +24,12 @@ report_checks -path_delay max -group_path_count 20 -format end > $report_dir/8_f
 
 # The last setup, hold, slew and capacitance violations are repaired on the routed design, with new and resized
 # cells placed and routed incrementally around the standing wires. The setup margin keeps 25 ps in hand at SS, which
-# the block's release targets ask of sign-off.
+# the block's release targets ask of sign-off. The hold margin is the 5 ps that those targets ask, and 5 ps more:
+# on the frozen layout of release 1.1's first sign-off run, the flow's extraction read hold at the fast corner up to
+# 4.3 ps better than sign-off's extraction did at the same endpoint (SRAM data inputs most of all), and sign-off's
+# timer read a further 0.8 ps less at the worst one (runs/recovery.rst, Hold margin of the routed stage).
 set ::fix_setup_margin 25
-set ::fix_hold_margin 7
+set ::fix_hold_margin 10
 allow_delay_cells
 run_hook fix
 

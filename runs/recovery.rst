@@ -441,6 +441,15 @@ needs between ``pclk`` and ``clk`` registers. Making the SRAM clocks earlier sti
 would halve class f again (a median of 16 ps more at FF) but would take the skew over
 the 55 ps target, so it was not done.
 
+On the frozen layout of release 1.1 (commit 9c95692, its ``make signoff`` clone, with the
+flow's extraction), the script gives 0 buffers in classes a, b and e, 15 in c, 911 in d,
+3,208 in f and 1,311 in g, 5,445 in all, of which 1,499 are spare in mode ``func``.
+Class d rose from 148 with the shift-mode hold repair of commit 3dcb10c, which now times
+the flops behind clock gates in mode ``shift``: 798 of its 911 buffers are spare in mode
+``func``, 650 sit between two gated registers, and 619 between the middle and east
+branches, such as ``u_core_registers.u_request_sync.second_stage`` to
+``u_core_registers.entry_data[236]``. Class f, 3,208, is as before.
+
 Power and area
 --------------
 
@@ -559,3 +568,109 @@ took 5 minutes and ended::
 with setup +51.6 ps in mode ``func`` at SS and hold +4.3 ps at FF in both modes (+11.9 ps
 at SS, +12.0 ps at TT). The ECO level of 3dcb10c was not built or run, and no other
 check ran on this layout.
+
+Third run, commit 257f7bc
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone with an empty build folder and
+nothing beside it took 70 minutes, exited with status 0 and ended::
+
+    SIGNOFF PASS tucuman_hme: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS tucuman_hme_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The project's target checks passed after each run: insertion delay 316.1 ps and skew
+45.3 ps at both levels (``scripts/clock_targets.tcl`` on sign-off's SS extraction),
+5,429 hold buffers of which 58 on scan links (frozen) and 5,563 of which 66 (ECO),
+SLVT share 11.9% at both levels, scan shift of all eight chains, the final netlists'
+proofs, and 1,162 pins equal to release 1.0's at both levels. From the two
+``report.json`` files:
+
+=================================== ====================== ======================
+Figure                              Frozen                 ECO
+=================================== ====================== ======================
+placed cells                        88,601                 90,009
+standard-cell area (um2)            13,811.6               13,959.6
+power, total (mW)                   175.78                 176.08
+macros (mW)                         144.08                 144.08
+standard-cell power (mW)            31.70                  32.00
+setup, func, SS (ps)                +51.6                  +40.3
+hold, SS / TT / FF (ps), both modes +11.9 / +12.0 / +4.3   +21.5 / +12.0 / +6.2
+IR drop                             2.04%                  2.04%
+ECO changed share                                          1.82%
+=================================== ====================== ======================
+
+Every target of release 1.1 was met but one: hold at FF on the frozen level, +4.3 ps
+against +5 ps, at one endpoint alone (``u_ingress.stream_empty[5]`` to
+``wdata_in[8]`` of the delay FIFO's register file of slice 8, a register feeding an SRAM
+input through one inverter, with no hold buffer). The release runs were started on this
+clone and stopped after 25 minutes for the change of the next section.
+
+Hold margin of the routed stage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The fix stage repairs hold on the flow's own extraction with 7 ps in hand. On the frozen
+layout of the third run, ``scripts/hold_endpoints.tcl`` (the flow's timer at the fast
+corner, mode ``func``, every endpoint under 15 ps) read the worst endpoint at
++8.0 ps with the flow's extraction and +5.1 ps with sign-off's (``parasitics/FF.spef``
+of the run), and sign-off's own timer read +4.3 ps. Over the 1,829 endpoints that both
+extractions put under 15 ps, sign-off's read up to 4.3 ps less, most of all at SRAM data
+inputs (``wdata_in[40]`` of slice 2: +11.2 against +6.9 ps), and up to 1.5 ps more
+elsewhere. Reading the flow's extraction once or once for each corner gave the same
+figures. The fix stage of both levels now keeps 10 ps of hold in hand: the 5 ps of the
+target and the gap measured here (commit 9c95692). From the stages of the third run, it
+added 393 hold buffers to the frozen layout (378 and 15 in two rounds); the final layout
+has 5,714 hold buffers, 139 of them on scan links. Partial sign-off runs
+(``--only parasitics,slack``, ``build/so_slack_m10`` and ``so_slack_m10_eco`` in the
+working tree, four jobs each) read:
+
+=================================== ====================== ======================
+Figure                              Frozen                 ECO
+=================================== ====================== ======================
+setup, func, SS (ps)                +51.6                  +37.8
+hold, SS / TT / FF (ps), both modes +23.9 / +15.7 / +7.1   +23.9 / +15.7 / +7.8
+=================================== ====================== ======================
+
+Three attempts before this one were judged on the flow's extraction alone, where the ECO
+level had read +2.0 ps at ``u_ingress.beat_data[350]/D``: 7 ps in hand, exact
+extraction in the repair's own rounds, and a second fix round. The repair's own
+estimate then read 7.0 ps, so none of them reached the gap between the extractions.
+
+Fourth run, commit 9c95692: release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of commit 9c95692 gave
+``SIGNOFF PASS`` at both levels and passed every target check. Its figures, the release
+runs and the DRC draws on its layouts are in runs/release.rst (Release 1.1). Against
+release 1.0, on sign-off's SS extraction:
+
+=================================== ====================== ====================== ======================
+Figure                              Release 1.0 frozen     Release 1.1 frozen     Release 1.1 ECO
+=================================== ====================== ====================== ======================
+insertion delay (ps)                344.5                  316.1                  316.1
+skew (ps)                           73.6                   45.3                   45.3
+hold buffers                        16,764                 5,714                  5,833
+of them on scan links               6,195                  139                    144
+standard-cell area (um2)            14,747.1               13,828.4               13,977.0
+standard-cell power (mW)            34.44                  31.73                  32.03
+clock / registers / logic (mW)      7.3 / 15.0 / 12.1      6.8 / 13.4 / 11.6      6.8 / 13.4 / 11.9
+setup, func, SS (ps)                +40.9                  +51.6                  +37.8
+hold, worst (ps)                    +6.1                   +7.1                   +7.8
+placed cells                        101,710                88,886                 90,291
+synthesized cells                   75,616                 74,400                 74,618
+=================================== ====================== ====================== ======================
+
+The ECO on the new database
+---------------------------
+
+``make eco`` remade the fill-byte ECO with the same patches on release 1.1's frozen
+database after its fix stage (``build/flow/8_fix.odb``), in the steps of doc/eco.rst
+(Layout), with the fix stage's hold margin of 10 ps. In the ``make signoff`` run of
+release 1.1, sign-off's frozen check of the ECO level found ports, pins, pin order and
+outline unchanged, and counted 1,494 standard cells added, 89 removed, 12 resized and
+1 moved: 1,596 against the frozen layout's 88,886, or 1.80% (goal at most 3%). Release
+1.0's ECO changed 1,382 of 101,710 (1.36%). The ECO level's own target checks passed:
+scan shift of the eight chains with chain 7 of 2,209 flops, insertion delay 316.1 ps and
+skew 45.3 ps, SLVT share 11.9%, 5,833 hold buffers (144 on scan links), the floorplan
+check, the final netlist's proof against the patched RTL, and ``scripts/compare_pins.py``
+with 1,162 pins equal both to the new frozen layout's and to release 1.0's. Latency is
+40 cycles with a spread of 0 in every bench run of both levels.

@@ -312,7 +312,7 @@ The ECO is made on the frozen routed database after its fix stage
    under zero, so that only real misses get buffers (the frozen endpoints met hold at
    sign-off with the buffers they have). The rows are filled again, the changed nets
    are routed, and the fix stage's repair of the last violations runs as in the frozen
-   flow, with its hold margin of 5 ps on extracted wires.
+   flow, with its hold margin of 10 ps on extracted wires.
 #. The frozen flow's final stage and GDS merge write the hand-off files under
    ``build/eco/flow/final``.
 
@@ -322,5 +322,6 @@ the same instance) and moved. Fill, decap and tap cells and the macros count on 
 side. The goal ``eco_changed_share`` of the ECO's sign-off configuration divides that
 sum by the frozen layout's standard cells and holds it to 3%, as the requirements
 allow. The frozen layout's count is derived in the same run as the ECO layout's placed
-cells less those added plus those removed, which gives the 101,710 placed cells of the
-frozen level's own run. The attempts that decided the count are in runs/eco_budget.rst.
+cells less those added plus those removed, which gives the placed cells of the frozen
+level's own run (101,710 at release 1.0, 88,886 at release 1.1). The attempts that
+decided the count are in runs/eco_budget.rst.

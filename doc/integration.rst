@@ -4,11 +4,12 @@ Tucuman-HME integration notes
 Tucuman-HME is a flat hard block on ASAP7, one for each 400GbE port of the
 broker, placed between the filter stage and the egress MAC. It runs on the
 core clock ``clk`` at 1.125 GHz and on the APB clock ``pclk`` at 200 MHz, holds
-about 100,000 cells and 24 SRAM macros, and uses M1 to M7 for signals and M8
-and M9 for power. It is handed over at two levels: the frozen design and the
-fill-byte ECO made on its routed database (``doc/eco.rst``). Both levels have
-the same outline, pins, supply straps and port budgets. Neither level is
-signed off, and the README lists what is open.
+about 89,000 placed cells (release 1.1; 101,710 at release 1.0) and 24 SRAM macros,
+and uses M1 to M7 for signals and M8 and M9 for power. It is handed over at two
+levels: the frozen design and the fill-byte ECO made on its routed database
+(``doc/eco.rst``). Both levels have the same outline, pins, supply straps and port
+budgets. Both levels of release 1.1 (commit 9c95692) and of release 1.0 (commit
+a907c63) are signed off, and the README lists what is open.
 
 The behaviour at the ports is specified in the Tucuman-HME interface
 specification. The figures below come from the final databases of both
@@ -84,8 +85,9 @@ points a bump and 180 a net, which ``scripts/bump_points.py`` writes from the
 layout's straps. The bump sites are listed in that script.
 
 The whole sign-off runs in runs/ give the drop of each level. On both layouts of
-release 1.0 (commit a907c63) it is 2.01% (14.0 mV) on VDD and 2.24% (15.7 mV) on VSS,
-against 3% a rail (runs/release.rst). The figures are estimates, because the sign-off power
+release 1.1 (commit 9c95692) it is 1.89% (13.3 mV) on VDD and 2.04% (14.3 mV) on VSS, and
+on those of release 1.0 (commit a907c63) 2.01% (14.0 mV) and 2.24% (15.7 mV), against 3%
+a rail (runs/release.rst). The figures are estimates, because the sign-off power
 check adds the assumed macro power of 2.0 mW for each 64x256, 1.5 mW for each 256x64
 and 1.0 mW for each 64x64 macro to what the macros' typical-only views give on the
 workload (105.6 mW in all, runs/closure_frozen.rst). The block's limit counts its own
@@ -106,19 +108,24 @@ mode ``func``. In mode ``shift`` both run at 5.0 ns in phase from the tester.
 =============================================== ================ ================ ================================
 Figure                                          Frozen           ECO              Run
 =============================================== ================ ================ ================================
-Insertion delay, worst flop or macro clock      344.5 ps         344.5 ps         ``scripts/clock_targets.tcl``
+Insertion delay, worst flop or macro clock      316.1 ps         316.1 ps         ``scripts/clock_targets.tcl``
 pin, at SS                                                                        on sign-off's extraction,
-                                                                                  release 1.0
+                                                                                  release 1.1
                                                                                   (``runs/release.rst``)
-Skew over the same pins                         73.6 ps          73.5 ps          same
-Mean register arrival of ``clk``, SS and FF     259.8, 177.0 ps  260.0, 177.1 ps  ``make views``
-Mean register arrival of ``pclk``, SS and FF    250.1, 149.7 ps  250.1, 149.7 ps  ``make views``
+Skew over the same pins                         45.3 ps          45.3 ps          same
+Mean register arrival of ``clk``, SS and FF     260.0, 178.1 ps  260.3, 178.3 ps  ``make views``, release 1.1
+Mean register arrival of ``pclk``, SS and FF    236.0, 142.0 ps  236.0, 142.0 ps  ``make views``, release 1.1
 =============================================== ================ ================ ================================
 
 The limits are 350 ps of insertion delay and 80 ps of skew (the requirements,
-section 3). ``make signoff`` runs the script on sign-off's SS extraction at both
-levels. The mean register arrivals in the table were measured by ``make views`` on the
-layouts of release 1.0, commit a907c63 (runs/views_readback.rst).
+section 3), and release 1.1 held itself to 320 ps and 55 ps. ``make signoff`` runs the
+script on sign-off's SS extraction at both levels. The mean register arrivals in the
+table were measured by ``make views`` on the layouts of release 1.1, commit 9c95692
+(runs/views_readback.rst). Release 1.0 (commit a907c63) had 344.5 ps of insertion delay
+and 73.6 ps (frozen) and 73.5 ps (ECO) of skew, and mean register arrivals of ``clk``
+of 259.8 and 177.0 ps (frozen) and of ``pclk`` of 250.1 and 149.7 ps at SS and FF. A
+parent that moves from release 1.0 to 1.1 sees ``pclk`` about 14 ps earlier at SS and
+8 ps earlier at FF, and ``clk`` within 1.1 ps of release 1.0's.
 
 The mean register arrivals are measured on the flow's extraction with no
 driving cell at the clock ports, as the timing models are written, and they
@@ -152,11 +159,14 @@ core period bounds them and they have no hold check. In mode ``func``
 ``scan_en`` is held at 0, and paths from ``scan_in`` and to ``scan_out`` are
 not timed.
 
-Read back into a parent at these budgets, the timing models of both levels
-meet every port group at SS and FF, and the least slack is 23.7 ps of APB
+Read back into a parent at these budgets, the timing models of both levels of
+release 1.1 meet every port group at SS and FF, and the least slack is 14.0 ps of APB
 input hold at FF (``make views-check``, ``runs/views_readback.rst``). The
 block's own analysis counts from one reference register with its derated
-arrival, and reads 12.9 ps of ingress hold at FF on the frozen level.
+arrival and with no driving cell at the ports, and reads 3.0 ps of ingress hold and
+4.3 ps of APB input hold at FF on the frozen level. Sign-off, with a
+``BUFx4_ASAP7_75t_L`` at every input, reads at least 7.1 ps of hold at the block's
+registers. A parent that drives the block's inputs faster than that cell has less.
 
 Resets
 ------
@@ -199,29 +209,31 @@ inverted.
 ====== ============ ============ ============ ============
 Chain  Frozen flops Output       ECO flops    Output
 ====== ============ ============ ============ ============
-0      2,153        inverted     2,153        inverted
-1      2,154        true         2,154        true
-2      2,153        inverted     2,153        inverted
-3      2,154        true         2,154        true
-4      2,153        inverted     2,153        inverted
-5      2,154        true         2,154        true
-6      2,153        inverted     2,153        inverted
-7      2,154        true         2,210        true
+0      2,154        true         2,154        true
+1      2,153        inverted     2,153        inverted
+2      2,154        true         2,154        true
+3      2,153        inverted     2,153        inverted
+4      2,154        true         2,154        true
+5      2,153        inverted     2,153        inverted
+6      2,154        true         2,154        true
+7      2,153        inverted     2,209        inverted
 All    17,228                    17,284
 ====== ============ ============ ============ ============
 
-The figures are the chain reports of the scan stitching stage
-(``build/flow/6_stitch.chains``; since release 1.1 the chains are ordered again by
-clock leaf after the tree, and the report is ``build/flow/7_restitch.chains``) and of the ECO's netlist step
-(``build/eco/flow/eco.chains``) in the build of release 1.0 (commit a907c63). Chain 0 starts with one ``clk`` flop and then
-passes through the 316 ``pclk`` flops between two lockup latches,
-``scan_lockup_core`` and ``scan_lockup_apb``, so both of its ports meet
-``clk`` flops as the other chains' do. The ECO keeps every frozen chain and
+The figures are those of release 1.1 (commit 9c95692): the chain report of the stage
+that orders the chains again by clock leaf after the tree
+(``build/flow/7_restitch.chains``) and that of the ECO's netlist step
+(``build/eco/flow/eco.chains``). In release 1.0 (commit a907c63) the chains were
+ordered by placement before the tree (``build/flow/6_stitch.chains``); chains 0, 2, 4
+and 6 had 2,153 flops and gave their pattern back inverted, the others 2,154 and true,
+and the ECO's chain 7 had 2,210. Chain 0 takes the 316 ``pclk`` flops as one run
+between two lockup latches, ``scan_lockup_core`` and ``scan_lockup_apb``, so both of its
+ports meet ``clk`` flops as the other chains' do. The ECO keeps every frozen chain and
 puts its 56 new flops at the end of chain 7, ahead of ``scan_out[7]``, from
 ``u_datapath.coarse_fill[0]`` to ``u_resolver.select_fill[7]``
 (``flow/eco_netlist.tcl``). ``make scan-shift`` and ``make eco-scan-shift``
 simulate a shift through every chain of each level's final netlist, and both passed
-in the ``make signoff`` run of release 1.0 (runs/release.rst).
+in the ``make signoff`` runs of release 1.0 and release 1.1 (runs/release.rst).
 
 Views
 -----

@@ -30,6 +30,9 @@ RTL at f2bd653, 75,640 cells    placement     +44.1    0        -14.9     0     
 `release`_, frozen              GDS           +40.9    0        +6.1      0         0       14,747
 `release`_, ECO                 GDS           +31.0    0        +5.8      0         0       14,886
 `recovery`_, 1.1 at 1b7ccaf     GDS           +39.8    0        -30.4     0         0       13,815
+`recovery`_, 1.1 at 257f7bc     GDS           +51.6    0        +4.3      0         0       13,812
+`release`_, 1.1 frozen          GDS           +51.6    0        +7.1      0         0       13,828
+`release`_, 1.1 ECO             GDS           +37.8    0        +7.8      0         0       13,977
 =============================== ============= ======== ======== ========= ========= ======= ============
 
 The check of the floorplan itself was run once on a layout with planted
@@ -44,13 +47,14 @@ alone. The `power_grid`_ and
 `eco_layout`_ rows give the flow's own extraction after the fix stage, since no whole
 sign-off run was made on those layouts alone. The clock trials are in `clock_margin`_
 and the hold buffer counts in `hold_buffers`_. The runs of ``make signoff`` in fresh
-clones are in `clean_clone`_ and, for release 1.0, with the release runs and the DRC
+clones are in `clean_clone`_ and, for releases 1.0 and 1.1, with the release runs and the DRC
 draws of other seeds, in `release`_. The mutant survivors of both levels, the tests that now
 catch them and the mutant figures before and after are in `mutants`_. The hand-off
 views of both levels, read back into a parent with the block's abstract and
 timing models, and the read-back on planted faults, are in `views_readback`_. The baseline of
-release 1.0, the clock tree, scan and hold trials toward release 1.1 and its sign-off runs so
-far are in `recovery`_.
+release 1.0, the clock tree, scan and hold trials toward release 1.1, its sign-off runs
+before the release, the hold margin of the routed stage and the ECO on the new database
+are in `recovery`_.
 
 .. _first_netlist: first_netlist.rst
 .. _first_signoff: first_signoff.rst

@@ -1,5 +1,158 @@
+Releases
+========
+
+Each release is the layouts of one commit. ``make signoff SIGNOFF_FLAGS=--record`` ran
+in a fresh clone of main at that commit (build folder empty, nothing else running), and
+``signoff run --release`` followed on each configuration in the same clone, one after
+the other, with ``--out build/release/NAME`` so that the first run's reports stayed.
+
+Release 1.1
+-----------
+
+Release 1.1 is the layouts of commit 9c95692, the clock tree and hold recovery of
+runs/recovery.rst on the RTL, outline and pins of release 1.0. The clone was
+``/work/clone11b``.
+
+make signoff
+~~~~~~~~~~~~
+
+The call took 77 minutes (16:25 to 17:42) and ended with exit status 0::
+
+    SIGNOFF PASS tucuman_hme: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS tucuman_hme_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+``record`` is not applicable because the run wrote its figures to runs/signoff.csv,
+which is committed with this record.
+
+=================================== ============================= =============================
+Item                                Frozen                        ECO
+=================================== ============================= =============================
+setup, func, SS                     +51.6 ps, into                +37.8 ps, into
+                                    ``gen_unit[1]...select_key``  ``u_datapath.patch[4]``
+hold, SS / TT / FF, both modes      +23.9 / +15.7 / +7.1 ps       +23.9 / +15.7 / +7.8 ps
+worst hold endpoint                 ``wdata_in[40]`` of the delay ``u_datapath.window_data[25]``
+                                    FIFO's slice 2 register file
+shift setup, SS                     +807 ps                       +807 ps
+port skew, clk at SS                18.3 ps                       18.6 ps
+clock slew, TT                      47.2 ps                       47.2 ps
+static IR drop                      1.89% VDD, 2.04% VSS          1.89% VDD, 2.04% VSS
+power                               175.8 mW (clock 6.8,          176.1 mW (clock 6.8,
+                                    registers 13.4, logic 11.6,   registers 13.4, logic 11.9,
+                                    macros 144.1)                 macros 144.1)
+standard-cell power (goal)          31.73 mW (at most 32.72)      32.03 mW (at most 33.01)
+standard-cell area (goal)           13,828.4 um2 (at most         13,977.0 um2 (at most
+                                    14,010)                       14,142)
+placed cells                        88,886                        90,291
+routing, LVS                        pass                          pass
+DRC, 143 of 714 windows             0 markers                     0 markers
+coverage                            99.7% lines, 98.9% branches   99.7% lines, 98.9% branches
+mutants                             29 of 30, 20 of 20            29 of 30, 20 of 20
+rtl, registers' next states on      228 of 17,228                 235 of 17,284
+random cycles only
+frozen check                        not applicable                ports, pins, pin order and
+                                                                  outline unchanged; 1,494
+                                                                  added, 89 removed, 12
+                                                                  resized, 1 moved
+goal ``eco_changed_share``                                        0.01796 (at most 0.03)
+=================================== ============================= =============================
+
+The project's target checks, in the same make call after each sign-off run:
+
+=================================== ============================= =============================
+Script                              Frozen                        ECO
+=================================== ============================= =============================
+``scripts/scan_shift``              8 chains, 17,228 flops, pass  8 chains, 17,284 flops, pass
+``scripts/clock_targets.tcl``       insertion 316.1 ps, skew      insertion 316.1 ps, skew
+(sign-off's SS extraction)          45.3 ps, pass (limits 350     45.3 ps, pass
+                                    and 80, targets 320 and 55)
+``scripts/cell_share.tcl``          88,886 cells, SLVT 11.8%,     90,291 cells, SLVT 11.9%,
+                                    utilization 56.1%, pass       utilization 56.4%, pass
+``scripts/hold_buffers.tcl``        5,714, 139 on scan links,     5,833, 144 on scan links,
+                                    pass (limits 8,382 and 1,000) pass
+``equivalence-final``               equivalent                    equivalent
+``scripts/check_floorplan.tcl``                                   pass
+``scripts/compare_pins.py``         1,162 pins equal to release   1,162 pins equal to the new
+                                    1.0's                         frozen layout's and to
+                                                                  release 1.0's
+=================================== ============================= =============================
+
+The final DEF files of the clone have the same SHA-256 sums as those built in the
+working tree (5ef29960... frozen, 50b6dc8f... ECO), whose build started from the stages
+of the clone of commit 257f7bc (runs/recovery.rst, Release 1.1 runs).
+
+Release runs
+~~~~~~~~~~~~
+
+``signoff run signoff/tucuman_hme.toml --release -j 8 --out build/release/tucuman_hme``
+took 33 minutes and ended::
+
+    SIGNOFF PASS tucuman_hme: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its ``record`` check compared 20 figures with the runs/signoff.csv that the make call
+had just written, and all were within their bounds.
+
+``signoff run signoff/tucuman_hme_eco.toml --release -j 8 --out build/release/tucuman_hme_eco``
+took 30 minutes and ended::
+
+    SIGNOFF PASS tucuman_hme_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Its ``record`` check compared 21 figures, all within their bounds. In both release runs
+every figure of ``report.json`` equals that of the make call but for the RTL simulation
+time. Neither release run found an open item, and signoff/pending stayed empty. The DRC
+draws below ran beside the release runs, four jobs at a time.
+
+DRC draws
+~~~~~~~~~
+
+Sign-off's drc check runs the kit's deck on 143 of the die's 714 windows, drawn by its
+seed. Beside the release runs it ran with ``--only drc --seed N -j 4`` on the clone's
+layouts, about 20 minutes a draw, until the draws that had started by 19:30 ended:
+seeds 2, 3, 4, 5, 10 and 11 on the frozen layout and 2, 3, 4, 10 and 11 on the ECO's.
+``scripts/drc_windows.py`` tells the windows apart by their contents and counts them::
+
+    $PYTHON_EXE scripts/drc_windows.py 714 build/signoff/tucuman_hme build/so_drc_frozen_s{2,3,4,5,10,11}
+    $PYTHON_EXE scripts/drc_windows.py 714 build/signoff/tucuman_hme_eco build/so_drc_eco_s{2,3,4,10,11}
+
+=========== ========================= ========================= =========
+Draw        Frozen, new windows       ECO, new windows          Markers
+=========== ========================= ========================= =========
+whole run   143                       143                       0
+seed 2      82                        82                        0
+seed 3      52                        52                        0
+seed 4      34                        34                        0
+seed 5      18                        not run                   0
+seed 10     33                        33                        0
+seed 11     16                        18                        0
+all         378 of 714                362 of 714                0
+=========== ========================= ========================= =========
+
+Every draw passed with no marker. Each also gave 163,000 to 168,000 markers in the 14
+rules that stock blocks break too, which sign-off does not judge. The draws overlap far
+more than draws spread evenly over the die would: seven even draws of a fifth would
+leave about a fifth of the die (0.8 to the seventh power, some 150 windows) unchecked,
+and these left 336 windows of the frozen layout and 352 of the ECO's. The new windows
+per draw fall as if the draws came from some 400 windows alone. Why the check's draws
+favour those windows was not found, so further seeds may not reach the rest. The
+router's own check after detailed routing and sign-off's routing check cover the
+whole die.
+
+Views
+~~~~~
+
+The views of release 1.1, read back into a parent, are in runs/views_readback.rst
+(Views of release 1.1).
+
+Rebuild of release 1.0
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make final eco`` in a fresh clone of commit a907c63 (build folder empty, the flow's
+eight threads, beside the frozen release run and a DRC draw) took 9 minutes and wrote
+final DEF files whose SHA-256 sums equal those of release 1.0 below (542aac1b... frozen,
+eab8c02e... ECO), so release 1.0's layouts are rebuilt exactly from its commit. No
+sign-off run was made on the rebuild.
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 is the layouts of commit a907c63. ``make signoff SIGNOFF_FLAGS=--record``
 ran in a fresh clone of main at that commit (``/work/clone``, build folder empty,
@@ -8,7 +161,7 @@ the same clone, one after the other, with ``--out build/release/NAME`` so that t
 first run's reports stayed.
 
 make signoff
-------------
+~~~~~~~~~~~~
 
 The call took 74 minutes (4,427 s) and ended with exit status 0::
 
@@ -65,7 +218,7 @@ working tree from which the DRC draws below were run (542aac1b... frozen, eab8c0
 ECO), so the draws judged the released layouts.
 
 DRC draws
----------
+~~~~~~~~~
 
 Sign-off's drc check runs the kit's deck on 143 of the die's 714 windows, drawn by its
 seed. It ran with ``--only drc --seed N`` for seeds 2 to 5 on both layouts, beside the
@@ -92,7 +245,7 @@ The router's own check after detailed routing and sign-off's routing check cover
 whole die.
 
 Release runs
-------------
+~~~~~~~~~~~~
 
 ``signoff run signoff/tucuman_hme.toml --release -j 8 --out build/release/tucuman_hme``
 took 33 minutes and ended::
@@ -114,7 +267,7 @@ time, and its DRC drew the same 143 windows. Neither release run found an open i
 and signoff/pending stayed empty.
 
 Not run
--------
+~~~~~~~
 
 The random testbench run and the listed runs were not repeated with other seeds in
 these runs (runs/counter_reads.rst gives the traffic run's seeds 1 to 20). The views of

@@ -203,3 +203,35 @@ Reset, setup     +1046.6    +988.3
 
 The mean register arrival of ``clk`` on the ECO level is 260.0 ps at SS and 177.1 ps at
 FF, and that of ``pclk`` 250.1 ps and 149.7 ps. The planted faults were not run again.
+
+Views of release 1.1
+--------------------
+
+``make views`` and ``make views-check`` ran in the working tree on the layouts of
+release 1.1 (commit 9c95692), whose final DEF and SPEF files have the same SHA-256 sums
+as those of the release clone (runs/release.rst, Release 1.1), with ``FLOW_THREADS=2``
+beside the release runs. The GDS copies differ from the clone's in their bytes, since
+each stream writes its own time into the file. Both ended with exit status 0. Both
+floorplan checks pass (1,162 of 1,162 pins as in the DEF), and no timing check fails.
+Worst slack at the parent, in ps:
+
+================ ========== ========== ========== ==========
+Ports, check     Frozen SS  Frozen FF  ECO SS     ECO FF
+================ ========== ========== ========== ==========
+Ingress, setup   +236.5     +367.4     +236.4     +367.3
+Ingress, hold    +27.4      +21.4      +27.7      +21.6
+Egress, setup    +194.5     +298.5     +194.3     +298.4
+Egress, hold     +64.9      +30.2      +65.1      +30.4
+APB in, setup    +2388.2    +2658.3    +2388.2    +2658.5
+APB in, hold     +26.4      +14.0      +26.4      +14.0
+APB out, setup   +2701.0    +2819.7    +2701.0    +2819.7
+APB out, hold    +138.1     +77.6      +138.2     +77.6
+Reset, setup     +1035.5    +981.2     +1035.5    +981.2
+================ ========== ========== ========== ==========
+
+The mean register arrival of ``clk`` that the views give is 260.0 ps at SS and 178.1 ps
+at FF on the frozen level, and 260.3 ps and 178.3 ps on the ECO level. That of ``pclk``
+is 236.0 ps and 142.0 ps on both. The block's own analysis in the same runs (flow's
+extraction, no driving cell at the ports) reads the least hold slack at FF: ingress
++3.0 ps and APB input +4.3 ps on the frozen level. The planted faults were not run
+again.

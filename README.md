@@ -7,77 +7,103 @@ frame's header stack with a programmable parse graph, and then strips one range,
 masks byte ranges, truncates the frame and patches the IP and UDP lengths and the
 IPv4 header checksum that these edits change. Every frame leaves exactly 40 cycles
 after it enters, one beat a cycle, with no backpressure. The block is flat on ASAP7 at
-1.125 GHz, with about 100,000 standard cells after layout and 24 SRAM macros, and an
+1.125 GHz, with about 89,000 standard cells after layout and 24 SRAM macros, and an
 APB4 port programs its tables. After sign-off of the frozen design, a late ECO made
 masked bytes take a per-policy fill byte (policy-entry bits 63:56) instead of zero.
 
 ![Routed frozen layout: cells coloured by region, SRAM macros, and the M8 and M9 supply mesh as lines](runs/layout.png)
 
-The picture is the routed frozen layout of commit c1aebec (`make layout-picture`): the
-delay FIFO's register files in two columns at the west edge with the ingress channel
-between them, the four parse units' macro columns, the datapath in the north-east,
-the resolver, parse step logic and APB side in the south band, and the profile and
-policy macros at the south-east.
+The picture is the routed frozen layout of release 1.1, commit 9c95692 (`make
+layout-picture`): the delay FIFO's register files in two columns at the west edge with
+the ingress channel between them, the four parse units' macro columns, the datapath in
+the north-east, the resolver, parse step logic and APB side in the south band, and the
+profile and policy macros at the south-east.
 
 Status
 ------
 
-**Release 1.0.** `make signoff SIGNOFF_FLAGS=--record` in a fresh clone of commit
-a907c63, with an empty build folder and nothing else running, gave
-`SIGNOFF PASS tucuman_hme` (28 checks passed) for the frozen design and
-`SIGNOFF PASS tucuman_hme_eco` (29 passed) for the ECO made on its routed
-database, and the project's target checks passed after each. It took 74 minutes.
+**Release 1.1 (clock tree and hold recovery).** `make signoff SIGNOFF_FLAGS=--record` in
+a fresh clone of commit 9c95692, with an empty build folder and nothing else running,
+gave `SIGNOFF PASS tucuman_hme` (28 checks passed) for the frozen design and
+`SIGNOFF PASS tucuman_hme_eco` (29 passed) for the ECO made on its routed database, and
+the project's target checks passed after each. It took 77 minutes.
 `signoff run --release` then gave `SIGNOFF PASS tucuman_hme` (29 passed, with the
 record) and `SIGNOFF PASS tucuman_hme_eco` (30 passed) on that clone's layouts
-(runs/release.rst). signoff/pending is empty.
+(runs/release.rst, Release 1.1), and `signoff lock` passes.
+signoff/pending is empty. Release 1.1 has the RTL, function, latency, outline, pins and
+pin order of release 1.0, and the same fill-byte ECO made again on its own routed
+frozen database. Its layouts differ in the clock tree, the scan chain order, the hold
+repair and the clock gates that synthesis infers (runs/recovery.rst).
 
-Release 1.0 is the layouts of commit a907c63, with the documents of the commit that
-lands this text. It is rebuilt with `git checkout a907c63` and `make signoff` in a clean
+Release 1.1 is the layouts of commit 9c95692, with the documents of the commit that
+lands this text. It is rebuilt with `git checkout 9c95692` and `make signoff` in a clean
 clone.
 
-**Release 1.1 (clock tree and hold recovery) is not released.** The flow of main
-rebuilds the layouts with the recovery work of runs/recovery.rst: macro clock pins on
-the tree, the root below the clock port, branch delays after the tree, chains
-restitched by clock leaf, hold repair on extracted wires only, and clock gates inferred
-by synthesis. `make signoff` in a fresh clone of commit 1b7ccaf passed every check but
-`slack` at both levels (frozen 27 passed, ECO 28 passed): hold in mode `shift` missed by
-17.0 ps at TT and 30.4 ps at FF on 126 handshake endpoints from `u_apb_bridge.data_words`
-to `u_core_registers.entry_data` (runs/recovery.rst, Release 1.1 runs). Commit 3dcb10c
-addresses the cause in the shift-mode hold repair. A partial sign-off run of its frozen
-layout (parasitics and slack alone) passed slack, with hold +4.3 ps at FF in both modes;
-no whole sign-off run has been made on it, and its ECO level was not run.
+**Release 1.0** is the layouts of commit a907c63 (runs/release.rst, Release 1.0), which
+gave `SIGNOFF PASS` at both levels in `make signoff` and `signoff run --release`. It is
+rebuilt with `git checkout a907c63` and `make signoff` in a clean clone.
+A rebuild of both levels with `make final eco` in a fresh clone of a907c63, at the flow's
+eight threads, took 9 minutes and gave final DEF files with the same SHA-256 sums as the
+released ones (runs/release.rst, Rebuild of release 1.0).
 
 Targets
 -------
 
 Each figure names its run. SRAM-based timing and power figures rest on the macros'
-typical-only views and are estimates. "Release" below is the `make signoff` run of
-runs/release.rst.
+typical-only views and are estimates. "1.1" is the `make signoff` run of release 1.1
+and "1.0" that of release 1.0 (runs/release.rst).
 
-| Target | Limit | Frozen | ECO | Run |
-|---|---|---|---|---|
-| Core clock, setup at SS, 5% OCV, 25 ps uncertainty | 1.125 GHz | +40.9 ps | +31.0 ps | sign-off slack, release |
-| Hold at SS and FF, 8 ps uncertainty | >= 0 | +6.1 ps | +5.8 ps | sign-off slack, both modes, release |
-| Insertion delay to every flop and macro clock pin, SS | <= 350 ps | 344.5 ps | 344.5 ps | scripts/clock_targets.tcl on sign-off's SS extraction, release |
-| Skew over the same pins | <= 80 ps | 73.6 ps | 73.5 ps | as above |
-| SLVT share of cells | <= 25% | 9.9% | 10.1% | scripts/cell_share.tcl, release |
-| Starting utilization | 52% | 51.9% (57.5% routed) | outline unchanged, 57.7% routed | flow floorplan, scripts/cell_share.tcl, release |
-| Outline 1.6 to 1 | 68,500 to 70,500 um2, 1.595 to 1.605 | 335.232 x 209.520 um, 70,238 um2, 1.6000 | unchanged, 1,162 pins equal | sign-off goals and frozen, scripts/compare_pins.py, release |
-| Static IR drop per rail | <= 3% | 2.01% VDD, 2.24% VSS | 2.01% VDD, 2.24% VSS | sign-off ir, release |
-| Routing rules, opens and shorts, whole die | none | 0 | 0 | sign-off routing, release; the router's own check after detailed routing |
-| DRC with the kit's deck | no class beyond a stock block's | 0 markers in 143 of 714 windows, 0 in 322 windows over five draws | 0 in 143, 0 in 321 over five draws | sign-off drc (a sample), release and runs/release.rst |
-| LVS | every pin and port on its net | pass | pass | sign-off lvs, release (the kit has no LVS deck, so the GDS's metal is traced to the cells' pins) |
-| Fixed latency, first beat in to first beat out | <= 40 cycles, same for all | 40, spread 0 | 40, spread 0 | bench, all twelve runs of each level |
-| Throughput within the envelope | 100% carried | 100% | 100% | bench workload |
-| Full scan, eight chains | 8 chains | 2,153 or 2,154 flops, shift passes | chain 7 of 2,210, shift passes | scripts/scan_shift, release |
-| ECO changed standard cells | <= 3% | | 1,382 (1,290 added, 92 removed), 1.36% | sign-off frozen, placement and goal, release |
-| Power at the workload, TT | no limit | 178.3 mW, of it 143.9 mW macros | 178.6 mW, of it 143.9 mW macros | sign-off power, release |
+| Target | Limit | 1.1 frozen | 1.1 ECO | 1.0 frozen | 1.0 ECO | Run |
+|---|---|---|---|---|---|---|
+| Core clock, setup at SS, 5% OCV, 25 ps uncertainty | 1.125 GHz | +51.6 ps | +37.8 ps | +40.9 ps | +31.0 ps | sign-off slack |
+| Hold at SS, TT and FF, 8 ps uncertainty | >= 0 | +7.1 ps | +7.8 ps | +6.1 ps | +5.8 ps | sign-off slack, both modes |
+| Insertion delay to every flop and macro clock pin, SS | <= 350 ps | 316.1 ps | 316.1 ps | 344.5 ps | 344.5 ps | scripts/clock_targets.tcl on sign-off's SS extraction |
+| Skew over the same pins | <= 80 ps | 45.3 ps | 45.3 ps | 73.6 ps | 73.5 ps | as above |
+| SLVT share of cells | <= 25% | 11.8% | 11.9% | 9.9% | 10.1% | scripts/cell_share.tcl |
+| Starting utilization | 52% | 51.8% (56.1% routed) | outline unchanged, 56.4% routed | 51.9% (57.5% routed) | outline unchanged, 57.7% routed | flow floorplan, scripts/cell_share.tcl |
+| Outline 1.6 to 1 | 68,500 to 70,500 um2, 1.595 to 1.605 | 335.232 x 209.520 um, 70,238 um2, 1.6000 | unchanged | as 1.1 | unchanged | sign-off goals and frozen |
+| Pins | | 1,162 pins equal to release 1.0's | 1,162 equal to release 1.0's and to 1.1 frozen | | 1,162 equal to frozen | scripts/compare_pins.py |
+| Static IR drop per rail | <= 3% | 1.89% VDD, 2.04% VSS | 1.89% VDD, 2.04% VSS | 2.01% VDD, 2.24% VSS | 2.01% VDD, 2.24% VSS | sign-off ir |
+| Routing rules, opens and shorts, whole die | none | 0 | 0 | 0 | 0 | sign-off routing; the router's own check after detailed routing |
+| DRC with the kit's deck | no class beyond a stock block's | 0 markers in 143 of 714 windows; 0 in 378 over seven draws | 0 in 143; 0 in 362 over six draws | 0 in 143; 0 in 322 over five draws | 0 in 143; 0 in 321 over five draws | sign-off drc (a sample) and runs/release.rst |
+| LVS | every pin and port on its net | pass | pass | pass | pass | sign-off lvs (the kit has no LVS deck, so the GDS's metal is traced to the cells' pins) |
+| Fixed latency, first beat in to first beat out | <= 40 cycles, same for all | 40, spread 0 | 40, spread 0 | 40, spread 0 | 40, spread 0 | bench, all twelve runs of each level |
+| Throughput within the envelope | 100% carried | 100% | 100% | 100% | 100% | bench workload |
+| Full scan, eight chains | 8 chains | 2,153 or 2,154 flops, shift passes | chain 7 of 2,209, shift passes | 2,153 or 2,154 flops, shift passes | chain 7 of 2,210, shift passes | scripts/scan_shift |
+| ECO changed standard cells | <= 3% | | 1,596 (1,494 added, 89 removed, 12 resized, 1 moved), 1.80% | | 1,382 (1,290 added, 92 removed), 1.36% | sign-off frozen, placement and goal |
+| Power at the workload, TT | no limit | 175.8 mW, of it 144.1 mW macros | 176.1 mW, of it 144.1 mW macros | 178.3 mW, of it 143.9 mW macros | 178.6 mW, of it 143.9 mW macros | sign-off power |
 
 Changed standard cells are cells added, removed, resized and moved, against the frozen
-layout's 101,710 standard cells, with fill, decap and tap cells and macros counted on
-neither side (doc/eco.rst, Layout). The macro power of the table includes the 38.0 mW
-that the limits assume (2.0, 1.5 and 1.0 mW a macro), which sign-off adds to each
-instance's own power from the kit's SRAM views (runs/closure_frozen.rst).
+layout's standard cells (88,886 at release 1.1, 101,710 at release 1.0), with fill,
+decap and tap cells and macros counted on neither side (doc/eco.rst, Layout). The macro
+power of the table includes the 38.0 mW that the limits assume (2.0, 1.5 and 1.0 mW a
+macro), which sign-off adds to each instance's own power from the kit's SRAM views
+(runs/closure_frozen.rst).
+
+Release 1.1 also had targets of its own, against release 1.0's layouts, on sign-off's SS
+extraction at both levels; the limits above stay as they are. The area and power
+targets are goals of the two sign-off configurations, and the clock and hold-buffer
+targets are target checks of `make signoff`.
+
+| Release 1.1 target | Target | 1.1 frozen | 1.1 ECO | 1.0 frozen | 1.0 ECO |
+|---|---|---|---|---|---|
+| Insertion delay | <= 320 ps | 316.1 ps | 316.1 ps | 344.5 ps | 344.5 ps |
+| Skew | <= 55 ps | 45.3 ps | 45.3 ps | 73.6 ps | 73.5 ps |
+| Hold buffers | <= 8,382, half of release 1.0's | 5,714 | 5,833 | 16,764 | 16,764 |
+| of them on scan links | <= 1,000 | 139 | 144 | 6,195 | 6,195 |
+| Standard-cell area | 5% below release 1.0's | 13,828.4 um2, -6.2% | 13,977.0 um2, -6.1% | 14,747.1 um2 | 14,886.2 um2 |
+| Standard-cell power (total less macros, same workload) | 5% below release 1.0's | 31.73 mW, -7.9% | 32.03 mW, -7.8% | 34.44 mW | 34.74 mW |
+| Setup, func, SS | >= +25 ps | +51.6 ps | +37.8 ps | +40.9 ps | +31.0 ps |
+| Hold, both modes and all corners | >= +5 ps | +7.1 ps | +7.8 ps | +6.1 ps | +5.8 ps |
+| ECO changed cells | <= 3% | | 1.80% | | 1.36% |
+| Latency, spread | 40 cycles, 0 | 40, 0 | 40, 0 | 40, 0 | 40, 0 |
+| Outline, pins, pin order, pin positions | equal to release 1.0's | equal | equal | | |
+| Sign-off | SIGNOFF PASS | pass | pass | pass | pass |
+
+The hold buffers are counted by `scripts/hold_buffers.tcl` on each final database, and
+release 1.0's figures of this table are from the measurements of runs/recovery.rst
+(Baseline). Release 1.0's standard-cell power is the power check's total less the
+macros' share in its partial runs there.
 
 Using the repository
 --------------------
@@ -91,8 +117,9 @@ ECO level's bench through sign-off, the flow through scan stitching (which fails
 unconstrained endpoint, a constraint that matches nothing, an illegal macro or an
 unconnected supply), the equivalence proof of the stitched netlist against the RTL,
 the early sign-off check on the stitched layout, and the project's floorplan check. It
-took 8.9 minutes through `.ci/run` on a clean clone of commit a907c63 and 6.8 minutes
-on one of 8eec82d, each with exit status 0.
+took 8.9 minutes through `.ci/run` on a clean clone of commit a907c63 and 7.4 minutes
+on one of 85a35b0 (release 1.1's flow, beside two DRC draws), each with exit status 0
+and an empty HOME.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, the frozen design and
 the ECO made on its routed database (`make eco`), and runs the whole sign-off of each
@@ -131,26 +158,31 @@ versions and steps.
 Open items and known weaknesses
 -------------------------------
 
-- Release 1.1 is not signed off. Its last whole run (commit 1b7ccaf) failed shift-mode
-  hold on the APB-to-core handshake; with the fix of commit 3dcb10c, only a partial run
-  (parasitics, slack) of the frozen level was made, and it passed slack.
-  The release runs, the views of release 1.1, and the DRC draws of other seeds on its
-  layouts were not run.
-- Release 1.1's hold target of +5 ps is missed at both levels on the figures so far:
-  func hold at FF read +3.8 ps on sign-off's extraction of the frozen layout of
-  1b7ccaf and +4.3 ps on that of 3dcb10c, and the flow's extraction of the ECO read +2.0 ps at
-  `u_ingress.beat_data[350]/D` after three attempts (fix-stage hold margin 7 ps, exact
-  extraction in the repair, a second fix round), since the repair's own estimate then
-  read 7.0 ps (runs/recovery.rst).
-- Release 1.0's clock margin: insertion delay 344.5 ps, 5.5 ps under the limit, and about
-  6,200 hold buffers on scan links (runs/clock_margin.rst, runs/hold_buffers.rst). The
-  flow of main gives 317.5 ps in the run of 1b7ccaf and 58 scan-link hold buffers of
-  5,429 in the flow's build of 3dcb10c (runs/recovery.rst).
+- Hold at release 1.1 holds +7.1 ps (frozen) and +7.8 ps (ECO) at FF, against the
+  +5 ps target. The routed stage repairs hold on the flow's own extraction, which read
+  hold up to 4.3 ps better than sign-off's extraction at SRAM data inputs of the layout
+  of commit 257f7bc (`scripts/hold_endpoints.tcl`), so it keeps 10 ps in hand. Three
+  earlier attempts judged on the flow's extraction alone had missed the target (best
+  +4.3 ps frozen on sign-off's extraction). The gap was measured on that one layout; a
+  changed layout needs it measured again (runs/recovery.rst, Hold margin of the routed
+  stage).
+- The port hold margin depends on the parent's drivers. Sign-off, with a
+  `BUFx4_ASAP7_75t_L` at every input, reads at least +7.1 ps at the registers, but the
+  views' own analysis of release 1.1 (no driving cell, as the timing models are
+  written) reads +3.0 ps of ingress hold and +4.3 ps of APB input hold at FF on the
+  frozen level (runs/views_readback.rst). A parent that drives the inputs faster than
+  that cell has less than +5 ps.
+- Release 1.0's layouts keep their thin clock margin: insertion delay 344.5 ps, 5.5 ps
+  under the limit, and 6,195 hold buffers on scan links of 16,764 (runs/clock_margin.rst,
+  runs/hold_buffers.rst, runs/recovery.rst). A parent that takes release 1.0 has those
+  margins; release 1.1 has 316.1 ps and 139 of 5,714.
 - The branch delays that the clock stage adds ahead of the middle and east branch
   buffers (one and two `BUFx12f`) make up for the routing of the west branch in this
   floorplan; a changed floorplan needs them measured again.
-- About 3,200 functional hold buffers pad register-to-SRAM paths, since the SRAM views
-  ask 50 ps of hold at every input (runs/recovery.rst, Functional hold buffers).
+- 3,208 functional hold buffers of release 1.1's frozen layout pad register-to-SRAM
+  paths, since the SRAM views ask 50 ps of hold at every input, and 798 pad paths
+  between gated registers that only mode `shift` needs (runs/recovery.rst, Functional
+  hold buffers).
 - `TX_FRAMES` counts a frame at the edge that ends the cycle of its first egress beat
   (edge 41 of the frame), so a frame of more than one beat is counted before its last
   beat has left, a 9,600-byte frame 149 cycles early. The interface specification
@@ -174,26 +206,30 @@ Open items and known weaknesses
   input at the ports can expose it. The logic behind it is the record gates of
   `hme_parse_unit` (`hme_clock_gate`).
 - Sign-off's rtl check proves the final netlists equal to the RTL point by point except
-  for 126 of 57,130 of the frozen level's compare points and 115 of 57,298 of the ECO's (register
-  bits such as `u_datapath.checksum_held[19]`), which it checks over 20,000 random
-  cycles. The project's own proof (`make equivalence-final`, `make
+  for the next states of 228 of the frozen level's 17,228 registers and 235 of the ECO's
+  17,284 at release 1.1 (126 of 57,130 and 115 of 57,298 compare points at release 1.0,
+  register bits such as `u_datapath.checksum_held[19]`), which it checks over 64 random
+  runs of 20,000 cycles. The project's own proof (`make equivalence-final`, `make
   eco-equivalence-final`) shows each final netlist equal to its RTL at the ports from
   reset, with registers not paired and the RTL's unknowns taken as any value, so it
   covers what those registers do at the outputs. The points themselves are not proved
   one by one and stay listed here as not proved.
 - DRC: sign-off's routing check and the router's own check after detailed routing
   cover the whole die. The kit's DRC deck runs on a sample of the die's 714 windows,
-  143 in a run. Four more draws (`--seed 2` to `5`) on each released layout found no
-  marker, and with the release run's draw they covered 322 windows of the frozen
-  layout and 321 of the ECO's (`scripts/drc_windows.py`, runs/release.rst). The
-  rest of the die was not checked with the deck.
+  143 in a run. At release 1.1, six more draws on the frozen layout and five on the
+  ECO's found no marker, and with the release run's draw they covered 378 and 362
+  windows (`scripts/drc_windows.py`, runs/release.rst, Release 1.1); at release 1.0,
+  322 and 321 over five draws. The draws overlap far more than even draws would and
+  add fewer windows each time, so further seeds may not reach the rest; the cause was
+  not found. 336 windows of the frozen layout and 352 of the ECO's were not checked
+  with the deck, and the draws stopped at the time set for landing, not at 20.
 - The ECO joins the fill byte to the data at two points, the fine register and the
   mask stage. Joining it at the mask stage alone would need a correction of the
   checksum sums by the fill byte times the count of masked header lanes, which was not
   tried since the two-point form fits the budget (runs/eco_budget.rst).
-- The design has 75,616 synthesized cells against the plan's estimate of about 50,000,
-  mostly in the resolver's five-port hand-off buffer and in inverters behind the
-  library's QN-only flip-flops (runs/first_netlist.rst).
+- The design has 74,400 synthesized cells at release 1.1 (75,616 at release 1.0) against
+  the plan's estimate of about 50,000, mostly in the resolver's five-port hand-off buffer
+  and in inverters behind the library's QN-only flip-flops (runs/first_netlist.rst).
 - Sign-off leaves out glitch power (its activity has no cell delays), extracts the
   slow and fast corners with one set of RC rules, searches clock-domain crossings in
   mode `func` only, and lists the lockup latches' crossing without verifying it

@@ -26,7 +26,13 @@ set_design_rules -same_polarity
 # enable registers outside the RTL's own gates get inferred gates of the same cell, with a test enable
 set_clock_gating -cells ICGx1_ASAP7_75t_L -not_behind_gates
 
-read_sdc -read_dir /opt/signoff $sdc
+# A level with a core period of its own passes its period file ahead of the constraints, separated by a comma. The
+# constraints see only this script's variables, not those of an earlier read_sdc, so the period file is sourced.
+set sdc_files [split $sdc ,]
+foreach file [lrange $sdc_files 0 end-1] {
+  source $file
+}
+read_sdc -read_dir /opt/signoff [lindex $sdc_files end]
 
 file mkdir $out_dir
 synthesize -stages $out_dir/stages

@@ -1,5 +1,6 @@
-# core clock, 1.125 GHz
-create_clock -name clk -period 888.9 [get_ports clk]
+# core clock period in ps: 888.9 (1.125 GHz) unless the level's constraints set core_period before this file
+if {![info exists ::core_period]} { set ::core_period 888.9 }
+create_clock -name clk -period $::core_period [get_ports clk]
 
 # apb clock, 200 MHz, asynchronous to clk
 create_clock -name pclk -period 5000 [get_ports pclk]
@@ -12,8 +13,8 @@ source [file join [file dirname [info script]] ports.sdc]
 # clk to pclk and back
 # The bridge passes its request and acknowledge through two-flop synchronizers and holds the data stable around
 # them, so each crossing needs only a bound of one core period, not a cycle relation between the clocks.
-set_max_delay 888.9 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
-set_max_delay 888.9 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay $::core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay $::core_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 # Hold has no meaning between asynchronous clocks. The synchronizers own the metastability.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]

@@ -53,7 +53,9 @@ set_output_delay {*}$core_edge -min 0 $scan_outputs
 set_input_delay 0 -clock clk [get_ports rst_n]
 set_input_delay 0 -clock pclk [get_ports presetn]
 # rst_n and presetn are asserted asynchronously and enter two-flop synchronizers, so a bound of one core period
-# replaces the cycle relation that their zero input delays would imply.
-set_max_delay 888.9 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+# replaces the cycle relation that their zero input delays would imply. The core period is 888.9 ps (1.125 GHz)
+# unless the level's constraints set core_period first; in mode shift too, the bound is the functional period.
+if {![info exists ::core_period]} { set ::core_period 888.9 }
+set_max_delay $::core_period -ignore_clock_latency -from [get_ports {rst_n presetn}]
 # Hold is meaningless on an asynchronous input, whose synchronizer absorbs any arrival.
 set_false_path -hold -from [get_ports {rst_n presetn}]

@@ -84,11 +84,21 @@ proc load_libraries {} {
   }
 }
 
+# A level with a core period of its own names its period file in FLOW_PERIOD_SDC, which is read ahead of each mode's
+# constraints.
+proc read_mode_constraints {mode} {
+  global design_root
+  if {[info exists ::env(FLOW_PERIOD_SDC)]} {
+    read_sdc $::env(FLOW_PERIOD_SDC)
+  }
+  read_sdc $design_root/constraints/$mode.sdc
+}
+
 # A name in the constraints that matches nothing is an error here, not a warning.
 proc load_constraints {} {
   global platform design_root dont_use_cells
   set_dont_use $dont_use_cells
-  with_output_to_variable messages { read_sdc $design_root/constraints/func.sdc }
+  with_output_to_variable messages { read_mode_constraints func }
   puts -nonewline $messages
   if {[regexp -line {^.*(not found|does nothing).*$} $messages unmatched]} {
     error "constraints: a constraint matches nothing: $unmatched"
@@ -138,4 +148,9 @@ proc run_hook {name} {
   if {[info exists ::env(FLOW_HOOKS)] && [file exists $::env(FLOW_HOOKS)/$name.tcl]} {
     source $::env(FLOW_HOOKS)/$name.tcl
   }
+}
+
+# a level's own settings, after the common ones
+if {[info exists ::env(FLOW_LEVEL_SETTINGS)]} {
+  source $::env(FLOW_LEVEL_SETTINGS)
 }

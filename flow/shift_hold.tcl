@@ -9,7 +9,7 @@ load_libraries
 read_db $stage_dir/7_restitch.odb
 set_dont_use $dont_use_cells
 set ::clock_tree_built 1
-read_sdc $design_root/constraints/shift.sdc
+read_mode_constraints shift
 source $platform/setRC.tcl
 set_layers
 set_propagated_clock [all_clocks]

@@ -24,6 +24,9 @@ read_db $::env(VIEW_DB)
 
 # The constraints come without the driving cells of the ports, which write_timing_model would count into every arc.
 set ::clock_tree_built 1
+if {[info exists ::env(FLOW_PERIOD_SDC)]} {
+  read_sdc $::env(FLOW_PERIOD_SDC)
+}
 read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
 read_spef $::env(VIEW_SPEF)

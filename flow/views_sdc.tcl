@@ -15,7 +15,7 @@ dict for {corner tag} $corner_libs {
 # that place the budgets. Both corners are loaded, so each budget counts from the register nearest the mean clock
 # arrival at both corners.
 set ::clock_tree_built 1
-read_sdc $design_root/constraints/$mode.sdc
+read_mode_constraints $mode
 set_propagated_clock [all_clocks]
 report_worst_slack -max
 report_worst_slack -min

@@ -40,7 +40,7 @@ if {[info exists ::env(CLOCK_FAULTS)]} {
   source $::env(CLOCK_FAULTS)
 }
 set ::clock_tree_built 1
-read_sdc $design_root/constraints/func.sdc
+read_mode_constraints func
 set_propagated_clock [all_clocks]
 read_spef $::env(CLOCK_SPEF)
 

@@ -13,7 +13,7 @@ set_thread_count 2
 load_libraries
 read_db $::env(ENDPOINTS_DB)
 set ::clock_tree_built 1
-read_sdc $design_root/constraints/func.sdc
+read_mode_constraints func
 set_propagated_clock [all_clocks]
 read_spef $::env(ENDPOINTS_SPEF)
 set paths [find_timing_paths -path_delay min -corner [sta::find_corner fast] -group_path_count 100000 \

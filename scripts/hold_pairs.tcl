@@ -30,7 +30,7 @@ if {[catch { read_db $::env(HOLD_DB) } message]} {
   stop "cannot read $::env(HOLD_DB): $message"
 }
 set ::clock_tree_built 1
-read_sdc $design_root/constraints/func.sdc
+read_mode_constraints func
 set_propagated_clock [all_clocks]
 if {[catch { read_spef $::env(HOLD_SPEF) } message]} {
   stop "cannot read $::env(HOLD_SPEF): $message"

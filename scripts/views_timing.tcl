@@ -27,6 +27,9 @@ while {[gets $file line] >= 0} {
   }
 }
 close $file
+if {[info exists ::env(FLOW_PERIOD_SDC)]} {
+  read_sdc $::env(FLOW_PERIOD_SDC)
+}
 read_sdc $design_root/tests/cases/views_parent.sdc
 
 # port groups, each through the block's own arcs

@@ -1,4 +1,4 @@
-include = ["signoff/tucuman_hme.limits.toml", "signoff/tucuman_hme.common.toml"]
+include = ["signoff/tucuman_hme.limits.toml", "signoff/tucuman_hme.common.toml", "signoff/tucuman_hme.modes.toml"]
 name = "tucuman_hme_eco"
 design = "eco/design.json"
 patience = 4

@@ -1,5 +1,7 @@
 # block clocks, straight from the spine
-create_clock -name clk -period 888.9 [get_ports clk]
+# The core period is 888.9 ps unless the block's period file sets core_period first.
+if {![info exists ::core_period]} { set ::core_period 888.9 }
+create_clock -name clk -period $::core_period [get_ports clk]
 create_clock -name pclk -period 5000 [get_ports pclk]
 # The block's tree is built, so its clocks are propagated. As ideal clocks the timing model would take the tree's
 # insertion delay back out of every arc.
@@ -8,7 +10,7 @@ set_propagated_clock [get_clocks {clk pclk}]
 # neighbours on the spine
 # The filter stage, the MAC and the APB master are clocked at the block's own mean register arrival, which the views
 # give for each corner, so the budgets below count from the same edge as the block's own.
-create_clock -name spine_clk -period 888.9
+create_clock -name spine_clk -period $::core_period
 create_clock -name spine_pclk -period 5000
 set_clock_latency -source $::block_arrival(clk) [get_clocks spine_clk]
 set_clock_latency -source $::block_arrival(pclk) [get_clocks spine_pclk]
@@ -46,7 +48,7 @@ set_output_delay -clock spine_pclk -min 0 $apb_outputs
 # Both resets enter two-flop synchronizers, so one core period bounds them and hold does not apply.
 set_input_delay -clock spine_clk 0 [get_ports rst_n]
 set_input_delay -clock spine_pclk 0 [get_ports presetn]
-set_max_delay 888.9 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+set_max_delay $::core_period -ignore_clock_latency -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
 # scan chains shift only in mode shift

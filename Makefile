@@ -3,6 +3,7 @@ include tb/bench.mk
 
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
+comma := ,
 
 TOP := tucuman_hme
 CONFIG := signoff/$(TOP).toml
@@ -138,7 +139,8 @@ layout-picture: $(FINAL_DEF)
 
 # everything CI runs, one tool run at a time
 ci:
-	$(MAKE) -j1 -k mutants eco-bench-signoff stitch check-floorplan equivalence early
+	$(MAKE) -j1 -k mutants eco-bench-signoff stitch check-floorplan equivalence early grade-bench grade-stitch \
+	  grade-check-floorplan grade-equivalence grade-early
 
 # the ECO level's testbench on the patched copy, as sign-off runs it
 eco-bench-signoff: eco-sources
@@ -154,15 +156,16 @@ scan-shift-faults: $(FINAL_NETLIST) $(CHAINS)
 	! scripts/scan_shift "$(scan_sim)" build/scan/broken_chain.v $(CHAINS) build/scan/broken
 
 # the whole sign-off run, then the project's own target checks, which run even if sign-off fails
-# Both levels are built first, the frozen one and the ECO on its routed database, and then signed off one after
-# the other, each followed by the project's own target checks, whose clock check reads sign-off's SS extraction.
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run.
+# The three levels are built first, the frozen one, the ECO on its routed database and the 1.2 GHz grade, and then
+# signed off one after the other, each followed by the project's own target checks, whose clock check reads
+# sign-off's SS extraction. SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run.
 SIGNOFF_FLAGS ?=
-signoff: $(FINAL_GDS) $(FINAL_NETLIST) eco
+signoff: $(FINAL_GDS) $(FINAL_NETLIST) eco grade
 	status=0; signoff run $(CONFIG) -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k check-targets SPEF=build/signoff/$(TOP)/parasitics/SS.spef || status=1; \
 	signoff run $(ECO_CONFIG) -j 8 $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k eco-check-targets ECO_SPEF=build/signoff/$(TOP)_eco/parasitics/SS.spef || status=1; exit $$status
+	$(MAKE) -k eco-check-targets ECO_SPEF=build/signoff/$(TOP)_eco/parasitics/SS.spef || status=1; \
+	$(MAKE) -k grade-signoff || status=1; exit $$status
 
 check-targets: scan-shift check-clock check-cells check-hold check-pins equivalence-final
 
@@ -223,8 +226,9 @@ clean:
 FORCE:
 
 include eco/eco.mk
+include grade/grade.mk
 
-# hand-off views of the frozen and the ECO level, under build/views/frozen and build/views/eco
+# hand-off views of the frozen level, the ECO level and the 1.2 GHz grade, under build/views/frozen, eco and grade
 # The kit has one set of extraction rules, so the flow's extraction serves both corners and is written under both
 # corner names. The timing models come from constraints without the ports' driving cells, which the model writer
 # would count into every arc.
@@ -238,7 +242,7 @@ $(MODEL_SDC)/func.sdc: $(SDC_FILES)
 	mkdir -p $(MODEL_SDC)
 	for file in $(SDC_FILES); do grep -v '^set_driving_cell' $$file > $(MODEL_SDC)/$$(basename $$file); done
 
-# $(call view_rules,LEVEL,FINAL FOLDER)
+# $(call view_rules,LEVEL,FINAL FOLDER,PERIOD SETTING)
 define view_rules
 $(VIEWS)/$(1)/$(TOP).gds: $(2)/$(TOP).gds
 	mkdir -p $$(@D)
@@ -258,33 +262,35 @@ $(VIEWS)/$(1)/$(TOP).lef: $(2)/$(TOP).odb flow/views_abstract.tcl
 
 $(VIEWS)/$(1)/$(TOP)_%.lib $(VIEWS)/$(1)/$(TOP)_%_arrival.txt: $(2)/$(TOP).odb $(2)/$(TOP).spef $(MODEL_SDC)/func.sdc flow/views.tcl
 	mkdir -p $$(@D)/log
-	VIEW_CORNER=$$* VIEW_DB=$(2)/$(TOP).odb VIEW_SPEF=$(2)/$(TOP).spef VIEW_SDC=$(MODEL_SDC)/func.sdc VIEW_DIR=$$(@D) \
+	$(3) VIEW_CORNER=$$* VIEW_DB=$(2)/$(TOP).odb VIEW_SPEF=$(2)/$(TOP).spef VIEW_SDC=$(MODEL_SDC)/func.sdc VIEW_DIR=$$(@D) \
 	  $$(call layout_stage,flow/views.tcl,$$(@D)/log/$$*.log)
 
 $(VIEWS)/$(1)/$(TOP)_%.sdc: $(2)/$(TOP).odb $(2)/$(TOP).spef constraints/%.sdc constraints/ports.sdc flow/views_sdc.tcl
 	mkdir -p $$(@D)/log
-	VIEW_MODE=$$* VIEW_DB=$(2)/$(TOP).odb VIEW_SPEF=$(2)/$(TOP).spef VIEW_DIR=$$(@D) \
+	$(3) VIEW_MODE=$$* VIEW_DB=$(2)/$(TOP).odb VIEW_SPEF=$(2)/$(TOP).spef VIEW_DIR=$$(@D) \
 	  $$(call layout_stage,flow/views_sdc.tcl,$$(@D)/log/$$*.log)
 endef
 $(eval $(call view_rules,frozen,$(FINAL)))
 $(eval $(call view_rules,eco,$(ECO_FINAL)))
+$(eval $(call view_rules,grade,$(GRADE_FINAL),FLOW_PERIOD_SDC=$(GRADE_PERIOD)))
 
-views: $(call view_files,frozen) $(call view_files,eco)
+views: $(call view_files,frozen) $(call view_files,eco) $(call view_files,grade)
 
 # each level's views read back into a parent: the abstract in a floorplan, the timing models at both corners
-# $(call read_back,LEVEL,DEF)
+# $(call read_back,LEVEL,DEF,PERIOD SETTING)
 read_back = VIEWS_DIR=$(VIEWS)/$(1) VIEWS_DEF=$(2) $(call layout_script,scripts/views_floorplan.tcl) \
     > $(VIEWS)/$(1)-floorplan.log 2>&1 || status=1; \
   grep '^views' $(VIEWS)/$(1)-floorplan.log; \
   for corner in $(VIEW_CORNERS); do \
-    VIEWS_DIR=$(VIEWS)/$(1) VIEWS_CORNER=$$corner $(call layout_script,scripts/views_timing.tcl) \
+    $(3) VIEWS_DIR=$(VIEWS)/$(1) VIEWS_CORNER=$$corner $(call layout_script,scripts/views_timing.tcl) \
       > $(VIEWS)/$(1)-$$corner.log 2>&1 || status=1; \
     grep '^views' $(VIEWS)/$(1)-$$corner.log; \
   done
 
 views-check:
 	@mkdir -p $(VIEWS)
-	@status=0; $(call read_back,frozen,$(FINAL_DEF)); $(call read_back,eco,$(ECO_FINAL_DEF)); exit $$status
+	@status=0; $(call read_back,frozen,$(FINAL_DEF)); $(call read_back,eco,$(ECO_FINAL_DEF)); \
+	  $(call read_back,grade,$(GRADE_FINAL_DEF),FLOW_PERIOD_SDC=$(GRADE_PERIOD)); exit $$status
 
 # the read-back of the frozen views on two planted faults, each of which must fail: one pin taken out of the
 # abstract, and the spine's arrival at the fast corner moved 400 ps later

@@ -33,6 +33,7 @@ RTL at f2bd653, 75,640 cells    placement     +44.1    0        -14.9     0     
 `recovery`_, 1.1 at 257f7bc     GDS           +51.6    0        +4.3      0         0       13,812
 `release`_, 1.1 frozen          GDS           +51.6    0        +7.1      0         0       13,828
 `release`_, 1.1 ECO             GDS           +37.8    0        +7.8      0         0       13,977
+`speed_grade`_, ECO at 833.3    GDS           -18.5    -320.1   not run   not run   not run not run
 =============================== ============= ======== ======== ========= ========= ======= ============
 
 The check of the floorplan itself was run once on a layout with planted
@@ -54,7 +55,9 @@ views of both levels, read back into a parent with the block's abstract and
 timing models, and the read-back on planted faults, are in `views_readback`_. The baseline of
 release 1.0, the clock tree, scan and hold trials toward release 1.1, its sign-off runs
 before the release, the hold margin of the routed stage and the ECO on the new database
-are in `recovery`_.
+are in `recovery`_. The baseline of the 1.2 GHz speed grade, release
+1.1's layouts timed at 833.3 ps, is in `speed_grade`_. Its row gives the layout tool's
+timer on sign-off's extraction, which reads 0.7 ps less than sign-off's timer there.
 
 .. _first_netlist: first_netlist.rst
 .. _first_signoff: first_signoff.rst
@@ -75,3 +78,4 @@ are in `recovery`_.
 .. _hold_buffers: hold_buffers.rst
 .. _mutants: mutants.rst
 .. _recovery: recovery.rst
+.. _speed_grade: speed_grade.rst

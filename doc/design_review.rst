@@ -274,3 +274,72 @@ testbench with ``eco/tb.patch``), and cross-check frames by their name in
      - The ECO testbench is ``tb/`` with ``eco/tb.patch``, applied to a copy with the
        RTL patch. The frozen testbench is unchanged.
      - ``make eco-bench`` (17 runs) and the frozen sign-off's bench check.
+
+Speed grade review
+------------------
+
+The plan's section on the speed grade and the grade's sign-off limits were read
+against the requirements, the released constraints, the sign-off configurations and
+the run records, looking for faults against the budgets. Grade runs are named by
+their make target. The grade has not been signed off, so its sign-off checks and
+target checks are open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 23
+     - The constraints fixed the core period at 888.9 ps, in the clock ``clk`` and in
+       the bounds of the ``clk`` and ``pclk`` crossings and of ``rst_n`` and
+       ``presetn``, and both modes were bound in the configuration that all levels
+       share. The grade would have failed sign-off's sdc check against its limits of
+       833.3 ps, and a second set of constraints for the grade would have changed the
+       stage inputs of the released levels.
+     - serious
+     - The core period is one variable of the constraints, 888.9 ps unless a level
+       sets it first. The grade's own period file sets 833.3 ps, and the grade's
+       design description and sign-off modes read it ahead of each mode's
+       constraints. The 1.125 GHz levels keep their modes in a file of their own.
+     - The released levels rebuilt from the changed files, whose final DEF files
+       keep release 1.1's SHA-256 sums (5ef29960... frozen, 50b6dc8f... ECO). Open:
+       the grade's sign-off sdc check in modes ``func`` and ``shift``.
+   * - 24
+     - An RTL change for timing applied to every level would have broken the
+       fill-byte patch, which applies without fuzz, and reopened both signed-off
+       levels.
+     - serious
+     - A timing change is a patch of the grade's own, applied after the fill-byte
+       patch to the grade's copy of the sources only.
+     - The released levels' final DEF sums, as in row 23. Open: ``make grade-bench``
+       and ``make grade-equivalence``.
+   * - 25
+     - The grade's limits bounded only the die's area and aspect, so a smaller
+       layout made afresh would have passed and no longer dropped into the place of
+       the 1.125 GHz levels.
+     - minor
+     - The die width and height are fixed at 335.232 um and 209.520 um, and the pin
+       comparison runs on the grade's final DEF.
+     - Open: goals ``die_width_um`` and ``die_height_um`` of the grade's sign-off,
+       and ``make grade-check-pins`` against release 1.0's pin list.
+   * - 26
+     - The plan put the parse step's path at 837 ps and asked the same 56 ps of the
+       parse loop, the patch path and the egress ports. With the 25 ps of
+       uncertainty, release 1.1's slacks give paths of 812.3 ps and 826.1 ps, which
+       miss 833.3 ps by 4.0 ps and 17.8 ps, and the egress ports keep about +139 ps.
+     - minor
+     - The plan states these figures, and every endpoint with less than +55.6 ps of
+       setup slack at release 1.1 is counted as failing at 1.2 GHz.
+     - The baseline timing of release 1.1's layouts at 833.3 ps (the speed grade's
+       run record, section Baseline).
+   * - 27
+     - The macro power scaled to 1.2 GHz was rounded down for the 64x256 macro,
+       2.13 mW against 2.133 mW, so the drop would have been judged on less power
+       than the clock gives.
+     - minor
+     - 2.14 mW, rounded up like the other two macros.
+     - Open: the grade's sign-off IR drop.

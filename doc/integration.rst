@@ -9,12 +9,41 @@ and uses M1 to M7 for signals and M8 and M9 for power. It is handed over at two
 levels: the frozen design and the fill-byte ECO made on its routed database
 (``doc/eco.rst``). Both levels have the same outline, pins, supply straps and port
 budgets. Both levels of release 1.1 (commit 9c95692) and of release 1.0 (commit
-a907c63) are signed off, and the README lists what is open.
+a907c63) are signed off, and the README lists what is open. A third level, the
+speed grade ``tucuman_hme_1g2`` for a core clock of 1.2 GHz, is being built and has
+not been signed off (section Levels).
 
 The behaviour at the ports is specified in the Tucuman-HME interface
 specification. The figures below come from the final databases of both
 levels, as ``make views`` and ``make views-check`` read them, unless a row names
 another run.
+
+Levels
+------
+
+The level to take follows from the parent's core clock.
+
+================ ============================ =============================== ======================
+Core clock       Level                        Masked bytes                    Views
+================ ============================ =============================== ======================
+up to 1.125 GHz  ECO level, the released      the policy entry's ``FILL``     ``build/views/eco``
+                 function                     byte
+up to 1.125 GHz  frozen level                 zero                            ``build/views/frozen``
+1.2 GHz          speed grade                  the policy entry's ``FILL``     ``build/views/grade``
+                 ``tucuman_hme_1g2``          byte
+================ ============================ =============================== ======================
+
+``make views`` writes the views of all three levels. The speed grade carries the
+released function, synthesized and laid out afresh for 1.2 GHz. The three levels
+share the outline, the pins with their order and positions, and the 24 SRAM
+macros, so any of them drops into the same place.
+
+The grade's constraints are the same files as those of the 1.125 GHz levels, with
+the grade's period file read first, which sets the core period to 833.3 ps. The
+port budgets are the same in picoseconds, and the bound of the resets and of the
+``clk`` and ``pclk`` crossings is one core period, 833.3 ps at the grade.
+
+.. figures of release 1.2 follow its sign-off run
 
 Outline
 -------
@@ -238,9 +267,10 @@ in the ``make signoff`` runs of release 1.0 and release 1.1 (runs/release.rst).
 Views
 -----
 
-``make views`` writes the views of the frozen level to ``build/views/frozen``
-and those of the ECO level to ``build/views/eco``. ``make views-check`` reads
-both back into a parent.
+``make views`` writes the views of the frozen level to ``build/views/frozen``,
+those of the ECO level to ``build/views/eco`` and those of the speed grade to
+``build/views/grade``. ``make views-check`` reads each back into a parent, the
+grade's with its own core period.
 
 =================================== =============================================== =====================
 File                                Contents                                        Covers

@@ -6,7 +6,8 @@ Tucuman-HME is one flat block on ASAP7 with a single core clock of 1.125 GHz
 512-bit beat a cycle from the filter stage to the egress MAC at a fixed latency of 40
 cycles. The behaviour at the ports is specified in the Tucuman-HME interface
 specification, and the units and their cycle plan in the Tucuman-HME
-micro-architecture.
+micro-architecture. A speed grade of the same block for a core clock of 1.2 GHz is
+planned in section Speed grade.
 
 Figures marked as estimates rest on the typical-only timing views of the SRAM macros
 or on cell counts that precede synthesis. Measured figures are kept in runs/.
@@ -891,3 +892,150 @@ reaches 1.6 to 1 exactly while the utilization stays at 51.9%. The sign-off limi
 hold the die's area (68,500 to 70,500 um2) and aspect (1.595 to 1.605) as goals, and
 the floorplan check holds both.
 Coverage has joined the CI sign-off run.
+
+Speed grade
+-----------
+
+The speed grade ``tucuman_hme_1g2`` is a third level of the block, for a board whose
+clock spine runs at 1.2 GHz. It carries the released function, which is the frozen RTL
+with the fill-byte patch, and it is synthesized and laid out afresh at a core period
+of 833.3 ps rather than made as an ECO on a routed database. Its testbench is that of
+the ECO level, the locked testbench with the fill-byte testbench patch. The frozen and
+the ECO level of release 1.1 stay as they were released.
+
+Drop-in terms
+~~~~~~~~~~~~~
+
+The grade drops into the place of the 1.125 GHz levels. It keeps their outline of
+335.232 x 209.520 um, the pins of release 1.0's pin list with their order and
+positions, the 24 macros, the modes ``func`` and ``shift``, the eight scan chains and
+the fixed latency of 40 cycles. Its sign-off limits hold the die width and height
+themselves, not only the die's area and aspect, so a smaller layout cannot pass. The
+pin comparison against release 1.0's pin list runs on the grade's final DEF.
+
+Clocks
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Mode ``func``
+     - Mode ``shift``
+   * - ``clk``
+     - 833.3 ps
+     - 5.0 ns, in phase with ``pclk``
+   * - ``pclk``
+     - 5.0 ns, asynchronous to ``clk``
+     - 5.0 ns, in phase with ``clk``
+
+The rest of the timing setup is that of the 1.125 GHz levels. Setup uncertainty is
+25 ps and hold uncertainty 8 ps, every cell and wire delay of the data path takes 5%
+OCV, and the SRAM macros' typical-only views take the 10% derate that sign-off applies
+to them. The crossings between ``clk`` and ``pclk`` and the paths from ``rst_n`` and
+``presetn`` are bounded by one core period, 833.3 ps, in both modes.
+
+The clock tree has the same limits of 350 ps of insertion delay and 80 ps of skew at
+SS, to every flop and macro clock pin. The project holds the grade to its own targets
+of 320 ps and 55 ps, as it held release 1.1.
+
+Port budgets
+~~~~~~~~~~~~
+
+The port budgets stay as they are in picoseconds, because the filter stage and the
+MAC keep their own. The ingress input delay of 355 ps leaves the core
+833.3 - 355 = 478.3 ps to capture the ingress data, and the egress output delay of
+445 ps leaves 833.3 - 445 = 388.3 ps from the egress registers' clock pin to the
+pins. Both are 55.6 ps less than at 1.125 GHz. With the 25 ps of setup uncertainty
+taken off, as section Ports counts them, 453.3 ps and 363.3 ps remain, against 509 ps
+and 419 ps at 1.125 GHz. The APB ports keep 2.0 ns each way of the 5.0 ns ``pclk``
+period.
+
+Timing at 833.3 ps
+~~~~~~~~~~~~~~~~~~
+
+Every setup check on ``clk`` loses 55.6 ps of the cycle. In the release 1.1 run
+(Releases, section Release 1.1) the worst setup slack in mode ``func`` at SS was
++51.6 ps on the frozen level, into the parse loop's key select
+(``gen_unit[1]...select_key``), and +37.8 ps on the ECO level, into the patch stage
+(``u_datapath.patch[4]``). Of the 863.9 ps left after the uncertainty those paths
+take 812.3 ps and 826.1 ps. At 833.3 ps 808.3 ps are left, so they miss by 4.0 ps and
+17.8 ps. The egress ports keep about +139 ps, since the parent read +194.5 ps of
+egress setup at SS on the views of release 1.1 (Hand-off views read back into a
+parent, section Views of release 1.1).
+
+The parse loop thus needs 4.0 ps, the patch stage 17.8 ps and the egress ports
+nothing. Every endpoint with less than +55.6 ps of setup slack at release 1.1 is
+counted as failing at 1.2 GHz, wherever it lies. The baseline timing of release 1.1's
+layouts at 833.3 ps lists them (the speed grade's run record, section Baseline), and
+synthesis and layout at the grade's period start from that list.
+
+Cells are LVT by default, and SLVT makes up at most 25% of the cells, as at
+1.125 GHz.
+
+Floorplan and power
+~~~~~~~~~~~~~~~~~~~
+
+The outline is fixed, so the grade's cells must fit the core of the 1.125 GHz levels.
+The starting utilization is 52%, and the floorplan check allows it 1 point either way.
+The grade's cells may therefore grow by about 5% over those of the 1.125 GHz ECO
+level, and no more. Signals stay on M1 to M7, and M8 and M9 carry power only.
+
+Static IR drop must stay within 3% of the supply on each rail, as at 1.125 GHz. The
+macro power that sign-off assumes is that of section Power scaled by the clock, by
+1.2 / 1.125, and rounded up.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - At 1.125 GHz (mW)
+     - Scaled (mW)
+     - Assumed (mW)
+     - Count
+     - Total (mW)
+   * - ``fakeram7_64x256``
+     - 2.0
+     - 2.133
+     - 2.14
+     - 13
+     - 27.82
+   * - ``fakeram_256x64``
+     - 1.5
+     - 1.600
+     - 1.60
+     - 2
+     - 3.20
+   * - ``fakeregfile_64x64``
+     - 1.0
+     - 1.067
+     - 1.07
+     - 9
+     - 9.63
+   * - Total
+     -
+     -
+     -
+     - 24
+     - 40.65
+
+Constraints
+~~~~~~~~~~~
+
+The core period is one variable of the constraints. The mode files set it to
+888.9 ps unless a level's period file has set it first, and the clock ``clk``, the
+bounds of the crossings and the bounds of the resets all take it. The grade's period
+file sets 833.3 ps and is read ahead of each mode's constraints wherever the grade is
+timed, in synthesis, in every layout step, in the views and in the grade's sign-off
+modes. The 1.125 GHz levels read the same files with the same effect as before, so
+one set of constraints serves all three levels.
+
+RTL changes
+~~~~~~~~~~~
+
+The grade starts from the released function unchanged. The RTL is changed for timing
+only when a path report of the grade asks for it, and then as a patch of the grade's
+own, applied after the fill-byte patch to the grade's copy of the sources. The frozen
+RTL, the fill-byte patch and both released levels stay as they are. A change applied
+to every level instead would break the fill-byte patch, which applies without fuzz,
+and reopen both signed-off levels. No such patch exists yet.

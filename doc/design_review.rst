@@ -281,8 +281,7 @@ Speed grade review
 The plan's section on the speed grade and the grade's sign-off limits were read
 against the requirements, the released constraints, the sign-off configurations and
 the run records, looking for faults against the budgets. Grade runs are named by
-their make target. The grade has not been signed off, so its sign-off checks and
-target checks are open.
+their make target.
 
 .. list-table::
    :header-rows: 1
@@ -306,8 +305,9 @@ target checks are open.
        design description and sign-off modes read it ahead of each mode's
        constraints. The 1.125 GHz levels keep their modes in a file of their own.
      - The released levels rebuilt from the changed files, whose final DEF files
-       keep release 1.1's SHA-256 sums (5ef29960... frozen, 50b6dc8f... ECO). Open:
-       the grade's sign-off sdc check in modes ``func`` and ``shift``.
+       keep release 1.1's SHA-256 sums (5ef29960... frozen, 50b6dc8f... ECO), and the
+       grade's sign-off sdc check in modes ``func`` and ``shift`` (runs/speed_grade.rst,
+       Sign-off of the first layout).
    * - 24
      - An RTL change for timing applied to every level would have broken the
        fill-byte patch, which applies without fuzz, and reopened both signed-off
@@ -315,8 +315,9 @@ target checks are open.
      - serious
      - A timing change is a patch of the grade's own, applied after the fill-byte
        patch to the grade's copy of the sources only.
-     - The released levels' final DEF sums, as in row 23. Open: ``make grade-bench``
-       and ``make grade-equivalence``.
+     - The released levels' final DEF sums, as in row 23, the grade's bench through
+       sign-off and ``make grade-equivalence`` and ``make grade-equivalence-final``.
+       The grade needed no timing patch.
    * - 25
      - The grade's limits bounded only the die's area and aspect, so a smaller
        layout made afresh would have passed and no longer dropped into the place of
@@ -324,8 +325,8 @@ target checks are open.
      - minor
      - The die width and height are fixed at 335.232 um and 209.520 um, and the pin
        comparison runs on the grade's final DEF.
-     - Open: goals ``die_width_um`` and ``die_height_um`` of the grade's sign-off,
-       and ``make grade-check-pins`` against release 1.0's pin list.
+     - Goals ``die_width_um`` and ``die_height_um`` of the grade's sign-off, and
+       ``make grade-check-pins`` against release 1.0's pin list.
    * - 26
      - The plan put the parse step's path at 837 ps and asked the same 56 ps of the
        parse loop, the patch path and the egress ports. With the 25 ps of
@@ -342,4 +343,4 @@ target checks are open.
        than the clock gives.
      - minor
      - 2.14 mW, rounded up like the other two macros.
-     - Open: the grade's sign-off IR drop.
+     - The grade's sign-off IR drop, 2.03% on VDD and 2.28% on VSS.

@@ -6,12 +6,13 @@ broker, placed between the filter stage and the egress MAC. It runs on the
 core clock ``clk`` at 1.125 GHz and on the APB clock ``pclk`` at 200 MHz, holds
 about 89,000 placed cells (release 1.1; 101,710 at release 1.0) and 24 SRAM macros,
 and uses M1 to M7 for signals and M8 and M9 for power. It is handed over at two
-levels: the frozen design and the fill-byte ECO made on its routed database
-(``doc/eco.rst``). Both levels have the same outline, pins, supply straps and port
-budgets. Both levels of release 1.1 (commit 9c95692) and of release 1.0 (commit
-a907c63) are signed off, and the README lists what is open. A third level, the
-speed grade ``tucuman_hme_1g2`` for a core clock of 1.2 GHz, is being built and has
-not been signed off (section Levels).
+levels at 1.125 GHz, the frozen design and the fill-byte ECO made on its routed
+database (``doc/eco.rst``), and as a speed grade for a core clock of 1.2 GHz,
+``tucuman_hme_1g2``, which carries the ECO level's function (section Levels). All
+three have the same outline, pins, supply straps and port budgets in picoseconds.
+Both 1.125 GHz levels of release 1.1 (commit 9c95692) and of release 1.0 (commit
+a907c63) are signed off, and the README gives the state of release 1.2, which adds
+the grade, and lists what is open.
 
 The behaviour at the ports is specified in the Tucuman-HME interface
 specification. The figures below come from the final databases of both
@@ -42,8 +43,6 @@ The grade's constraints are the same files as those of the 1.125 GHz levels, wit
 the grade's period file read first, which sets the core period to 833.3 ps. The
 port budgets are the same in picoseconds, and the bound of the resets and of the
 ``clk`` and ``pclk`` crossings is one core period, 833.3 ps at the grade.
-
-.. figures of release 1.2 follow its sign-off run
 
 Outline
 -------
@@ -116,7 +115,9 @@ layout's straps. The bump sites are listed in that script.
 The whole sign-off runs in runs/ give the drop of each level. On both layouts of
 release 1.1 (commit 9c95692) it is 1.89% (13.3 mV) on VDD and 2.04% (14.3 mV) on VSS, and
 on those of release 1.0 (commit a907c63) 2.01% (14.0 mV) and 2.24% (15.7 mV), against 3%
-a rail (runs/release.rst). The figures are estimates, because the sign-off power
+a rail (runs/release.rst). On the grade's layout, with the macro power scaled to
+1.2 GHz (2.14, 1.60 and 1.07 mW a macro), it is 2.03% (14.2 mV) on VDD and 2.28%
+(16.0 mV) on VSS (runs/speed_grade.rst). The figures are estimates, because the sign-off power
 check adds the assumed macro power of 2.0 mW for each 64x256, 1.5 mW for each 256x64
 and 1.0 mW for each 64x64 macro to what the macros' typical-only views give on the
 workload (105.6 mW in all, runs/closure_frozen.rst). The block's limit counts its own
@@ -134,23 +135,24 @@ sinks of that tree. ``pclk`` enters on the south edge and clocks only
 the APB bridge and its synchronizers. The two clocks are asynchronous in
 mode ``func``. In mode ``shift`` both run at 5.0 ns in phase from the tester.
 
-=============================================== ================ ================ ================================
-Figure                                          Frozen           ECO              Run
-=============================================== ================ ================ ================================
-Insertion delay, worst flop or macro clock      316.1 ps         316.1 ps         ``scripts/clock_targets.tcl``
-pin, at SS                                                                        on sign-off's extraction,
-                                                                                  release 1.1
-                                                                                  (``runs/release.rst``)
-Skew over the same pins                         45.3 ps          45.3 ps          same
-Mean register arrival of ``clk``, SS and FF     260.0, 178.1 ps  260.3, 178.3 ps  ``make views``, release 1.1
-Mean register arrival of ``pclk``, SS and FF    236.0, 142.0 ps  236.0, 142.0 ps  ``make views``, release 1.1
-=============================================== ================ ================ ================================
+=============================================== ================ ================ ================ ================================
+Figure                                          Frozen           ECO              Grade            Run
+=============================================== ================ ================ ================ ================================
+Insertion delay, worst flop or macro clock      316.1 ps         316.1 ps         314.1 ps         ``scripts/clock_targets.tcl``
+pin, at SS                                                                                         on sign-off's extraction,
+                                                                                                   release 1.1 and the grade
+                                                                                                   (``runs/release.rst``,
+                                                                                                   ``runs/speed_grade.rst``)
+Skew over the same pins                         45.3 ps          45.3 ps          44.1 ps          same
+Mean register arrival of ``clk``, SS and FF     260.0, 178.1 ps  260.3, 178.3 ps  258.1, 175.3 ps  ``make views``
+Mean register arrival of ``pclk``, SS and FF    236.0, 142.0 ps  236.0, 142.0 ps  231.7, 140.1 ps  ``make views``
+=============================================== ================ ================ ================ ================================
 
 The limits are 350 ps of insertion delay and 80 ps of skew (the requirements,
 section 3), and release 1.1 held itself to 320 ps and 55 ps. ``make signoff`` runs the
 script on sign-off's SS extraction at both levels. The mean register arrivals in the
-table were measured by ``make views`` on the layouts of release 1.1, commit 9c95692
-(runs/views_readback.rst). Release 1.0 (commit a907c63) had 344.5 ps of insertion delay
+table were measured by ``make views`` on the layouts of release 1.1, commit 9c95692,
+and on the grade's layout (runs/views_readback.rst). Release 1.0 (commit a907c63) had 344.5 ps of insertion delay
 and 73.6 ps (frozen) and 73.5 ps (ECO) of skew, and mean register arrivals of ``clk``
 of 259.8 and 177.0 ps (frozen) and of ``pclk`` of 250.1 and 149.7 ps at SS and FF. A
 parent that moves from release 1.0 to 1.1 sees ``pclk`` about 14 ps earlier at SS and
@@ -181,6 +183,7 @@ Ports                            Clock  Max (ps)       Min (ps)    Mode
 ``scan_in`` (input)              clk    2000           0           shift
 ``scan_out`` (output)            clk    2000           0           shift
 ``rst_n``, ``presetn``           own    888.9, a bound no check    func and shift
+                                        (grade 833.3)
 ================================ ====== ============== =========== ================================
 
 The resets are asynchronous inputs that enter two-flop synchronizers, so one
@@ -193,7 +196,9 @@ release 1.1 meet every port group at SS and FF, and the least slack is 14.0 ps o
 input hold at FF (``make views-check``, ``runs/views_readback.rst``). The
 block's own analysis counts from one reference register with its derated
 arrival and with no driving cell at the ports, and reads 3.0 ps of ingress hold and
-4.3 ps of APB input hold at FF on the frozen level. Sign-off, with a
+4.3 ps of APB input hold at FF on the frozen level. The grade's models meet every port
+group too, with 13.9 ps of APB input hold at FF as the least slack, and its own
+analysis reads 4.5 ps of ingress hold at FF. Sign-off, with a
 ``BUFx4_ASAP7_75t_L`` at every input, reads at least 7.1 ps of hold at the block's
 registers. A parent that drives the block's inputs faster than that cell has less.
 

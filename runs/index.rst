@@ -34,6 +34,8 @@ RTL at f2bd653, 75,640 cells    placement     +44.1    0        -14.9     0     
 `release`_, 1.1 frozen          GDS           +51.6    0        +7.1      0         0       13,828
 `release`_, 1.1 ECO             GDS           +37.8    0        +7.8      0         0       13,977
 `speed_grade`_, ECO at 833.3    GDS           -18.5    -320.1   not run   not run   not run not run
+`speed_grade`_, grade placed    placement     +18.7    0        not run   not run   not run not run
+`speed_grade`_, grade first     GDS           +39.7    0        +7.9      0         0       13,940
 =============================== ============= ======== ======== ========= ========= ======= ============
 
 The check of the floorplan itself was run once on a layout with planted
@@ -57,7 +59,9 @@ release 1.0, the clock tree, scan and hold trials toward release 1.1, its sign-o
 before the release, the hold margin of the routed stage and the ECO on the new database
 are in `recovery`_. The baseline of the 1.2 GHz speed grade, release
 1.1's layouts timed at 833.3 ps, is in `speed_grade`_. Its row gives the layout tool's
-timer on sign-off's extraction, which reads 0.7 ps less than sign-off's timer there.
+timer on sign-off's extraction, which reads 0.7 ps less than sign-off's timer there. The grade's
+placed row is the flow's own timer after placement repair at 833.3 ps, and its first
+layout's row is sign-off's, at 833.3 ps.
 
 .. _first_netlist: first_netlist.rst
 .. _first_signoff: first_signoff.rst

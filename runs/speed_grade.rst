@@ -176,3 +176,92 @@ The egress ports keep +125.9 ps on the ECO level and +128.9 ps on the frozen lev
 
 Hold, the TT and FF corners, mode ``shift`` and a sign-off run at 833.3 ps were not
 part of the baseline.
+
+First layout at 833.3 ps
+------------------------
+
+The first run of the grade changed nothing but the period. Synthesis read the period
+file ahead of the mode's constraints, and the floorplan, pin places, placement, clock
+tree, scan restitch and hold repair of release 1.1 ran as they are, from
+``make grade-final`` at commit 1023d80. Synthesis with the fill byte inside needed
+about the cells of the 1.125 GHz ECO level, and the stages read setup as below on the
+flow's own timer and extraction.
+
+================== ============ ============ ============================================
+Stage              Setup (ps)   Hold (ps)    Figures
+================== ============ ============ ============================================
+synthesis          +3           not timed    75,035 cells, 10,643 um2 of standard cells
+                                             (10,620 at the 1.125 GHz ECO level, +0.2%)
+floorplan                                    utilization 51.9% at the start
+placement          +18.7                     after repair, no setup miss
+clock tree         +24.5        +5.6
+global and         +17.8        +0.1
+detailed route
+fix                +32.2        +10.1        89,960 cells, SLVT 14.4%, 56.3% utilization
+================== ============ ============ ============================================
+
+Synthesis names the path from ``fine_low_present`` to ``patch[6]`` as its latest, the
+one that the baseline found 18.5 ps short on the ECO's layout. Made afresh with the
+fill byte in the netlist, it is no longer among the worst. The congestion map of the
+placed grade shows the channels between the parse units' macro columns as the hot
+spots, as at release 1.1, and the router ended with no violation. The layout picture
+(``runs/layout_grade.png``, written by ``scripts/layout_picture.py``) has the regions
+of the frozen level.
+
+Since this layout met the period with the release 1.1 flow, none of the means that the
+plan lists for the parse step and the patch stage was tried: no placement of the
+parse units' step logic against their macros, no region for the patch stage and the
+egress registers, no cell choice of the grade's own and no RTL change. The grade has
+no timing patch and no settings file of its own.
+
+Sign-off of the first layout
+----------------------------
+
+The whole sign-off of this layout (``signoff run signoff/tucuman_hme_1g2.toml -j 8``,
+35 minutes) passed 28 checks and failed one: ``record``, since runs/signoff.csv had no
+row for the grade until a run with ``--record``. The project's target checks ran on
+the same layout, the clock check on sign-off's SS extraction.
+
+======================================== ==================== ==========================
+Figure                                   Grade                1.1 ECO level at 888.9 ps
+======================================== ==================== ==========================
+setup, func, SS                          +39.7 ps             +37.8 ps
+hold, both modes and all corners         +7.9 ps (FF)         +7.8 ps (FF)
+insertion delay, SS                      314.1 ps             316.1 ps
+skew, SS                                 44.1 ps              45.3 ps
+static IR drop, VDD and VSS              2.03%, 2.28%         1.89%, 2.04%
+standard-cell area                       13,940.2 um2         13,977.0 um2
+standard-cell power at the workload      33.80 mW             32.03 mW
+total power, of it macros                187.4 mW, 153.6 mW   176.1 mW, 144.1 mW
+SLVT share                               14.4%                11.9%
+hold buffers (scan, functional, ports)   5,454 (114, 5,218,   5,833
+                                         122)
+scan chains                              8 of 2,160 or 2,161  8, chain 7 of 2,209
+                                         flops, shift passes
+pins against release 1.0's list          1,162 equal          1,162 equal
+DRC, default draw                        0 markers            0 markers
+======================================== ==================== ==========================
+
+The standard-cell power is the power check's total less the macros' share, on the
+workload, whose traffic is paced in cycles and so runs 6.7% faster at 1.2 GHz. The
+macro share includes the assumed macro power scaled to the clock. The equivalence
+proof of the final netlist against the patched RTL (``make grade-equivalence-final``)
+and the shift simulation of all eight chains passed, as did the grade's bench through
+sign-off (``--only lock,design,bench``, the twelve runs of the ECO level's list, latency
+40 cycles with a spread of 0, 100% carried) and ``make grade-early``.
+
+Worst setup endpoint of each class on sign-off's SS extraction, by
+``scripts/period_paths.tcl`` (the layout tool's timer, which reads up to 2.1 ps less
+than sign-off's here).
+
+============ ============ =====================================================================
+Class        Slack (ps)   Endpoint, from
+============ ============ =====================================================================
+parse step   +37.6        ``gen_unit[3].u_parse_unit.select_key[8]``, from the state table
+other        +39.6        ``u_datapath.masked_sum[18]``, from ``fine_data[137]``
+patch        +46.5        ``u_datapath.out_data[281]``, from ``masked_sum[62]``
+SRAM input   +64.6        window bank 0 address of unit 2, from ``held_valid``
+egress       +79.9        ``out_data[12]``
+ingress      +174.2       ``u_ingress.second_write``, from ``in_sop``
+crossing     +463.6       ``u_core_registers.entry_data[39]``, from ``data_words[39]``
+============ ============ =====================================================================

@@ -235,3 +235,34 @@ is 236.0 ps and 142.0 ps on both. The block's own analysis in the same runs (flo
 extraction, no driving cell at the ports) reads the least hold slack at FF: ingress
 +3.0 ps and APB input +4.3 ps on the frozen level. The planted faults were not run
 again.
+
+Views of the 1.2 GHz grade
+--------------------------
+
+``make views`` wrote the grade's views under build/views/grade in the working tree, on
+the grade's first layout (commit 1023d80, runs/speed_grade.rst), with the period file
+read ahead of the model constraints, and ``make views-check`` read them back into the
+parent, whose constraints take the same period of 833.3 ps. The mode SDC files carry
+``create_clock -period 833.3`` for ``clk``. The floorplan check passes (1,162 of 1,162
+pins as in the DEF), and no timing check fails. Worst slack at the parent, in ps:
+
+================ ========== ==========
+Ports, check     Grade SS   Grade FF
+================ ========== ==========
+Ingress, setup   +189.2     +307.8
+Ingress, hold    +50.4      +24.9
+Egress, setup    +90.4      +221.0
+Egress, hold     +72.5      +31.1
+APB in, setup    +2438.8    +2675.6
+APB in, hold     +23.4      +13.9
+APB out, setup   +2683.5    +2823.0
+APB out, hold    +133.6     +72.5
+Reset, setup     +986.6     +928.4
+================ ========== ==========
+
+Egress setup at SS falls from +194.3 ps on release 1.1's ECO level to +90.4 ps, 48.3 ps
+more than the 55.6 ps of the shorter period. The egress paths of the new layout were
+not compared with the old ones, so the cause of the difference is not known. The mean register arrival of ``clk`` is 258.1 ps at SS and
+175.3 ps at FF, and that of ``pclk`` 231.7 ps and 140.1 ps. The block's own analysis
+(flow's extraction, no driving cell at the ports) reads the least hold slack at FF:
+ingress +4.5 ps and APB input +5.5 ps. The planted faults were not run on the grade.

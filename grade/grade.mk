@@ -60,17 +60,15 @@ $(GRADE_FLOW)/$(1).key: $(3) FORCE
 $(GRADE_FLOW)/$(1).odb: $(GRADE_FLOW)/$(1).key | $(4)
 	$(grade_env) $$(call layout_stage,flow/$(2).tcl,$(GRADE_FLOW)/$(1).log)
 endef
-$(eval $(call grade_stage_rules,1_floorplan,floorplan,$(GRADE_SYNTH)/inputs.key,$(GRADE_NETLIST)))
-$(eval $(call grade_stage_rules,2_scan,scan,$(GRADE_FLOW)/1_floorplan.key,$(GRADE_FLOW)/1_floorplan.odb))
-$(eval $(call grade_stage_rules,3_grid,grid,$(GRADE_FLOW)/2_scan.key,$(GRADE_FLOW)/2_scan.odb))
-$(eval $(call grade_stage_rules,4_place,place,$(GRADE_FLOW)/3_grid.key,$(GRADE_FLOW)/3_grid.odb))
-$(eval $(call grade_stage_rules,5_repair,repair,$(GRADE_FLOW)/4_place.key,$(GRADE_FLOW)/4_place.odb))
-$(eval $(call grade_stage_rules,6_stitch,stitch,$(GRADE_FLOW)/5_repair.key,$(GRADE_FLOW)/5_repair.odb))
-$(eval $(call grade_stage_rules,7_cts,cts,$(GRADE_FLOW)/6_stitch.key,$(GRADE_FLOW)/6_stitch.odb))
-$(eval $(call grade_stage_rules,7_restitch,restitch,$(GRADE_FLOW)/7_cts.key,$(GRADE_FLOW)/7_cts.odb))
-$(eval $(call grade_stage_rules,7_shift,shift_hold,$(GRADE_FLOW)/7_restitch.key,$(GRADE_FLOW)/7_restitch.odb))
-$(eval $(call grade_stage_rules,8_route,route,$(GRADE_FLOW)/7_shift.key,$(GRADE_FLOW)/7_shift.odb))
-$(eval $(call grade_stage_rules,8_fix,fix,$(GRADE_FLOW)/8_route.key,$(GRADE_FLOW)/8_route.odb))
+# stages in flow order, each as stage:script
+grade_stages := 1_floorplan:floorplan 2_scan:scan 3_grid:grid 4_place:place 5_repair:repair 6_stitch:stitch \
+  7_cts:cts 7_restitch:restitch 7_shift:shift_hold 8_route:route 8_fix:fix
+grade_key := $(GRADE_SYNTH)/inputs.key
+grade_output := $(GRADE_NETLIST)
+$(foreach stage,$(grade_stages),\
+  $(eval $(call grade_stage_rules,$(firstword $(subst :, ,$(stage))),$(lastword $(subst :, ,$(stage))),$(grade_key),$(grade_output))) \
+  $(eval grade_key := $(GRADE_FLOW)/$(firstword $(subst :, ,$(stage))).key) \
+  $(eval grade_output := $(GRADE_FLOW)/$(firstword $(subst :, ,$(stage))).odb))
 
 $(GRADE_FLOW)/5_repair.def: $(GRADE_FLOW)/5_repair.odb
 $(GRADE_FLOW)/6_stitch.def $(GRADE_FLOW)/6_stitch.v: $(GRADE_FLOW)/6_stitch.odb

@@ -36,6 +36,7 @@ RTL at f2bd653, 75,640 cells    placement     +44.1    0        -14.9     0     
 `speed_grade`_, ECO at 833.3    GDS           -18.5    -320.1   not run   not run   not run not run
 `speed_grade`_, grade placed    placement     +18.7    0        not run   not run   not run not run
 `speed_grade`_, grade first     GDS           +39.7    0        +7.9      0         0       13,940
+`release`_, 1.2 grade           GDS           +39.7    0        +7.9      0         0       13,940
 =============================== ============= ======== ======== ========= ========= ======= ============
 
 The check of the floorplan itself was run once on a layout with planted

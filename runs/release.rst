@@ -2,16 +2,109 @@ Releases
 ========
 
 Each release is the layouts of one commit. ``make signoff SIGNOFF_FLAGS=--record`` ran
-in a fresh clone of main at that commit (build folder empty, nothing else running), and
+in a fresh clone of main at that commit with the build folder empty, and
 ``signoff run --release`` followed on each configuration in the same clone, one after
 the other, with ``--out build/release/NAME`` so that the first run's reports stayed.
+Each section says what else ran on the machine meanwhile.
+
+Release 1.2
+-----------
+
+Release 1.2 is the layouts of commit 4e70067. It adds the 1.2 GHz speed grade
+``tucuman_hme_1g2`` to the two levels of release 1.1, whose layouts it keeps
+(runs/speed_grade.rst). Its runs below ran in a fresh clone of that commit. The CI
+command ran beside the first 19 minutes of the make call, which built the three levels,
+and two DRC draws of four threads each on the grade's layout in the working tree ran
+beside the first 82 minutes of it (runs/speed_grade.rst, DRC draws).
+
+make signoff
+~~~~~~~~~~~~
+
+The call took 118 minutes (23:56 to 01:54) and ended with exit status 0::
+
+    SIGNOFF PASS tucuman_hme: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS tucuman_hme_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS tucuman_hme_1g2: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The final DEF files of the clone have these SHA-256 sums. Those of the 1.125 GHz
+levels are release 1.1's, so the changed constraints, scripts and configurations left
+those layouts as they were, and that of the grade equals the working tree's, on which
+the grade's own records were taken.
+
+========== ====================== ===============================
+Level      DEF SHA-256            As
+========== ====================== ===============================
+frozen     5ef29960f2e5d933...    release 1.1
+ECO        50b6dc8f784fed19...    release 1.1
+grade      007d32657d3db957...    the working tree's first layout
+========== ====================== ===============================
+
+Every figure of the two 1.125 GHz levels' ``report.json`` equals that of release 1.1's
+make call (section Release 1.1) in the slack, area, power, drop, cell and clock
+figures, and ``--record`` added only the grade's rows to runs/signoff.csv. The grade's
+figures:
+
+=================================== =============================
+Item                                Grade
+=================================== =============================
+setup, func, SS                     +39.7 ps
+hold, SS / TT / FF, both modes      +21.7 / +14.2 / +7.9 ps
+shift setup, SS                     +763 ps
+port skew, clk at SS                17.7 ps
+clock slew, TT                      39.4 ps
+static IR drop                      2.03% VDD, 2.28% VSS
+power                               187.4 mW, of it 153.6 mW macros
+standard-cell area                  13,940.2 um2
+placed cells                        89,960
+routing, LVS                        pass
+DRC, 143 of 714 windows             0 markers
+coverage                            99.7% lines, 98.9% branches
+mutants                             29 of 30, 20 of 20
+goals                               latency 40, spread 0, 100% carried, die 335.232 x
+                                    209.520 um, hold +7.9 ps (at least +5)
+=================================== =============================
+
+The project's target checks on the grade, in the same make call after its sign-off
+run:
+
+=================================== ===============================================
+Script                              Grade
+=================================== ===============================================
+``scripts/scan_shift``              8 chains of 2,160 or 2,161, 17,284 flops, pass
+``scripts/clock_targets.tcl``       insertion 314.1 ps, skew 44.1 ps, pass (limits
+(sign-off's SS extraction)          350 and 80, targets 320 and 55)
+``scripts/cell_share.tcl``          89,960 cells, SLVT 14.4%, utilization 56.3%, pass
+``scripts/hold_buffers.tcl``        5,454, of them 114 on scan links, no limit
+``scripts/compare_pins.py``         1,162 pins equal to release 1.0's
+``scripts/check_floorplan.tcl``     utilization 52.3% at the start, all checks pass
+``grade-equivalence-final``         equivalent to the RTL with the fill-byte patch
+=================================== ===============================================
+
+The 1.125 GHz levels' target checks gave release 1.1's figures (insertion 316.1 ps,
+skew 45.3 ps, hold buffers 5,714 and 5,833, SLVT 11.8% and 11.9%), and all passed.
+
+Release runs
+~~~~~~~~~~~~
+
+The three release runs, one after the other with nothing else running, ended::
+
+    SIGNOFF PASS tucuman_hme: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS tucuman_hme_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS tucuman_hme_1g2: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+They took 27, 29 and 35 minutes. Their ``record`` checks compared 20, 21 and 18
+figures with the runs/signoff.csv that the make call had just written, which is
+committed with this record, and all were within their bounds. No release run found an
+open item, and signoff/pending stayed empty. Views and DRC draws of the grade were
+taken on the working tree's layout, whose DEF equals the clone's
+(runs/views_readback.rst, runs/speed_grade.rst).
 
 Release 1.1
 -----------
 
 Release 1.1 is the layouts of commit 9c95692, the clock tree and hold recovery of
-runs/recovery.rst on the RTL, outline and pins of release 1.0. The clone was
-``/work/clone11b``.
+runs/recovery.rst on the RTL, outline and pins of release 1.0. Its runs below ran in a
+fresh clone of that commit.
 
 make signoff
 ~~~~~~~~~~~~
@@ -155,7 +248,7 @@ Release 1.0
 -----------
 
 Release 1.0 is the layouts of commit a907c63. ``make signoff SIGNOFF_FLAGS=--record``
-ran in a fresh clone of main at that commit (``/work/clone``, build folder empty,
+ran in a fresh clone of main at that commit (build folder empty,
 nothing else running), and ``signoff run --release`` followed on each configuration in
 the same clone, one after the other, with ``--out build/release/NAME`` so that the
 first run's reports stayed.

@@ -17,6 +17,22 @@ tucuman_hme,setup_slack_ns,0.051561
 tucuman_hme,synth_cells,74400
 tucuman_hme,timed_endpoints,78744
 tucuman_hme,wire_length_um,1.29052e+06
+tucuman_hme_1g2,bench_carried_pct,100
+tucuman_hme_1g2,bench_latency_cycles,40
+tucuman_hme_1g2,bench_latency_spread_cycles,0
+tucuman_hme_1g2,cell_area_um2,13940.2
+tucuman_hme_1g2,core_area_um2,67371.3
+tucuman_hme_1g2,die_area_um2,70237.8
+tucuman_hme_1g2,excepted_endpoints,1152
+tucuman_hme_1g2,exceptions,10
+tucuman_hme_1g2,hold_slack_ns,0.007889
+tucuman_hme_1g2,max_delays_ns,0.8333
+tucuman_hme_1g2,period_ns,0.8333
+tucuman_hme_1g2,power_mw,187.38
+tucuman_hme_1g2,setup_slack_ns,0.039727
+tucuman_hme_1g2,synth_cells,75011
+tucuman_hme_1g2,timed_endpoints,78968
+tucuman_hme_1g2,wire_length_um,1.29222e+06
 tucuman_hme_eco,bench_carried_pct,100
 tucuman_hme_eco,bench_latency_cycles,40
 tucuman_hme_eco,bench_latency_spread_cycles,0

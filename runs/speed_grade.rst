@@ -192,7 +192,9 @@ Stage              Setup (ps)   Hold (ps)    Figures
 ================== ============ ============ ============================================
 synthesis          +3           not timed    75,035 cells, 10,643 um2 of standard cells
                                              (10,620 at the 1.125 GHz ECO level, +0.2%)
-floorplan                                    utilization 51.9% at the start
+floorplan                                    utilization 51.9% at the start (52.3% by the
+                                             floorplan check, every instance
+                                             of the floorplan DEF)
 placement          +18.7                     after repair, no setup miss
 clock tree         +24.5        +5.6
 global and         +17.8        +0.1
@@ -265,3 +267,51 @@ egress       +79.9        ``out_data[12]``
 ingress      +174.2       ``u_ingress.second_write``, from ``in_sop``
 crossing     +463.6       ``u_core_registers.entry_data[39]``, from ``data_words[39]``
 ============ ============ =====================================================================
+
+DRC draws
+---------
+
+Sign-off's drc check runs the kit's deck on 143 of the die's 714 windows, drawn by its
+seed. The whole sign-off run of ``tucuman_hme_1g2`` (``build/signoff/tucuman_hme_1g2``)
+ran the default draw. Six more draws ran on the same layout, the final DEF and GDS of
+commit 4e70067 in the working tree's ``build/grade/flow/final``, with seeds 2, 3, 4, 5,
+10 and 11, two at a time beside other sign-off runs::
+
+    signoff run signoff/tucuman_hme_1g2.toml --only drc --seed N --out build/so_drc_grade_sN -j 4
+
+Each draw's drc check took 1,236 to 1,319 s. The DEF and GDS sums in every draw's
+``report.json`` equal those of the whole run (007d3265... DEF, d6a8de0d... GDS), so
+all seven draws judged one layout. ``scripts/drc_windows.py``, unchanged, tells the
+windows apart by their contents and counts them as for release 1.1::
+
+    $PYTHON_EXE scripts/drc_windows.py 714 build/signoff/tucuman_hme_1g2 build/so_drc_grade_s{2,3,4,5,10,11}
+
+=========== =================================== ============ ======== ================
+Draw        Run                                 New windows  Markers  Stock markers,
+                                                                      not judged
+=========== =================================== ============ ======== ================
+whole run   ``build/signoff/tucuman_hme_1g2``   143          0        166,879
+seed 2      ``build/so_drc_grade_s2``           81           0        167,174
+seed 3      ``build/so_drc_grade_s3``           51           0        168,248
+seed 4      ``build/so_drc_grade_s4``           37           0        166,737
+seed 5      ``build/so_drc_grade_s5``           22           0        166,401
+seed 10     ``build/so_drc_grade_s10``          26           0        168,345
+seed 11     ``build/so_drc_grade_s11``          17           0        166,689
+all                                             377 of 714   0
+=========== =================================== ============ ======== ================
+
+Every draw's drc check passed its three items, the GDS against the database and the
+deck of 258 rules, with no marker. The log of each of its 143 windows ends with the
+deck finished. The draws' verdict is partial, since only drc ran. The stock markers
+lie in the 14 rules that stock blocks break too, and in a fifteenth, GATE.ACTIVE.S.4,
+in the whole run and the draws of seeds 3, 4, 5 and 10. Sign-off does not judge them.
+
+The seven draws cover 377 of the 714 windows, and 337 windows were not checked by the
+deck. Release 1.1's overlap repeats. Seven even draws of a fifth of the die would
+leave about 150 windows unchecked, and the same seeds left 336 on release 1.1's frozen
+layout (Releases, section Release 1.1, DRC draws). The new windows per draw are close
+to that layout's, and the union is what seven draws from some 395 windows alone would
+give. Sign-off's routing check of the whole run, with 0 rule violations and 0 shorts,
+covers the whole die.
+
+All six seeds were run, and none was left out. No other seed was drawn.

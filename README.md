@@ -9,7 +9,9 @@ IPv4 header checksum that these edits change. Every frame leaves exactly 40 cycl
 after it enters, one beat a cycle, with no backpressure. The block is flat on ASAP7 at
 1.125 GHz, with about 89,000 standard cells after layout and 24 SRAM macros, and an
 APB4 port programs its tables. After sign-off of the frozen design, a late ECO made
-masked bytes take a per-policy fill byte (policy-entry bits 63:56) instead of zero.
+masked bytes take a per-policy fill byte (policy-entry bits 63:56) instead of zero. A
+speed grade for a 1.2 GHz clock, `tucuman_hme_1g2`, carries that released function in
+the same outline and pins, synthesized and laid out afresh at a core period of 833.3 ps.
 
 ![Routed frozen layout: cells coloured by region, SRAM macros, and the M8 and M9 supply mesh as lines](runs/layout.png)
 
@@ -21,6 +23,27 @@ profile and policy macros at the south-east.
 
 Status
 ------
+
+**Release 1.2 (1.2 GHz speed grade).** `make signoff SIGNOFF_FLAGS=--record` in a fresh
+clone of commit 4e70067, with an empty build folder, built all three levels and gave
+`SIGNOFF PASS tucuman_hme` (28 checks passed), `SIGNOFF PASS tucuman_hme_eco` (29) and
+`SIGNOFF PASS tucuman_hme_1g2` (28), and the project's target checks passed after each.
+It took 118 minutes, with the CI command beside its first 19 minutes and two DRC draws
+beside its first 82. `signoff run --release` then gave SIGNOFF PASS on each
+configuration in that clone, with 29, 30 and 29 checks passed and the run record
+checked (runs/release.rst, Release 1.2), and
+`signoff lock` passes. signoff/pending is empty. The 1.125 GHz levels of release 1.2
+are the layouts of release 1.1: rebuilt from the changed constraints and scripts, their
+final DEF files keep release 1.1's SHA-256 sums (5ef29960... frozen, 50b6dc8f... ECO).
+The grade carries the ECO level's function, synthesized and laid out afresh at
+833.3 ps with the flow of release 1.1 and no change of its own (runs/speed_grade.rst).
+
+Release 1.2 is the layouts of commit 4e70067, with the documents of the commit that
+lands this text; the commits between them change documents and the form of
+grade/grade.mk, not the commands that it runs. It is rebuilt with `git checkout 4e70067`
+and `make signoff` in a clean clone. Take the ECO level (or the frozen one, without the
+fill byte) for a core clock of up to 1.125 GHz and the grade for 1.2 GHz
+(doc/integration.rst, Levels).
 
 **Release 1.1 (clock tree and hold recovery).** `make signoff SIGNOFF_FLAGS=--record` in
 a fresh clone of commit 9c95692, with an empty build folder and nothing else running,
@@ -50,28 +73,29 @@ Targets
 -------
 
 Each figure names its run. SRAM-based timing and power figures rest on the macros'
-typical-only views and are estimates. "1.1" is the `make signoff` run of release 1.1
-and "1.0" that of release 1.0 (runs/release.rst).
+typical-only views and are estimates. "1.2 grade" is the `make signoff` run of release
+1.2, "1.1" that of release 1.1, whose figures release 1.2's run repeated on the same
+layouts, and "1.0" that of release 1.0 (runs/release.rst).
 
-| Target | Limit | 1.1 frozen | 1.1 ECO | 1.0 frozen | 1.0 ECO | Run |
-|---|---|---|---|---|---|---|
-| Core clock, setup at SS, 5% OCV, 25 ps uncertainty | 1.125 GHz | +51.6 ps | +37.8 ps | +40.9 ps | +31.0 ps | sign-off slack |
-| Hold at SS, TT and FF, 8 ps uncertainty | >= 0 | +7.1 ps | +7.8 ps | +6.1 ps | +5.8 ps | sign-off slack, both modes |
-| Insertion delay to every flop and macro clock pin, SS | <= 350 ps | 316.1 ps | 316.1 ps | 344.5 ps | 344.5 ps | scripts/clock_targets.tcl on sign-off's SS extraction |
-| Skew over the same pins | <= 80 ps | 45.3 ps | 45.3 ps | 73.6 ps | 73.5 ps | as above |
-| SLVT share of cells | <= 25% | 11.8% | 11.9% | 9.9% | 10.1% | scripts/cell_share.tcl |
-| Starting utilization | 52% | 51.8% (56.1% routed) | outline unchanged, 56.4% routed | 51.9% (57.5% routed) | outline unchanged, 57.7% routed | flow floorplan, scripts/cell_share.tcl |
-| Outline 1.6 to 1 | 68,500 to 70,500 um2, 1.595 to 1.605 | 335.232 x 209.520 um, 70,238 um2, 1.6000 | unchanged | as 1.1 | unchanged | sign-off goals and frozen |
-| Pins | | 1,162 pins equal to release 1.0's | 1,162 equal to release 1.0's and to 1.1 frozen | | 1,162 equal to frozen | scripts/compare_pins.py |
-| Static IR drop per rail | <= 3% | 1.89% VDD, 2.04% VSS | 1.89% VDD, 2.04% VSS | 2.01% VDD, 2.24% VSS | 2.01% VDD, 2.24% VSS | sign-off ir |
-| Routing rules, opens and shorts, whole die | none | 0 | 0 | 0 | 0 | sign-off routing; the router's own check after detailed routing |
-| DRC with the kit's deck | no class beyond a stock block's | 0 markers in 143 of 714 windows; 0 in 378 over seven draws | 0 in 143; 0 in 362 over six draws | 0 in 143; 0 in 322 over five draws | 0 in 143; 0 in 321 over five draws | sign-off drc (a sample) and runs/release.rst |
-| LVS | every pin and port on its net | pass | pass | pass | pass | sign-off lvs (the kit has no LVS deck, so the GDS's metal is traced to the cells' pins) |
-| Fixed latency, first beat in to first beat out | <= 40 cycles, same for all | 40, spread 0 | 40, spread 0 | 40, spread 0 | 40, spread 0 | bench, all twelve runs of each level |
-| Throughput within the envelope | 100% carried | 100% | 100% | 100% | 100% | bench workload |
-| Full scan, eight chains | 8 chains | 2,153 or 2,154 flops, shift passes | chain 7 of 2,209, shift passes | 2,153 or 2,154 flops, shift passes | chain 7 of 2,210, shift passes | scripts/scan_shift |
-| ECO changed standard cells | <= 3% | | 1,596 (1,494 added, 89 removed, 12 resized, 1 moved), 1.80% | | 1,382 (1,290 added, 92 removed), 1.36% | sign-off frozen, placement and goal |
-| Power at the workload, TT | no limit | 175.8 mW, of it 144.1 mW macros | 176.1 mW, of it 144.1 mW macros | 178.3 mW, of it 143.9 mW macros | 178.6 mW, of it 143.9 mW macros | sign-off power |
+| Target | Limit | 1.2 grade | 1.1 frozen | 1.1 ECO | 1.0 frozen | 1.0 ECO | Run |
+|---|---|---|---|---|---|---|---|
+| Core clock, setup at SS, 5% OCV, 25 ps uncertainty | 1.125 GHz, grade 1.2 GHz | +39.7 ps at 1.2 GHz | +51.6 ps | +37.8 ps | +40.9 ps | +31.0 ps | sign-off slack |
+| Hold at SS, TT and FF, 8 ps uncertainty | >= 0 | +7.9 ps | +7.1 ps | +7.8 ps | +6.1 ps | +5.8 ps | sign-off slack, both modes |
+| Insertion delay to every flop and macro clock pin, SS | <= 350 ps | 314.1 ps | 316.1 ps | 316.1 ps | 344.5 ps | 344.5 ps | scripts/clock_targets.tcl on sign-off's SS extraction |
+| Skew over the same pins | <= 80 ps | 44.1 ps | 45.3 ps | 45.3 ps | 73.6 ps | 73.5 ps | as above |
+| SLVT share of cells | <= 25% | 14.4% | 11.8% | 11.9% | 9.9% | 10.1% | scripts/cell_share.tcl |
+| Starting utilization | 52% | 51.9% by the flow, 52.3% by the floorplan check (56.3% routed) | 51.8% (56.1% routed) | outline unchanged, 56.4% routed | 51.9% (57.5% routed) | outline unchanged, 57.7% routed | flow floorplan, scripts/cell_share.tcl |
+| Outline 1.6 to 1 | 68,500 to 70,500 um2, 1.595 to 1.605; grade 335.232 x 209.520 um | 335.232 x 209.520 um, width and height fixed | 335.232 x 209.520 um, 70,238 um2, 1.6000 | unchanged | as 1.1 | unchanged | sign-off goals and frozen |
+| Pins | | 1,162 equal to release 1.0's | 1,162 pins equal to release 1.0's | 1,162 equal to release 1.0's and to 1.1 frozen | | 1,162 equal to frozen | scripts/compare_pins.py |
+| Static IR drop per rail | <= 3%, grade with macro power scaled to 1.2 GHz | 2.03% VDD, 2.28% VSS | 1.89% VDD, 2.04% VSS | 1.89% VDD, 2.04% VSS | 2.01% VDD, 2.24% VSS | 2.01% VDD, 2.24% VSS | sign-off ir |
+| Routing rules, opens and shorts, whole die | none | 0 | 0 | 0 | 0 | 0 | sign-off routing; the router's own check after detailed routing |
+| DRC with the kit's deck | no class beyond a stock block's | 0 markers in 143 of 714 windows; 0 in 377 over seven draws | 0 markers in 143 of 714 windows; 0 in 378 over seven draws | 0 in 143; 0 in 362 over six draws | 0 in 143; 0 in 322 over five draws | 0 in 143; 0 in 321 over five draws | sign-off drc (a sample) and runs/release.rst |
+| LVS | every pin and port on its net | pass | pass | pass | pass | pass | sign-off lvs (the kit has no LVS deck, so the GDS's metal is traced to the cells' pins) |
+| Fixed latency, first beat in to first beat out | <= 40 cycles, same for all | 40, spread 0 | 40, spread 0 | 40, spread 0 | 40, spread 0 | 40, spread 0 | bench, all twelve runs of each level |
+| Throughput within the envelope | 100% carried | 100% | 100% | 100% | 100% | 100% | bench workload |
+| Full scan, eight chains | 8 chains | 2,160 or 2,161 flops, shift passes | 2,153 or 2,154 flops, shift passes | chain 7 of 2,209, shift passes | 2,153 or 2,154 flops, shift passes | chain 7 of 2,210, shift passes | scripts/scan_shift |
+| ECO changed standard cells | <= 3% | | | 1,596 (1,494 added, 89 removed, 12 resized, 1 moved), 1.80% | | 1,382 (1,290 added, 92 removed), 1.36% | sign-off frozen, placement and goal |
+| Power at the workload, TT | no limit | 187.4 mW, of it 153.6 mW macros | 175.8 mW, of it 144.1 mW macros | 176.1 mW, of it 144.1 mW macros | 178.3 mW, of it 143.9 mW macros | 178.6 mW, of it 143.9 mW macros | sign-off power |
 
 Changed standard cells are cells added, removed, resized and moved, against the frozen
 layout's standard cells (88,886 at release 1.1, 101,710 at release 1.0), with fill,
@@ -105,6 +129,29 @@ release 1.0's figures of this table are from the measurements of runs/recovery.r
 (Baseline). Release 1.0's standard-cell power is the power check's total less the
 macros' share in its partial runs there.
 
+The 1.2 GHz grade has targets of its own beyond its limits, each a target check of
+`make signoff` on sign-off's SS extraction, and reports its area, power and hold
+buffers against the 1.125 GHz ECO level of release 1.1, which has the same function.
+
+| 1.2 GHz grade target | Target | Grade | Run |
+|---|---|---|---|
+| Insertion delay, every flop and macro clock pin, SS | <= 350 ps, project 320 ps | 314.1 ps | scripts/clock_targets.tcl |
+| Skew over the same pins | <= 80 ps, project 55 ps | 44.1 ps | as above |
+| SLVT share of cells | <= 25% | 14.4% | scripts/cell_share.tcl |
+| Scan | eight chains, shift passes | 8 chains of 2,160 or 2,161 flops, pass | scripts/scan_shift |
+| Hold, both modes and all corners | >= +5 ps | +7.9 ps (FF) | sign-off goal `hold_slack_ns` |
+| Equivalence of the final netlist | equal to the RTL with the fill-byte change | equal | `make grade-equivalence-final` |
+| Pins, pin order and positions | equal to release 1.0's list | 1,162 equal | scripts/compare_pins.py |
+| Starting utilization in the fixed outline | 52%, within 1 point | 52.3% | scripts/check_floorplan.tcl |
+| Setup, func, SS | reported | +39.7 ps | sign-off slack |
+| Hold buffers (scan, functional, ports) | reported | 5,454 (114, 5,218, 122); 1.1 ECO 5,833 | scripts/hold_buffers.tcl |
+| Standard-cell area | reported | 13,940.2 um2; 1.1 ECO 13,977.0 um2 | sign-off placement |
+| Standard-cell power at the workload | reported | 33.80 mW; 1.1 ECO 32.03 mW | sign-off power, total less macros |
+
+The workload's traffic is paced in cycles, so at 1.2 GHz it offers 6.7% more than at
+1.125 GHz, and the standard-cell power rises with it. The worst setup paths by class
+are in runs/speed_grade.rst.
+
 Using the repository
 --------------------
 
@@ -116,21 +163,30 @@ It runs the sign-off command's lock, design, bench, coverage and mutant checks, 
 ECO level's bench through sign-off, the flow through scan stitching (which fails on an
 unconstrained endpoint, a constraint that matches nothing, an illegal macro or an
 unconnected supply), the equivalence proof of the stitched netlist against the RTL,
-the early sign-off check on the stitched layout, and the project's floorplan check. It
-took 8.9 minutes through `.ci/run` on a clean clone of commit a907c63 and 7.4 minutes
-on one of 85a35b0 (release 1.1's flow, beside two DRC draws), each with exit status 0
-and an empty HOME.
+the early sign-off check on the stitched layout, and the project's floorplan check.
+For the 1.2 GHz grade it runs the bench through sign-off and the same flow, proof,
+floorplan check and early check. It
+took 8.9 minutes through `.ci/run` on a clean clone of commit a907c63, 7.4 minutes
+on one of 85a35b0 (release 1.1's flow, beside two DRC draws) and 15.6 minutes on one of
+4e70067 (with the grade, beside the build of release 1.2 and two DRC draws), each with
+exit status 0 and an empty HOME.
 
-`make signoff` rebuilds both levels from a clean checkout to GDS, the frozen design and
-the ECO made on its routed database (`make eco`), and runs the whole sign-off of each
-(signoff/tucuman_hme.toml, signoff/tucuman_hme_eco.toml) with the project's own target
-checks after it: scan shift, insertion delay and skew, SLVT share and utilization, and
-the proof of the final netlist against the RTL, and for the ECO also the floorplan
-check and the pin comparison. `SIGNOFF_FLAGS=--record` renews runs/signoff.csv.
-`make views` writes the hand-off views of the frozen and the ECO level (GDS, LEF
-abstract, Liberty and SPEF per corner, netlist, SDC per mode) under build/views/frozen
-and build/views/eco, and `make views-check` reads them back into a parent
-(runs/views_readback.rst). The integration notes are in doc/integration.rst.
+`make signoff` rebuilds the three levels from a clean checkout to GDS, the frozen
+design, the ECO made on its routed database (`make eco`) and the 1.2 GHz grade (`make
+grade`), and runs the whole sign-off of each (signoff/tucuman_hme.toml,
+signoff/tucuman_hme_eco.toml, signoff/tucuman_hme_1g2.toml) with the project's own
+target checks after it: scan shift, insertion delay and skew, SLVT share and
+utilization, hold buffers, the pin comparison and the proof of the final netlist
+against the RTL, and for the ECO and the grade also the floorplan check.
+`SIGNOFF_FLAGS=--record` renews runs/signoff.csv. `make views` writes the hand-off
+views of each level (GDS, LEF abstract, Liberty and SPEF per corner, netlist, SDC per
+mode) under build/views/frozen, build/views/eco and build/views/grade, and `make
+views-check` reads them back into a parent (runs/views_readback.rst). The integration
+notes, with the level to take for each core clock, are in doc/integration.rst.
+
+The grade's constraints are the 1.125 GHz levels' files: constraints/period_1g2.sdc
+sets the core period, one variable of the constraints, to 833.3 ps ahead of each
+mode's own file, and the levels without it keep 888.9 ps.
 
 The project needs the machine's `signoff` command (the project's sign-off; only its
 SIGNOFF PASS signs a design off), the ASAP7 platform of the open flow
@@ -146,7 +202,7 @@ versions and steps.
 | tb/unit/ | unit-level benches of the parse side, the data path and the APB crossing |
 | model/ | Python reference model, parse-scheduling cycle model and test vectors |
 | doc/ | specification: interface, micro-architecture, plan, floorplan, design review; ECO and integration notes |
-| constraints/ | SDC by mode (`func`, `shift`) |
+| constraints/ | SDC by mode (`func`, `shift`), and the 1.2 GHz grade's period |
 | flow/ | one Tcl script per layout stage, and the stage settings |
 | scripts/ | the project's own checks and pictures |
 | tools/ | everything that names a particular tool |
@@ -154,24 +210,34 @@ versions and steps.
 | runs/ | table of runs and the records of runs that decided something |
 | tests/cases/ | test inputs the project writes, with their generators |
 | eco/ | the fill-byte ECO: RTL and testbench patches, its make targets, bench list, register list and cell count |
+| grade/ | the 1.2 GHz grade: its make targets and design description |
 
 Open items and known weaknesses
 -------------------------------
 
-- Hold at release 1.1 holds +7.1 ps (frozen) and +7.8 ps (ECO) at FF, against the
-  +5 ps target. The routed stage repairs hold on the flow's own extraction, which read
-  hold up to 4.3 ps better than sign-off's extraction at SRAM data inputs of the layout
-  of commit 257f7bc (`scripts/hold_endpoints.tcl`), so it keeps 10 ps in hand. Three
-  earlier attempts judged on the flow's extraction alone had missed the target (best
-  +4.3 ps frozen on sign-off's extraction). The gap was measured on that one layout; a
-  changed layout needs it measured again (runs/recovery.rst, Hold margin of the routed
-  stage).
+- Hold at release 1.1 holds +7.1 ps (frozen) and +7.8 ps (ECO) at FF, and the 1.2 GHz
+  grade +7.9 ps, against the +5 ps target. The routed stage repairs hold on the flow's
+  own extraction, which read hold up to 4.3 ps better than sign-off's extraction at
+  SRAM data inputs of the layout of commit 257f7bc (`scripts/hold_endpoints.tcl`), so it
+  keeps 10 ps in hand. Three earlier attempts judged on the flow's extraction alone had
+  missed the target (best +4.3 ps frozen on sign-off's extraction). The gap was
+  measured endpoint by endpoint on that one layout; on the grade's layout the flow read
+  +10.1 ps and sign-off +7.9 ps, and the endpoints were not compared
+  (runs/recovery.rst, Hold margin of the routed stage; runs/speed_grade.rst).
+- The flow's timer times the inputs of a gate that carry one signal as switching
+  together, and sign-off's timer one at a time. On release 1.1's ECO layout at 833.3 ps
+  the flow's timer read up to 14.9 ps less setup slack than sign-off's at single
+  endpoints, and 0.7 ps less at the worst (runs/speed_grade.rst, Baseline). The flow
+  thus repairs some paths that sign-off would pass, at some cost in area, and the
+  grade's worst path reads +37.6 ps by the flow's timer on sign-off's extraction and
+  +39.7 ps by sign-off.
 - The port hold margin depends on the parent's drivers. Sign-off, with a
   `BUFx4_ASAP7_75t_L` at every input, reads at least +7.1 ps at the registers, but the
   views' own analysis of release 1.1 (no driving cell, as the timing models are
   written) reads +3.0 ps of ingress hold and +4.3 ps of APB input hold at FF on the
-  frozen level (runs/views_readback.rst). A parent that drives the inputs faster than
-  that cell has less than +5 ps.
+  frozen level, and +4.5 ps of ingress hold on the 1.2 GHz grade
+  (runs/views_readback.rst). A parent that drives the inputs faster than that cell has
+  less than +5 ps.
 - Release 1.0's layouts keep their thin clock margin: insertion delay 344.5 ps, 5.5 ps
   under the limit, and 6,195 hold buffers on scan links of 16,764 (runs/clock_margin.rst,
   runs/hold_buffers.rst, runs/recovery.rst). A parent that takes release 1.0 has those
@@ -222,14 +288,17 @@ Open items and known weaknesses
   322 and 321 over five draws. The draws overlap far more than even draws would and
   add fewer windows each time, so further seeds may not reach the rest; the cause was
   not found. 336 windows of the frozen layout and 352 of the ECO's were not checked
-  with the deck, and the draws stopped at the time set for landing, not at 20.
+  with the deck, and the draws stopped at the time set for landing, not at 20. On the
+  1.2 GHz grade the same seeds found no marker and covered 377 windows, leaving 337
+  unchecked, with the same overlap (runs/speed_grade.rst, DRC draws).
 - The ECO joins the fill byte to the data at two points, the fine register and the
   mask stage. Joining it at the mask stage alone would need a correction of the
   checksum sums by the fill byte times the count of masked header lanes, which was not
   tried since the two-point form fits the budget (runs/eco_budget.rst).
-- The design has 74,400 synthesized cells at release 1.1 (75,616 at release 1.0) against
-  the plan's estimate of about 50,000, mostly in the resolver's five-port hand-off buffer
-  and in inverters behind the library's QN-only flip-flops (runs/first_netlist.rst).
+- The design has 74,400 synthesized cells at release 1.1 (75,616 at release 1.0, 75,011
+  in the 1.2 GHz grade) against the plan's estimate of about 50,000, mostly in the
+  resolver's five-port hand-off buffer and in inverters behind the library's QN-only
+  flip-flops (runs/first_netlist.rst).
 - Sign-off leaves out glitch power (its activity has no cell delays), extracts the
   slow and fast corners with one set of RC rules, searches clock-domain crossings in
   mode `func` only, and lists the lockup latches' crossing without verifying it

@@ -19,7 +19,8 @@ The picture is the routed frozen layout of release 1.1, commit 9c95692 (`make
 layout-picture`): the delay FIFO's register files in two columns at the west edge with
 the ingress channel between them, the four parse units' macro columns, the datapath in
 the north-east, the resolver, parse step logic and APB side in the south band, and the
-profile and policy macros at the south-east.
+profile and policy macros at the south-east. The 1.2 GHz grade's layout, in the same
+regions, is runs/layout_grade.png.
 
 Status
 ------

@@ -169,8 +169,9 @@ For the 1.2 GHz grade it runs the bench through sign-off and the same flow, proo
 floorplan check and early check. It
 took 8.9 minutes through `.ci/run` on a clean clone of commit a907c63, 7.4 minutes
 on one of 85a35b0 (release 1.1's flow, beside two DRC draws) and 15.6 minutes on one of
-4e70067 (with the grade, beside the build of release 1.2 and two DRC draws), each with
-exit status 0 and an empty HOME.
+4e70067 (with the grade, beside the build of release 1.2 and two DRC draws), and 11.3
+minutes on one of 8867ceb with nothing beside it, each with exit status 0 and an empty
+HOME.
 
 `make signoff` rebuilds the three levels from a clean checkout to GDS, the frozen
 design, the ECO made on its routed database (`make eco`) and the 1.2 GHz grade (`make

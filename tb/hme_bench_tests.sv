@@ -244,11 +244,69 @@ package hme_bench_tests_pkg;
       else counter_reads.push_back(read);
     endtask
 
+    // one-beat frames of 24 bytes, one a cycle while frames_on is set, until the phase ends
+
+    bit frames_on;
+    bit feeding;
+
+    task feed_short_frames();
+      beat_t beat;
+      while (feeding) begin
+        while (frames_on && ingress.size() < 8) begin
+          beat = '0;
+          beat.valid = 1;
+          beat.sop = 1;
+          beat.eop = 1;
+          beat.empty = 6'(BEAT_BYTES - 24);
+          beat.policy = 9'(pick_policy());
+          beat.data = source.beat();
+          push_item(beat, 1, ACTION_NONE);
+        end
+        @(posedge bus.clk);
+      end
+    endtask
+
+    // a table write under the short frames, timed from the edge that ends the setup phase of its COMMAND
+    // transfer to the edge at which it completes
+    task timed_write(int table_id, int index, bit [255:0] value, int limit, string limit_text);
+      longint setup;
+      longint took;
+      bit done = 0;
+      stage(table_id, value, 1);
+      fork
+        begin
+          table_write(table_id, index, value);
+          done = 1;
+        end
+        begin
+          @(apb_access);
+          setup = apb_setup_edges;
+          while (!done && cycle <= setup + limit) @(posedge bus.clk);
+
+          // the frames stop so that a held command can complete and the run can end
+          if (!done) frames_on = 0;
+        end
+      join
+      took = apb_complete_edges - apb_setup_edges;
+      $display("%s: table %0d entry %0d written in %0d cycles, cycles %0d to %0d", phase, table_id, index, took,
+               apb_setup_edges, apb_complete_edges);
+      if (took > limit)
+        fail($sformatf("COMMAND %08h (table %0d entry %0d) completed %0d cycles after its setup phase, limit %0d (%s)%s",
+                       {14'b0, 10'(index), 5'b0, 1'b1, 2'(table_id)}, table_id, index, took, limit, limit_text,
+                       frames_on ? "" : ", frames stopped at the limit"));
+      frames_on = 1;
+    endtask
+
     virtual task test_tables_traffic();
       state_entry_t entry;
       bit [255:0] value;
       profile_t profile;
       bit done = 0;
+      int limit;
+      string limit_text;
+      bit [31:0] earlier;
+      bit [31:0] later;
+      bit error;
       standard_setup();
       pace_restart();
       fork
@@ -313,6 +371,32 @@ package hme_bench_tests_pkg;
         end
       join
       check_counters("tables_traffic");
+
+      // a command completes within 200 cycles plus the crossing, 3 clk edges in and 3 pclk and 1 clk periods back
+      phase = "one-beat frames in every cycle";
+      limit = 200 + 3 + int'($ceil((15.0 + period_ns) / period_ns));
+      limit_text = $sformatf("200 cycles, 3 edges into the core, 3 pclk and 1 clk periods back at %0.4f ns", period_ns);
+      read_counter(COUNTER_NO_CONTEXT, earlier, error);
+      frames_on = 1;
+      feeding = 1;
+      fork
+        feed_short_frames();
+        begin
+          wait_cycles(300);
+          timed_write(TABLE_STATE, 0, model.current(TABLE_STATE, 0), limit, limit_text);
+          wait_cycles(source.between(40, 80));
+          timed_write(TABLE_STATE, graph.state(H_IPV4), model.current(TABLE_STATE, graph.state(H_IPV4)), limit, limit_text);
+          wait_cycles(source.between(40, 80));
+          timed_write(TABLE_POLICY, POLICY_MASK_ADDRESSES, model.current(TABLE_POLICY, POLICY_MASK_ADDRESSES), limit, limit_text);
+          wait_cycles(source.between(40, 80));
+          timed_write(TABLE_PROFILE, PROFILE_INNER, model.current(TABLE_PROFILE, PROFILE_INNER), limit, limit_text);
+          wait_cycles(40);
+          feeding = 0;
+        end
+      join
+      check_counters(phase);
+      read_counter(COUNTER_NO_CONTEXT, later, error);
+      if (later - earlier < 100) fail($sformatf("short frames in every cycle dropped %0d for lack of a context", later - earlier));
     endtask
 
     // core reset alone, in mid-traffic and during a state-table write

@@ -219,9 +219,11 @@ module hme_ingress #(
   assign state_command = table_request && table_select == 2'd0;
 
   // A frame's root step reads the copy in two cycles, so the copy is not written in
-  // the first of them and every root step sees one version of the entry.
+  // the first of them and every root step sees one version of the entry. Only an
+  // accepted start holds the write off: a dropped frame's root step is discarded, and
+  // the rate limit then leaves a free cycle in every 21.
   assign root_copy_write = state_command && table_write && table_index == 9'd0 && !root_copy_written
-                           && !frame_start;
+                           && !frame_accept;
 
   hme_clock_gate u_root_entry_gate (
     .clk         (clk),

@@ -223,12 +223,11 @@ reset must be low at one rising edge of its clock at least.
 The two resets are independent, and either can be asserted or released
 alone. At power-up both are asserted with both clocks running, and they can
 then be released in either order. Software then waits for ``STATUS.CORE_READY``,
-which rises within four ``pclk`` cycles after the core leaves reset, because
-core accesses end with ``apb_pslverr`` until then. No reset clears the SRAM
-tables, so the state table, the policies and the mask profiles are written
-over APB after power-up before the filter stage sends frames that use them.
-The interface specification, section Resets, gives which beats are taken
-around a core reset.
+because core accesses end with ``apb_pslverr`` until it has risen. No reset
+clears the SRAM tables, so the state table, the policies and the mask profiles
+are written over APB after power-up before the filter stage sends frames that
+use them. The interface specification, section Resets, gives how soon
+``STATUS.CORE_READY`` rises and which beats are taken around a core reset.
 
 Scan
 ----

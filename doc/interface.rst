@@ -175,8 +175,9 @@ Ingress stream
 A beat is taken in every cycle in which ``in_valid`` is high. There is no backpressure.
 The filter stage sends the beats of a frame in consecutive cycles and never exceeds
 400 Gb/s, counting 20 bytes of preamble and gap for each frame. ``in_policy`` is read
-with the ``in_sop`` beat and ``in_empty`` with the ``in_eop`` beat. A frame of one beat
-has ``in_sop`` and ``in_eop`` on the same beat.
+with the ``in_sop`` beat and ``in_empty`` with the ``in_eop`` beat. A frame can have
+any length from one byte up. A frame of one beat has ``in_sop`` and ``in_eop`` on the
+same beat.
 
 Interface errors are handled as follows, and each adds one to ``INTERFACE_ERRORS``.
 
@@ -281,9 +282,10 @@ Cycle ``n`` of a frame lasts from its edge ``n`` to its edge ``n + 1``, so cycle
 the cycle in which its first beat is on the ingress pins. The first header of a frame
 is parsed at ingress. Every later header that the parse visits is a step: each
 recorded header after the first, and the header whose fields lie outside the frame or
-past byte 127 when the parse ends there with fewer than eight records. A frame whose parse ends at its
-first header has no step. The rules below decide, frame by frame, which frames are
-dropped outside the envelope, and inside it they drop none.
+past byte 127 when the parse ends there with fewer than eight records, if it starts
+below byte 128. A header that starts at byte 128 or later is not a step. A frame whose
+parse ends at its first header has no step. The rules below decide, frame by frame,
+which frames are dropped outside the envelope, and inside it they drop none.
 
 The parse runs in four parse units of four contexts each. A frame not dropped by the
 20-frame rule claims a context in its cycle 0, in the unit with the fewest busy
@@ -509,7 +511,9 @@ The truncation point ``T`` counts output bytes including the 4-byte FCS slot. Wi
 ``TRUNCATE_LENGTH`` bytes after them. A value of ``T`` below 64 is taken as 64. The
 frame is truncated when a mode is set and ``T < L - n``, and its output length is then
 ``T``. A truncated frame carries ``T - 4`` bytes of the original, and the patched
-lengths end there.
+lengths end there. The length and checksum patches take a frame of more than 31 beats
+(1,985 bytes or more) as truncated whenever a mode is set, because its length is not
+known in time.
 
 Mask
 ~~~~
@@ -595,11 +599,19 @@ those of accepted frames, at their fixed latency.
 
 Table contents survive a core reset. A core reset alone leaves the APB side running.
 Table commands and counter reads that arrive while the core is in reset, or that are
-cut by a core reset, end with ``apb_pslverr``. The APB side learns of the release
-through ``STATUS.CORE_READY``, which rises within four ``pclk`` cycles after the core
-leaves reset, and core accesses end with ``apb_pslverr`` until it has risen. A state-table write that is cut can
-leave the four parse-unit copies unequal. Software then writes the entry again, and
-frames parsed before that can take either version in each unit.
+cut by a core reset, end with ``apb_pslverr``. The APB side learns of a core reset
+through ``STATUS.CORE_READY``, which falls within four ``pclk`` cycles after the core
+enters reset and rises within four ``pclk`` cycles after it leaves reset. When a core
+access was cut by the reset or arrived during it, the rise comes within eight ``pclk``
+cycles instead. Otherwise a core reset shorter than two ``pclk`` cycles may leave
+``STATUS.CORE_READY`` high throughout. Core accesses end with ``apb_pslverr`` until it
+has risen.
+
+A state-table write that is cut can leave the four parse-unit copies unequal. Software
+then writes the entry again, and frames parsed before that can take either version in
+each unit. A cut policy or profile write leaves the old or the new entry. Of the core
+accesses, only a read command that completes without ``apb_pslverr`` changes ``DATA0``
+to ``DATA7``.
 
 APB reset
 ~~~~~~~~~
@@ -609,10 +621,12 @@ and ``B`` the first at which it is sampled high again. The APB side is in reset 
 edge ``A + 2`` to edge ``B + 2``. During that time ``apb_pready`` is low, so no
 transfer is accepted. A transfer still presented after the release is taken as a new
 one, with the staging registers and ``COMMAND`` already zero, so the master (which
-the same reset normally clears) must not hold a transfer through an APB reset. Traffic is not
-affected. A table command that the core has already taken completes there and its
-answer is dropped, and the first command after the release waits until the core has
-finished it.
+the same reset normally clears) must not hold a transfer through an APB reset. Traffic
+is not affected, and ``STATUS.CORE_READY`` keeps showing the core's state. A
+``COMMAND`` write whose setup phase meets an APB reset may run or not, and the entry
+then holds the old or the new value. A table command that the core has already taken
+completes there and its answer is dropped, and the first command after the release
+waits until the core has finished it.
 
 APB registers
 -------------
@@ -622,7 +636,7 @@ applies to the ``DATA`` registers and is ignored elsewhere. Registers marked loc
 answer without wait states. Accesses that need the core take wait states and end with
 ``apb_pslverr`` when the core is in reset. Any other address, and a write to a
 read-only register, ends with ``apb_pslverr``, and ``apb_prdata`` is zero on every
-error and on writes.
+error and on writes. ``pclk`` can stop between transfers.
 
 .. list-table::
    :header-rows: 1
@@ -640,7 +654,7 @@ error and on writes.
    * - 0x004
      - ``STATUS``
      - RO, local
-     - 0
+     - 0 in a core reset
      - bit 0 ``CORE_READY``: the core is out of reset
    * - 0x008
      - ``COMMAND``
@@ -722,10 +736,10 @@ before.
 Let ``P`` be the rising edge of ``pclk`` that ends the setup phase of a counter read,
 and ``Q`` the rising edge at which the transfer completes. The value read counts every
 event counted at or before the third rising edge of ``clk`` after ``P``, and no event
-counted at one of the last 17 rising edges of ``clk`` before ``Q`` (three ``pclk``
-periods and one ``clk`` period at the nominal clocks). Events counted between these
-edges may or may not be included. A read that waits for an earlier core access to
-finish its handshake can count events up to a later edge.
+counted at a rising edge of ``clk`` in the last three ``pclk`` periods and one ``clk``
+period before ``Q`` (17 edges at the nominal clocks). Events counted between these
+edges may or may not be included. The window holds for every read, including one that
+waits for an earlier core access to finish.
 
 ``COMMAND`` holds ``TABLE`` in bits 1:0 (0 state table, 1 policy, 2 mask profile),
 ``WRITE`` in bit 2 and ``INDEX`` in bits 17:8. Other bits read as zero. A write to
@@ -734,8 +748,8 @@ write command copies ``DATA0`` to ``DATA7`` (a policy entry uses ``DATA0`` and
 ``DATA1``) into the entry. A read command loads the entry into ``DATA0`` to ``DATA7``,
 and zero into the words that the entry does not have. ``TABLE`` = 3, or an ``INDEX``
 beyond the table (64 state entries, 512 policy entries, 64 profiles), ends with
-``apb_pslverr`` and changes no table. A read of ``COMMAND`` is local and returns the
-last value written.
+``apb_pslverr`` and changes no table and no ``DATA`` register. A read of ``COMMAND`` is
+local and returns the last value written.
 
 A state-table write updates the four parse-unit copies and the register copy of entry
 0 that the ingress stage uses. Commands use only cycles in which the table's macro
@@ -744,4 +758,5 @@ after the command's transfer has completed use the new entry. A frame in flight 
 the command can use the old or the new entry, and during a state-table write it can
 use either one in each parse unit and at each of its steps, so the order between a
 command and the frames in flight is free. A command completes within 200 cycles of
-``clk`` under any traffic, plus the crossing into the core and back.
+``clk`` under any traffic, plus the crossing into the core and back. A counter read
+completes within the same bound.

@@ -390,11 +390,12 @@ After a core reset ``core_ready`` rises only once the core side has seen the req
 low, so a command cut by a core reset of any length ends with ``apb_pslverr`` and never
 runs twice.
 
-The synchronized ``core_ready`` follows the core's release by two or three ``pclk``
+The synchronized ``core_ready`` follows ``core_ready`` by two or three ``pclk``
 cycles, and core accesses in that time still end with ``apb_pslverr``. Software waits
-for ``STATUS.CORE_READY`` after a core reset. A transfer that an APB reset held
-waiting is taken again after the release like a new one, so a ``COMMAND`` write held
-that way runs again with the cleared staging registers.
+for ``STATUS.CORE_READY`` after a core reset, and the interface specification, section
+Resets, bounds that wait. A transfer that an APB reset held waiting is taken again
+after the release like a new one, so a ``COMMAND`` write held that way runs again
+with the cleared staging registers.
 
 Ingress to parse units
 ----------------------

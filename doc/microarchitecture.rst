@@ -509,5 +509,14 @@ context that has not finished by then.
 read goes to unit 0 alone. A unit runs the command in the first cycle in which its
 state table serves no step and pulses ``unit_table_done`` in the next cycle, when a
 read's data is on ``unit_table_read_data``. ``u_ingress`` writes its copy of entry 0
-in a cycle in which no root step starts and raises ``state_table_done`` once every copy
-is written, or passes unit 0's done and data on for a read.
+in a cycle in which no accepted frame starts its root step and raises
+``state_table_done`` once every copy is written, or passes unit 0's done and data on
+for a read. The root step of a frame that the 20-frame rule drops is discarded, so the
+copy can change under it.
+
+Traffic within the line rate delays a command by a few tens of cycles at most. The
+20-frame rule leaves a cycle without an accepted start in every 21. A unit's state
+table serves no step in the cycle of each beat 0 that the unit writes, and a context
+steps for at most 32 cycles after its claim, so a unit without a new claim runs out of
+steps. The policy and profile macros each serve one cycle for each accepted frame, so
+at most 20 in 32.

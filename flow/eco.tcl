@@ -68,10 +68,17 @@ global_connect
 check_placement -verbose
 check_antennas
 
-# the last violations, as in the frozen flow
+# the last violations, as in the frozen flow, with the port budgets read again on the extraction
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $stage_dir/8_eco.spef
+read_spef $stage_dir/8_eco.spef
+read_sdc $design_root/constraints/ports.sdc
 set ::fix_setup_margin 25
 set ::fix_hold_margin 10
 run_hook fix
+unset_case_analysis [get_ports scan_en]
+run_hook fix_limits
+set_case_analysis 0 [get_ports scan_en]
 
 report_design_area
 close_stage 8_fix

@@ -19,6 +19,12 @@ proc report_violations {file} {
 }
 
 report_violations $report_dir/8_fix_before.rpt
+
+# The port budgets count from the register nearest the mean clock arrival, which open_stage chose with no parasitics
+# read. Sign-off chooses it on its extraction, and on release 1.2.1's first frozen layout its choice arrived 8.2 ps
+# earlier at FF, so an ingress path that this stage read at +10.4 ps failed hold by 1.3 ps there. The budgets are
+# read again on the extraction.
+read_sdc $design_root/constraints/ports.sdc
 report_checks -path_delay min -group_path_count 20 -format end > $report_dir/8_fix_hold_before.rpt
 report_checks -path_delay max -group_path_count 20 -format end > $report_dir/8_fix_setup_before.rpt
 
@@ -32,6 +38,14 @@ set ::fix_setup_margin 25
 set ::fix_hold_margin 10
 allow_delay_cells
 run_hook fix
+
+# the scan enable tree
+# Mode func holds scan_en at 0, and the timer gives the nets behind a constant no slew, so the repair above never
+# sees the tree. Sign-off checks their slew in every mode and read 0.37 ns against 0.32 ns at SS on release 1.2.1's
+# first frozen layout. Its limits are repaired with scan_en free, which starts no path, having no input delay.
+unset_case_analysis [get_ports scan_en]
+run_hook fix_limits
+set_case_analysis 0 [get_ports scan_en]
 
 global_connect
 check_placement -verbose

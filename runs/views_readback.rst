@@ -266,3 +266,41 @@ not compared with the old ones, so the cause of the difference is not known. The
 175.3 ps at FF, and that of ``pclk`` 231.7 ps and 140.1 ps. The block's own analysis
 (flow's extraction, no driving cell at the ports) reads the least hold slack at FF:
 ingress +4.5 ps and APB input +5.5 ps. The planted faults were not run on the grade.
+
+Views of release 1.2.1
+----------------------
+
+``make views`` (with ``FLOW_THREADS=4``) and ``make views-check`` ran in the working
+tree on the layouts of commit 4016905, whose three final DEF and SPEF files have the
+same SHA-256 sums as those of the release clone (runs/release.rst, Release 1.2.1). They
+took 156 s and a few seconds, beside the release clone's ``make signoff``, and both
+ended with exit status 0. All three floorplan checks pass (1,162 of 1,162 pins as in
+the DEF), and no timing check fails. Worst slack at the parent, in ps:
+
+================ ======== ======== ======== ======== ======== ========
+Ports, check     Frozen   Frozen   ECO SS   ECO FF   Grade    Grade FF
+                 SS       FF                         SS
+================ ======== ======== ======== ======== ======== ========
+Ingress, setup   +267.8   +378.3   +267.5   +378.2   +208.0   +321.5
+Ingress, hold    +35.2    +15.6    +35.5    +17.1    +42.8    +20.7
+Egress, setup    +207.4   +311.8   +207.3   +311.7   +149.8   +246.6
+Egress, hold     +72.2    +30.6    +72.2    +30.7    +71.4    +35.7
+APB in, setup    +2371.1  +2646.4  +2371.0  +2646.4  +2397.1  +2651.6
+APB in, hold     +38.9    +24.6    +38.9    +24.6    +62.8    +35.3
+APB out, setup   +2704.9  +2824.1  +2704.9  +2824.1  +2717.3  +2837.7
+APB out, hold    +132.7   +70.6    +132.7   +70.6    +139.9   +72.2
+Reset, setup     +1043.6  +984.0   +1043.6  +984.0   +995.4   +931.2
+================ ======== ======== ======== ======== ======== ========
+
+The mean register arrival of ``clk`` that the views give is 268.6 ps at SS and 181.8 ps
+at FF on the frozen level, 268.9 ps and 181.9 ps on the ECO level and 255.0 ps and
+172.4 ps on the grade. That of ``pclk`` is 253.4 ps and 152.2 ps on the 1.125 GHz levels
+and 240.4 ps and 143.1 ps on the grade. The block's own analysis in the same runs (flow's
+extraction, no driving cell at the ports) reads the least hold slack at FF: ingress
++4.2 ps, +13.0 ps and +4.8 ps on the frozen, ECO and grade levels, and APB input
++13.4 ps, +13.4 ps and +25.2 ps.
+
+The views of the layouts of commit cfedbd7, whose fix stage chose the port reference
+before extraction, had read the frozen level's own ingress hold as -5.3 ps at SS and
+-3.7 ps at FF, and sign-off had failed ingress hold there by 1.3 ps (runs/release.rst,
+Release 1.2.1). The planted faults were not run again.

@@ -4,15 +4,17 @@ Tucuman-HME integration notes
 Tucuman-HME is a flat hard block on ASAP7, one for each 400GbE port of the
 broker, placed between the filter stage and the egress MAC. It runs on the
 core clock ``clk`` at 1.125 GHz and on the APB clock ``pclk`` at 200 MHz, holds
-about 89,000 placed cells (release 1.1; 101,710 at release 1.0) and 24 SRAM macros,
+about 87,000 to 91,000 placed cells (release 1.2.1) and 24 SRAM macros,
 and uses M1 to M7 for signals and M8 and M9 for power. It is handed over at two
 levels at 1.125 GHz, the frozen design and the fill-byte ECO made on its routed
 database (``doc/eco.rst``), and as a speed grade for a core clock of 1.2 GHz,
 ``tucuman_hme_1g2``, which carries the ECO level's function (section Levels). All
 three have the same outline, pins, supply straps and port budgets in picoseconds.
-Both 1.125 GHz levels of release 1.1 (commit 9c95692) and of release 1.0 (commit
-a907c63) are signed off, and the README gives the state of release 1.2, which adds
-the grade, and lists what is open.
+The README gives the state of release 1.2.1, whose three levels are signed off, and
+lists what is open. In releases 1.0 to 1.2 a write of state entry 0 is held for as
+long as a frame starts in every cycle (one-beat frames of up to 24 bytes), so a parent
+that takes one of them must not write that entry under such traffic. Release 1.2.1
+lays out all three levels afresh with that corrected.
 
 The behaviour at the ports is specified in the Tucuman-HME interface
 specification. The figures below come from the final databases of both
@@ -112,12 +114,12 @@ and M9 straps under it, so the sign-off configuration's ``[power]`` table holds 
 points a bump and 180 a net, which ``scripts/bump_points.py`` writes from the
 layout's straps. The bump sites are listed in that script.
 
-The whole sign-off runs in runs/ give the drop of each level. On both layouts of
-release 1.1 (commit 9c95692) it is 1.89% (13.3 mV) on VDD and 2.04% (14.3 mV) on VSS, and
-on those of release 1.0 (commit a907c63) 2.01% (14.0 mV) and 2.24% (15.7 mV), against 3%
-a rail (runs/release.rst). On the grade's layout, with the macro power scaled to
-1.2 GHz (2.14, 1.60 and 1.07 mW a macro), it is 2.03% (14.2 mV) on VDD and 2.28%
-(16.0 mV) on VSS (runs/speed_grade.rst). The figures are estimates, because the sign-off power
+The whole sign-off runs in runs/ give the drop of each level. On the layouts of
+release 1.2.1 (commit 4016905) it is 2.17% (15.2 mV) on VDD and 2.11% (14.7 mV) on VSS
+on the frozen level and 2.16% (15.1 mV) and 2.08% (14.5 mV) on the ECO level, against
+3% a rail. On the grade's layout, with the macro power scaled to 1.2 GHz (2.14, 1.60
+and 1.07 mW a macro), it is 1.92% (13.5 mV) on VDD and 2.47% (17.3 mV) on VSS (runs/release.rst, Release
+1.2.1). The figures are estimates, because the sign-off power
 check adds the assumed macro power of 2.0 mW for each 64x256, 1.5 mW for each 256x64
 and 1.0 mW for each 64x64 macro to what the macros' typical-only views give on the
 workload (105.6 mW in all, runs/closure_frozen.rst). The block's limit counts its own
@@ -138,25 +140,24 @@ mode ``func``. In mode ``shift`` both run at 5.0 ns in phase from the tester.
 =============================================== ================ ================ ================ ================================
 Figure                                          Frozen           ECO              Grade            Run
 =============================================== ================ ================ ================ ================================
-Insertion delay, worst flop or macro clock      316.1 ps         316.1 ps         314.1 ps         ``scripts/clock_targets.tcl``
+Insertion delay, worst flop or macro clock      318.4 ps         319.4 ps         301.8 ps         ``scripts/clock_targets.tcl``
 pin, at SS                                                                                         on sign-off's extraction,
-                                                                                                   release 1.1 and the grade
-                                                                                                   (``runs/release.rst``,
-                                                                                                   ``runs/speed_grade.rst``)
-Skew over the same pins                         45.3 ps          45.3 ps          44.1 ps          same
-Mean register arrival of ``clk``, SS and FF     260.0, 178.1 ps  260.3, 178.3 ps  258.1, 175.3 ps  ``make views``
-Mean register arrival of ``pclk``, SS and FF    236.0, 142.0 ps  236.0, 142.0 ps  231.7, 140.1 ps  ``make views``
+                                                                                                   release 1.2.1
+                                                                                                   (``runs/release.rst``)
+Skew over the same pins                         45.6 ps          46.6 ps          40.7 ps          same
+Mean register arrival of ``clk``, SS and FF     268.6, 181.8 ps  268.9, 181.9 ps  255.0, 172.4 ps  ``make views``
+Mean register arrival of ``pclk``, SS and FF    253.4, 152.2 ps  253.4, 152.2 ps  240.4, 143.1 ps  ``make views``
 =============================================== ================ ================ ================ ================================
 
 The limits are 350 ps of insertion delay and 80 ps of skew (the requirements,
 section 3), and release 1.1 held itself to 320 ps and 55 ps. ``make signoff`` runs the
-script on sign-off's SS extraction at both levels. The mean register arrivals in the
-table were measured by ``make views`` on the layouts of release 1.1, commit 9c95692,
-and on the grade's layout (runs/views_readback.rst). Release 1.0 (commit a907c63) had 344.5 ps of insertion delay
-and 73.6 ps (frozen) and 73.5 ps (ECO) of skew, and mean register arrivals of ``clk``
-of 259.8 and 177.0 ps (frozen) and of ``pclk`` of 250.1 and 149.7 ps at SS and FF. A
-parent that moves from release 1.0 to 1.1 sees ``pclk`` about 14 ps earlier at SS and
-8 ps earlier at FF, and ``clk`` within 1.1 ps of release 1.0's.
+script on sign-off's SS extraction at every level. The mean register arrivals in the
+table were measured by ``make views`` on the layouts of release 1.2.1, commit 4016905
+(runs/views_readback.rst). Those of release 1.1 (commit 9c95692) were 260.0 and
+178.1 ps for ``clk`` and 236.0 and 142.0 ps for ``pclk`` at SS and FF on the frozen
+level, so a parent that moves from release 1.1 to 1.2.1 sees ``clk`` 8.6 ps and
+``pclk`` 17.4 ps later at SS. Release 1.0 (commit a907c63) had 344.5 ps of insertion
+delay and 73.6 ps (frozen) and 73.5 ps (ECO) of skew.
 
 The mean register arrivals are measured on the flow's extraction with no
 driving cell at the clock ports, as the timing models are written, and they
@@ -191,16 +192,15 @@ core period bounds them and they have no hold check. In mode ``func``
 ``scan_en`` is held at 0, and paths from ``scan_in`` and to ``scan_out`` are
 not timed.
 
-Read back into a parent at these budgets, the timing models of both levels of
-release 1.1 meet every port group at SS and FF, and the least slack is 14.0 ps of APB
-input hold at FF (``make views-check``, ``runs/views_readback.rst``). The
-block's own analysis counts from one reference register with its derated
-arrival and with no driving cell at the ports, and reads 3.0 ps of ingress hold and
-4.3 ps of APB input hold at FF on the frozen level. The grade's models meet every port
-group too, with 13.9 ps of APB input hold at FF as the least slack, and its own
-analysis reads 4.5 ps of ingress hold at FF. Sign-off, with a
-``BUFx4_ASAP7_75t_L`` at every input, reads at least 7.1 ps of hold at the block's
-registers. A parent that drives the block's inputs faster than that cell has less.
+Read back into a parent at these budgets, the timing models of the three levels of
+release 1.2.1 meet every port group at SS and FF, and the least slack is 15.6 ps of
+ingress hold at FF on the frozen level (``make views-check``,
+``runs/views_readback.rst``). The block's own analysis counts from one reference
+register with its derated arrival and with no driving cell at the ports, and reads
+4.2 ps of ingress hold at FF on the frozen level, 13.0 ps on the ECO level and 4.8 ps
+on the grade. Sign-off, with a ``BUFx4_ASAP7_75t_L`` at every input, reads at least
+7.0 ps of hold at the block's registers. A parent that drives the block's inputs faster
+than that cell has less.
 
 Resets
 ------
@@ -253,8 +253,8 @@ Chain  Frozen flops Output       ECO flops    Output
 All    17,228                    17,284
 ====== ============ ============ ============ ============
 
-The figures are those of release 1.1 (commit 9c95692): the chain report of the stage
-that orders the chains again by clock leaf after the tree
+The figures are those of release 1.2.1 (commit 4016905), which are release 1.1's:
+the chain report of the stage that orders the chains again by clock leaf after the tree
 (``build/flow/7_restitch.chains``) and that of the ECO's netlist step
 (``build/eco/flow/eco.chains``). In release 1.0 (commit a907c63) the chains were
 ordered by placement before the tree (``build/flow/6_stitch.chains``); chains 0, 2, 4
@@ -266,7 +266,7 @@ puts its 56 new flops at the end of chain 7, ahead of ``scan_out[7]``, from
 ``u_datapath.coarse_fill[0]`` to ``u_resolver.select_fill[7]``
 (``flow/eco_netlist.tcl``). ``make scan-shift`` and ``make eco-scan-shift``
 simulate a shift through every chain of each level's final netlist, and both passed
-in the ``make signoff`` runs of release 1.0 and release 1.1 (runs/release.rst).
+in the ``make signoff`` runs of every release (runs/release.rst).
 
 Views
 -----

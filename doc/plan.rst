@@ -900,8 +900,8 @@ The speed grade ``tucuman_hme_1g2`` is a third level of the block, for a board w
 clock spine runs at 1.2 GHz. It carries the released function, which is the frozen RTL
 with the fill-byte patch, and it is synthesized and laid out afresh at a core period
 of 833.3 ps rather than made as an ECO on a routed database. Its testbench is that of
-the ECO level, the locked testbench with the fill-byte testbench patch. The frozen and
-the ECO level of release 1.1 stay as they were released.
+the ECO level, the locked testbench with the fill-byte testbench patch. The grade adds
+no change of its own to the frozen and the ECO level.
 
 Drop-in terms
 ~~~~~~~~~~~~~

@@ -37,6 +37,11 @@ RTL at f2bd653, 75,640 cells    placement     +44.1    0        -14.9     0     
 `speed_grade`_, grade placed    placement     +18.7    0        not run   not run   not run not run
 `speed_grade`_, grade first     GDS           +39.7    0        +7.9      0         0       13,940
 `release`_, 1.2 grade           GDS           +39.7    0        +7.9      0         0       13,940
+`command_bound`_, mended RTL    RTL           not run  not run  not run   not run   not run not run
+`release`_, 1.2.1 at cfedbd7    GDS           not kept not kept -1.3      not kept  not run not kept
+`release`_, 1.2.1 frozen        GDS           +24.5    0        +7.0      0         0       13,648
+`release`_, 1.2.1 ECO           GDS           +24.5    0        +7.4      0         0       13,788
+`release`_, 1.2.1 grade         GDS           +23.0    0        +7.2      0         0       14,118
 =============================== ============= ======== ======== ========= ========= ======= ============
 
 The check of the floorplan itself was run once on a layout with planted
@@ -62,9 +67,14 @@ are in `recovery`_. The baseline of the 1.2 GHz speed grade, release
 1.1's layouts timed at 833.3 ps, is in `speed_grade`_. Its row gives the layout tool's
 timer on sign-off's extraction, which reads 0.7 ps less than sign-off's timer there. The grade's
 placed row is the flow's own timer after placement repair at 833.3 ps, and its first
-layout's row is sign-off's, at 833.3 ps.
+layout's row is sign-off's, at 833.3 ps. The test of table commands under one-beat
+frames in every cycle, before and after the ingress change, is in `command_bound`_. The
+first build of release 1.2.1, at cfedbd7, failed sign-off's hold and slew checks on its
+frozen level and was stopped there, so its other figures were not kept
+(`release`_, Release 1.2.1).
 
 .. _first_netlist: first_netlist.rst
+.. _command_bound: command_bound.rst
 .. _first_signoff: first_signoff.rst
 .. _target_checks: target_checks.rst
 .. _floorplan_check: floorplan_check.rst

@@ -7,6 +7,164 @@ in a fresh clone of main at that commit with the build folder empty, and
 the other, with ``--out build/release/NAME`` so that the first run's reports stayed.
 Each section says what else ran on the machine meanwhile.
 
+Release 1.2.1
+-------------
+
+Release 1.2.1 is the layouts of commit 4016905. It carries the ingress change of commit
+5711e57, under which a write of state entry 0 completes while a frame starts in every
+cycle (runs/command_bound.rst), at all three levels, laid out afresh from the changed
+RTL by the flow of release 1.2 with two changes to its fix stage, below. The runs
+below ran in fresh clones of main.
+
+First make signoff, at cfedbd7
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of commit cfedbd7 (the RTL
+change with release 1.2's flow) built the three levels in 10 minutes. The frozen
+level's sign-off then failed two checks::
+
+    FAIL  electrical   11 of 13 items passed
+            fail slew/func/SS: 21 pins over; worst gen_unit[1].u_parse_unit.u_held_gate.u_cell/SE 0.3726 ns (at most 0.32), load_slew24933/A 0.3708 ns (at most 0.32)
+    FAIL  slack        34 of 36 items passed
+            fail hold/func/FF: -0.001259 ns (at least 0), in_data[318] to u_ingress.beat_data[318]$_DFF_P_/D; 5 of 38788 endpoints miss, by 0.003323 ns in all
+
+Every other check that had run passed (lvs, equiv, rtl, bench, coverage, crossings,
+macros, power, ir, gatesim and routing among them), and the run was stopped before the
+ECO level's and the grade's sign-off. The layout tool's timer, loaded with the same
+layout and sign-off's SS extraction, read both faults differently:
+
+- Hold. The port budgets count from the register nearest the mean clock arrival
+  (``at_mean_arrival`` in constraints/ports.sdc). The fix stage chose it when it opened
+  the database, before any extraction, and took ``u_datapath.fifo_data[18]`` at
+  181.6 ps at FF. Sign-off, on its extraction, took a register at 173.4 ps, so the
+  ingress path from ``in_data[318]`` that the fix stage read at +10.4 ps failed by
+  1.3 ps. With ``constraints/ports.sdc`` read again after extraction, the flow's timer
+  read the same path at +2.8 ps and the worst hold of the layout at +2.5 ps.
+- Slew. Mode ``func`` holds ``scan_en`` at 0, and the layout tool's timer gives the
+  output of a gate behind a constant no slew, so it read 72 ps at the SE pins of net
+  ``net151`` (a ``BUFx2`` driving 57 fF over some 150 um), against sign-off's 373 ps.
+  With the case analysis taken off, it read 372 ps, as sign-off does.
+
+Commit 4016905 reads the port budgets again after the first extraction of the fix
+stage (and of the ECO's), and repairs slew and capacitance once more after the fix with
+``scan_en`` free. On the new layouts, sign-off's parasitics, corners, slack, electrical
+and clocks checks alone (``--only``, in the working tree) passed at all three levels
+before the make call below began. The flow's fix stage added 645 hold buffers to the
+frozen level and 150 to the grade after the budgets were read again, and its pass with
+``scan_en`` free inserted one buffer on the frozen level.
+
+make signoff
+~~~~~~~~~~~~
+
+``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of commit 4016905 took 120
+minutes (16:58 to 18:58) and ended with exit status 0::
+
+    SIGNOFF PASS tucuman_hme: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS tucuman_hme_eco: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS tucuman_hme_1g2: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The clone was made under /var/cache, where no locked files lie beside it, so ``lock``
+was not applicable; it was then moved beside them for the release runs, whose ``lock``
+checks passed. Beside the make call ran the CI command on another clone (its first 14
+minutes), sign-off's clock, slack and electrical checks on the working tree's layouts
+(its first 20 minutes), ``make views`` and, from 17:54, one DRC draw of four threads a
+level in the working tree. The final DEF and SPEF files of the clone have the same
+SHA-256 sums as those of the working tree, on which the views and the DRC draws were
+taken:
+
+========== ====================== ======================
+Level      DEF SHA-256            SPEF SHA-256
+========== ====================== ======================
+frozen     bed2721d75632068...    8c78e99b7ce4fe27...
+ECO        099f073708ff65f8...    1add3b0734738c6c...
+grade      56e8a25da606de94...    6f5e7ced4df5e374...
+========== ====================== ======================
+
+=================================== ================== ================== ==================
+Item                                Frozen             ECO                Grade
+=================================== ================== ================== ==================
+setup, func, SS                     +24.5 ps           +24.5 ps           +23.0 ps
+hold, SS / TT / FF, both modes      +21.8 / +11.4 /    +22.2 / +13.4 /    +25.1 / +15.5 /
+                                    +7.0 ps            +7.4 ps            +7.2 ps
+shift setup, SS                     +803 ps            +803 ps            +768 ps
+port skew, clk at SS                23.1 ps            23.4 ps            15.9 ps
+clock slew, TT                      45.0 ps            45.0 ps            39.6 ps
+static IR drop, VDD / VSS           2.17% / 2.11%      2.16% / 2.08%      1.92% / 2.47%
+power (of it macros)                175.2 (143.9) mW   175.5 (143.9) mW   187.7 (153.3) mW
+standard-cell power                 31.34 mW           31.65 mW           34.38 mW
+standard-cell area                  13,648.4 um2       13,787.8 um2       14,118.4 um2
+placed cells                        87,446             88,663             91,257
+ECO changed cells                                      1,389, 1.59%
+routing, LVS                        pass               pass               pass
+DRC, 143 of 714 windows             0 markers          0 markers          0 markers
+coverage, lines / branches          99.7% / 98.9%      99.7% / 98.9%      99.7% / 98.9%
+mutants, general / control          29 of 30, 20 of 20 29 of 30, 20 of 20 29 of 30, 20 of 20
+=================================== ================== ================== ==================
+
+The worst setup path of both 1.125 GHz levels runs from ``gen_unit[1]``'s state-table
+macro to ``select_key[3]``, and that of the grade from ``gen_unit[3]``'s to
+``select_length_byte[0]``. The ECO's changed cells are 1,295 added, 78 removed, 14
+resized and 2 moved. The goals of the three configurations passed (area, power, changed
+cells, latency, spread, carried share, outline, and the grade's hold of at least
++5 ps). The project's target checks in the same make call:
+
+=================================== ================== ================== ==================
+Script                              Frozen             ECO                Grade
+=================================== ================== ================== ==================
+``scripts/scan_shift``              8 chains, 17,228   8 chains, 17,284   8 chains, 17,284
+                                    flops, pass        flops, pass        flops, pass
+``scripts/clock_targets.tcl``       318.4 ps, 45.6 ps  319.4 ps, 46.6 ps  301.8 ps, 40.7 ps
+(insertion, skew; SS)
+``scripts/cell_share.tcl``          SLVT 13.2%,        SLVT 13.3%,        SLVT 9.3%,
+                                    routed 55.9%       routed 56.1%       routed 56.6%
+``scripts/hold_buffers.tcl``        5,409 (177 scan,   5,421 (179 scan,   6,524 (109 scan,
+                                    5,075 functional,  5,085 functional,  6,283 functional,
+                                    157 ports)         157 ports)         132 ports)
+``scripts/compare_pins.py``         1,162 equal        1,162 equal        1,162 equal
+``scripts/check_floorplan.tcl``                        pass               52.4% at the start,
+                                                                          pass
+final netlist proof                 equivalent         equivalent         equivalent
+=================================== ================== ================== ==================
+
+Release 1.1's setup target of +25 ps (README, Targets) is missed by 0.5 ps at both
+1.125 GHz levels. No target check covers it, and the README lists it as open.
+
+DRC draws
+~~~~~~~~~
+
+One more draw a level, with seed 2, ran on the working tree's layouts (the same DEF as
+the clone's)::
+
+    signoff run signoff/CONFIG.toml --only drc --seed 2 --out build/so_drc_CONFIG_s2 -j 4
+
+They took 1,219, 1,289 and 1,380 s and found 0 markers. ``scripts/drc_windows.py``
+counts the windows of both draws of each level:
+
+========== ============ ============= ==================
+Level      Release run  Seed 2, new   All
+========== ============ ============= ==================
+frozen     143          83            226 of 714
+ECO        143          82            225 of 714
+grade      143          85            228 of 714
+========== ============ ============= ==================
+
+No other seed was drawn on these layouts.
+
+Release runs
+~~~~~~~~~~~~
+
+The clone was then moved beside the locked files, and the three release runs ran one
+after the other, with nothing else running on the machine::
+
+    SIGNOFF PASS tucuman_hme: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS tucuman_hme_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS tucuman_hme_1g2: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+They took 32, 47 and 47 minutes. Their ``lock`` checks passed, and their ``record``
+checks compared 20, 21 and 18 figures with the runs/signoff.csv that the make call had
+just written, which is committed with this record, and all were within their bounds.
+No release run found an open item, and signoff/pending stayed empty.
+
 Release 1.2
 -----------
 
